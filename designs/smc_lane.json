@@ -1,0 +1,25 @@
+{
+  "top": "smc_lane",
+  "files": ["rtl/smc_pkg.sv", "rtl/smc_sync2.sv", "rtl/smc_reset_sync.sv", "rtl/smc_clock_gate.sv",
+            "rtl/smc_crc32_update.sv", "rtl/smc_lane_*.sv", "rtl/smc_lane.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "rx_clk", "period_ns": 1.279872, "target_ns": 1.279872},
+    {"port": "tx_clk", "period_ns": 1.28, "target_ns": 1.28}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n", "active": "low", "sync": false},
+    {"port": "tx_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "smc_lane_tb", "files": ["tb/lane/smc_lane_tb.sv"], "inc": [], "data": ["tests/cases"],
+            "seconds": 40, "plusargs": ["+test=loopback"]},
+  "spec": "doc/plan.rst",
+  "model": "model/smc_model/__init__.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/smc_lane/config.mk", "sdc": ["constraints/smc_lane.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

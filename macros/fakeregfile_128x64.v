@@ -1,0 +1,27 @@
+// Behavioural model of the kit's 128 x 64 register file (one read and one write port).
+module fakeregfile_128x64 (
+  input             rclk,
+  input             wclk,
+  input             ren_in,
+  input      [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wen_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // A read in the cycle of a write to the same word returns the old word
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
