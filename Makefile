@@ -23,3 +23,4 @@ clean:
 	rm -rf build/*
 
 -include flow/*.mk
+-include scripts/*.mk

@@ -1,0 +1,5 @@
+import sys
+
+from .txlog import main
+
+sys.exit(main())
