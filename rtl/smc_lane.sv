@@ -1,7 +1,7 @@
 // Lane partition: SerDes word interface, lane layer and clock-domain crossings for one lane.
 /* verilator lint_off UNUSEDSIGNAL */
 module smc_lane #(
-  parameter int DESKEW_DEPTH = 16
+  parameter int DESKEW_DEPTH = 24
 ) (
   // SERDES
   input  logic        rx_clk,

@@ -11,7 +11,7 @@ module smc_lane_tb;
   localparam int LOCK_LOSS_MARGIN_WORDS = 24;
 
   // LANE SIZES
-  localparam int DESKEW_DEPTH = 16;
+  localparam int DESKEW_DEPTH = 24;
   localparam int TX_FIFO_ENTRIES = 8;
   localparam int HISTORY = 4096;
   localparam int HISTORY_MASK = HISTORY - 1;
