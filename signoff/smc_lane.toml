@@ -13,3 +13,67 @@ sdc = ["constraints/smc_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/smc_lane.shift.sdc"]
+
+
+[[timing.port]]
+name = "rx_data*"                  # SerDes RX data arrives 832 ps after its clock at the pin
+modes = ["func"]
+input_ns = [0.832, 0.832]
+against = "pin"
+
+[[timing.port]]
+name = "tx_data*"                  # SerDes TX data must leave 832 ps before its clock edge at the pin
+modes = ["func"]
+output_ns = [0.0, 0.832]
+against = "pin"
+
+[[timing.port]]
+name = "*"                         # core-side ports: the top's transport registers keep 40% of the cycle
+input_pct = [0, 40]                # (500 ps at clk_core); in shift mode 4 ns of the 10 ns shift clock
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.read_gray", "u_elastic_buffer.u_read_handshake.acknowledge", "u_elastic_buffer.u_read_handshake.request", "u_elastic_buffer.u_write_handshake.acknowledge", "u_elastic_buffer.u_write_handshake.request", "u_elastic_buffer.write_gray", "u_rx_lock.locked", "u_rx_parser.crc_error_toggle", "u_rx_parser.overflow_toggle", "u_tx_fifo.read_gray", "u_tx_fifo.read_pointer[3]", "u_tx_fifo.u_read_handshake.acknowledge", "u_tx_fifo.u_read_handshake.request", "u_tx_fifo.u_write_handshake.acknowledge", "u_tx_fifo.u_write_handshake.request", "u_tx_fifo.write_gray"]
+reason = "Gray pointers, handshake levels and toggles through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset.rst_out_n", "u_tx_reset.stage1"]
+reason = "asynchronous assertion, synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.rst_out_n", "u_rx_reset.stage1"]
+reason = "asynchronous assertion, synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.rst_out_n", "u_core_reset.stage1"]
+reason = "asynchronous assertion, synchronized release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].stored"]
+to = ["u_transmitter.crc_data", "u_transmitter.crc_data_valid", "u_transmitter.diag_pending", "u_transmitter.scrambler_state", "u_transmitter.word"]
+reason = "FIFO entries read under the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_entry[*].stored"]
+to = ["u_deskew_fifo.arrival_data", "u_deskew_fifo.arrival_marker"]
+reason = "FIFO entries read under the synchronized pointer"
+

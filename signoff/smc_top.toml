@@ -3,7 +3,7 @@ design = "designs/smc_top.json"
 patience = 4
 
 [files]
-synth = "build/smc_top/1_synth.v"
+synth = "build/synth-top/1_synth.v"
 odb = "build/smc_top/6_final.odb"
 gds = "build/smc_top/6_final.gds"
 
@@ -28,3 +28,11 @@ name = "smc_lane"
 lef = "build/smc_lane/views/smc_lane.lef"
 gds = "build/smc_lane/6_final.gds"
 lib = { slow = "build/smc_lane/views/smc_lane_slow.lib", fast = "build/smc_lane/views/smc_lane_fast.lib", typical = "build/smc_lane/views/smc_lane_typical.lib" }
+
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

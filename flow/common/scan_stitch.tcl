@@ -1,0 +1,142 @@
+source flow/common/netlist_query.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS BY CLOCK DOMAIN
+# A chain never mixes clocks, so it needs no lockup latch
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict lappend domains $root $inst
+  set domain_of([$inst getName]) $root
+}
+
+# Every scan flop is on a chain
+dict for {root flops} $domains {
+  if {[lsearch -index 0 $scan_chains $root] < 0} {
+    error "[llength $flops] scan flops on $root belong to no chain"
+  }
+}
+
+# SYNCHRONIZER PAIRS
+# A first stage takes its D from a flop of another clock; its second stage is the flop that its QN reaches.
+# The pair stays together in the chain, so that the first stage feeds only the second and no chain ends on it.
+set second_stage {}
+set is_second {}
+dict for {root flops} $domains {
+  foreach inst $flops {
+    set source [source_flop [[$inst findITerm D] getNet]]
+    if {$source eq "" || ![info exists domain_of([$source getName])] || $domain_of([$source getName]) eq $root} {
+      continue
+    }
+    set next [load_flops [[$inst findITerm QN] getNet]]
+    if {[llength $next] != 1} {
+      error "synchronizer first stage [$inst getName] reaches [llength $next] flops"
+    }
+    dict set second_stage [$inst getName] [lindex $next 0]
+    dict set is_second [[lindex $next 0] getName] 1
+  }
+}
+
+# The centre of an instance in microns
+proc centre {inst dbu} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# CHAINS
+# The level sets scan_chains, a list of {clock_port scan_in_ports scan_out_ports}, and scan_report, which
+# receives each chain's flops from scan_in to scan_out. SDFH has only QN, so every flop inverts what it shifts.
+set report [open $scan_report w]
+foreach chain_spec $scan_chains {
+  lassign $chain_spec clock_port scan_ins scan_outs
+  if {![dict exists $domains $clock_port]} {
+    error "no scan flops on clock $clock_port"
+  }
+
+  # Units of shift order: a single flop, or a synchronizer's two stages
+  set units {}
+  foreach inst [dict get $domains $clock_port] {
+    set name [$inst getName]
+    if {[dict exists $is_second $name]} {
+      continue
+    }
+    set members [list $inst]
+    if {[dict exists $second_stage $name]} {
+      lappend members [dict get $second_stage $name]
+    }
+    lappend units [list {*}[centre $inst $dbu] $members]
+  }
+
+  # A domain with several scan ports is cut into columns of equal count, one for each chain
+  set units [lsort -real -index 0 $units]
+  set chain_count [llength $scan_ins]
+  set per_chain [expr {int(ceil(double([llength $units]) / $chain_count))}]
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set column [lrange $units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+    # Serpentine over bands of the height that balances the runs across the column against the steps within
+    # a band, towards the scan output. The wire from the last flop's output to the pin is then as short as
+    # the domain allows, and the scan input's own net crosses the column instead.
+    set xs [lmap unit $column { lindex $unit 0 }]
+    set ys [lmap unit $column { lindex $unit 1 }]
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set column_area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ($high - $low))}]
+    set band_height [expr {sqrt(2.0 * $column_area / [llength $column])}]
+    set out_box [[lindex [[$block findBTerm [lindex $scan_outs $chain]] getBPins] 0] getBBox]
+    set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu}]
+    set northward [expr {$out_y > ($low + $high) / 2}]
+    set ordered {}
+    foreach unit $column {
+      set y [lindex $unit 1]
+      set band [expr {int(($northward ? $y - $low : $high - $y) / $band_height)}]
+      set along [expr {$band % 2 ? -[lindex $unit 0] : [lindex $unit 0]}]
+      lappend ordered [list $band $along [lindex $unit 2]]
+    }
+    # lsort is a merge sort, so the second sort keeps the order along each band
+    set ordered [lsort -real -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+
+    # Stitch: scan_in, each flop's QN to the next SI, the last QN to scan_out
+    set scan_in [$block findBTerm [lindex $scan_ins $chain]]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$scan_in getName]]
+      $scan_in connect $net
+    }
+    set order {}
+    foreach unit $ordered {
+      foreach inst [lindex $unit 2] {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        lappend order [$inst getName]
+      }
+    }
+
+    # The scan output was tied low in the RTL: drop the tie cell and take the last flop's output
+    set scan_out [$block findBTerm [lindex $scan_outs $chain]]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+      set tie [net_driver $tied]
+      odb::dbNet_destroy $tied
+      if {$tie ne ""} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    $scan_out connect $net
+
+    puts "Scan chain [lindex $scan_ins $chain] to [lindex $scan_outs $chain]: [llength $order] flops on $clock_port"
+    puts $report "chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $clock_port [llength $order]"
+    foreach name $order {
+      puts $report "  $name"
+    }
+  }
+}
+close $report
