@@ -20,6 +20,7 @@ module smc_rx_frame_check (
   output logic [7:0]   local_ack,
   output logic         local_nak,
   output logic         frame_crc_error,
+  output logic         duplicate_frame,
 
   // REORDER-BUFFER WRITES
   output logic         even_write,
@@ -163,6 +164,7 @@ module smc_rx_frame_check (
       peer_ack <= 8'd0;
       peer_nak <= 1'b0;
       frame_crc_error <= 1'b0;
+      duplicate_frame <= 1'b0;
       slot_parity_error <= 1'b0;
       even_write <= 1'b0;
       odd_write <= 1'b0;
@@ -182,6 +184,7 @@ module smc_rx_frame_check (
       end
 
       frame_crc_error <= frame_bad;
+      duplicate_frame <= sequenced & seq_behind;
       slot_parity_error <= accept & conflict_q;
       even_write <= accept & even_found_q;
       odd_write <= accept & odd_found_q;

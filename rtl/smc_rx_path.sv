@@ -30,6 +30,7 @@ module smc_rx_path (
   output logic         local_nak,
   output logic         link_train_req,
   output logic         frame_crc_error,
+  output logic         duplicate_frame,
   output logic [8:0]   retire_ptr,
 
   // FROM THE TRANSMIT SIDE
@@ -85,6 +86,7 @@ module smc_rx_path (
     .local_ack(local_ack),
     .local_nak(local_nak),
     .frame_crc_error(frame_crc_error),
+    .duplicate_frame(duplicate_frame),
     .even_write(even_write),
     .even_address(even_address),
     .even_data(even_data),

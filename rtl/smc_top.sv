@@ -117,6 +117,7 @@ module smc_top (
   logic         local_nak;
   logic         link_train_req;
   logic         frame_crc_error;
+  logic         duplicate_frame;
   logic [8:0]   retire_ptr;
 
   // TRANSMIT SIDE TO RECEIVE SIDE
@@ -156,6 +157,7 @@ module smc_top (
     .peer_nak(peer_nak),
     .local_ack(local_ack),
     .local_nak(local_nak),
+    .duplicate_frame(duplicate_frame),
     .link_train_req(link_train_req),
     .retire_ptr(retire_ptr),
     .cfg_link_enable(cfg_link_enable),
@@ -218,6 +220,7 @@ module smc_top (
     .local_nak(local_nak),
     .link_train_req(link_train_req),
     .frame_crc_error(frame_crc_error),
+    .duplicate_frame(duplicate_frame),
     .retire_ptr(retire_ptr),
     .link_state(link_state),
     .core_flush(core_flush),

@@ -18,6 +18,7 @@ module smc_top_builder (
   input  logic [1:0]   link_field,        // link state, sent in every header
   input  logic [7:0]   local_ack,
   input  logic         local_nak,
+  input  logic         duplicate_frame,
   input  logic [8:0]   tags_outstanding,
 
   // REPLAY
@@ -84,6 +85,7 @@ module smc_top_builder (
   logic         null_go;
   logic         replay_go;
   logic         header_owed;
+  logic         duplicate_owed;
   logic         timer_active;
   logic         header_sent;
 
@@ -241,7 +243,17 @@ module smc_top_builder (
   // Headers repeat every 32 cycles while anything may be unacknowledged, and always outside UP.
   assign header_sent = replay_go | new_emit | null_go;
   assign timer_active = !link_up | (frames_out != 8'd0) | (tags_outstanding != 9'd0) | (ack_hold_count != 7'd0);
-  assign header_owed = (local_ack != sent_ack) | (local_nak != sent_nak) | (link_field != sent_link) | (timer_active & (header_count == HEADER_INTERVAL));
+  assign header_owed = (local_ack != sent_ack) | (local_nak != sent_nak) | (link_field != sent_link) | duplicate_owed | (timer_active & (header_count == HEADER_INTERVAL));
+
+  // A duplicate means the peer missed our acknowledgement, so it gets a header of its own
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || core_flush)
+      duplicate_owed <= 1'b0;
+    else if (duplicate_frame)
+      duplicate_owed <= 1'b1;
+    else if (header_sent)
+      duplicate_owed <= 1'b0;
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

@@ -17,6 +17,7 @@ module smc_top_tx_path (
   input  logic         peer_nak,
   input  logic [7:0]   local_ack,
   input  logic         local_nak,
+  input  logic         duplicate_frame,   // a frame already received came again
   input  logic         link_train_req,
   input  logic [8:0]   retire_ptr,
 
@@ -171,6 +172,7 @@ module smc_top_tx_path (
     .link_field(link_state),
     .local_ack(local_ack),
     .local_nak(local_nak),
+    .duplicate_frame(duplicate_frame),
     .tags_outstanding(outstanding),
     .ack_ptr(ack_ptr),
     .replay_active(replay_active),

@@ -1,0 +1,150 @@
+Kiens-SMC design review
+=======================
+
+The architecture plan was reviewed before any RTL, against the requirements
+alone, by working concrete cases through it: normal operation, limits and
+errors, and the budgets. Each finding below came with a failing case, and the
+plan was fixed for every one of them. No requirement was eased. The model
+checking of the link and of the in-flight pipeline added one finding (M1).
+
+Each finding names the bench run or model that covers it. A bench run is
+written ``smc_top bench run test=NAME`` (the ``+test=NAME`` plusarg of the top
+testbench); extra plusargs follow the name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each lane counted its metaframe on its own TX clock. After a TX reset
+       of one lane, at first training with TX resets released at unrelated
+       phases, or once a skip word took a data slot at opposing 100 ppm, one
+       lane's marker preceded a different frame than the others'. Every
+       frame and every replay then failed its CRC.
+     - high
+     - The top writes a metaframe-start token into all eight TX FIFOs in one
+       core cycle; lanes send a marker and diagnostic word only at the
+       token. Skip words are never counted as data. At each marker the
+       receiver checks that all eight heads are markers and realigns if not.
+     - ``smc_top bench run test=reset_lanes`` (first training with staggered
+       lane resets, TX reset of one lane in mid-traffic);
+       ``test=skew_ppm``; ``test=long``
+   * - R2
+     - The TX FIFO (8 words) was shallower than its credit loop (about 10
+       cycles), so a streaming lane ran dry in mid-metaframe where the
+       format had no legal word. Padding with null frames instead made every
+       request queue behind them.
+     - high
+     - A lane sends a skip word whenever its FIFO is empty, at any position.
+       The top sends frames only for commands, replays, tokens and owed
+       headers.
+     - ``smc_top bench run test=workload`` (the device model checks every
+       lane word; ``FIGURE req_per_kcycle``, ``FIGURE tx_latency_cycles``)
+   * - R3
+     - Request-to-pin latency was 14 to 15 cycles: 6 core stages, the
+       crossing, 6 lane stages and a marker and diagnostic word ahead of the
+       first data word gave 17.1 to 18.4 ns against 16.64 ns.
+     - medium
+     - FIFO read, word select and scrambling in one lane stage; skip only
+       when the FIFO is empty. Worst case 14.5 ns, 12 lane cycles.
+     - ``smc_top bench run test=workload`` (``FIGURE tx_latency_cycles`` at
+       every phase to the metaframe start, goal at most 13)
+   * - R4
+     - A lost NAK was never replaced: the last request frame failed at the
+       device, the device's NAK frame then failed here, and only null frames
+       followed. The frame was never replayed, retirement stopped and all
+       256 tags ran out.
+     - high
+     - NAK stays set in every header until the expected frame arrives;
+       headers repeat every 32 core cycles while anything is
+       unacknowledged; a replay timer (default 256 core cycles) replays when
+       the ack stops moving.
+     - ``smc_top bench run test=tx_replay`` (last request frame and the
+       device's NAK frame both corrupted; last frame lost; the controller's
+       NAK frame lost); ``test=rx_replay``; link model
+   * - R5
+     - With the in-flight table full, FAA(X,+1) stalled while the read of X
+       behind it went first and returned the old value. Entries held for the
+       whole round trip capped atomics at 160 to 280 M/s.
+     - high
+     - Entries live only until the frame builder takes the command. When the
+       table is full the next request that needs an entry holds
+       ``pe_req_ready`` low and nothing passes it.
+     - ``smc_top bench run test=atomics`` (stalled builder fills the table,
+       then an atomic and a read to one word; atomic-heavy stream at one a
+       cycle); fold model
+   * - R6
+     - A fold could pass other requests to its address: FAA(A,+1),
+       CAS(A,1,10), FAA(A,+1) gave 0, 2, 1 and A = 2 instead of 0, 1, 10 and
+       A = 11.
+     - high
+     - Any request other than FAA to an address closes its open entry to
+       folds; the one-hot select covers open entries only.
+     - ``smc_top bench run test=atomics`` (FAA, CAS, FAA to one word; any
+       mix back to back on one word); fold model counterexample (READ
+       between two FAAs)
+   * - R7
+     - A back-to-back fold could miss the frame: the builder read the
+       operand (+1) in the cycle a second FAA folded +1 in, and memory ended
+       at V+1 with two FAAs answered.
+     - high
+     - An entry closes in the cycle the builder takes it, and the builder
+       takes the operand after that cycle's fold.
+     - ``smc_top bench run test=atomics`` (back-to-back FAAs at every offset
+       to the frame build; a fold in the cycle the resumed builder takes the
+       entry); fold model counterexample
+   * - R8
+     - Sixteen deskew words held less than 20 ns: 20.48 ns less skip
+       jitter, elastic-buffer bubbles and the pop loop left 15.4 to 16.6 ns,
+       so the 40,000-cycle run at a 20 ns rating would overflow.
+     - medium
+     - Rated tolerance = (``DESKEW_DEPTH`` - J) x 1.28 ns with J derived
+       from the RTL; the README states the rating of the chosen depth (24
+       words) and the long run uses it.
+     - ``smc_top bench run test=long`` and ``test=skew_ppm`` at the rated
+       skew; ``smc_top bench run test=skew_ppm +skew=W +expect_no_align``
+       with W one word over the rating must fail to align
+   * - R9
+     - The response credit round trip (58 to 98 ns) needed 46 to 78 entries
+       of staging, 10,000 to 17,000 cells. With the reorder buffer banked by
+       tag bit 7, consecutive tags shared one macro.
+     - high
+     - Both tables are banked by tag bit 0. A response frame carries at most
+       one even-tag and one odd-tag response. No staging and no response
+       credit.
+     - ``smc_top bench run test=workload`` (densest legal response frames,
+       ``FIGURE rsp_per_kcycle``); assertion in the frame checker
+   * - R10
+     - An AHB reset alone rewrote the core configuration: the fabric toggle
+       returned to 0, the core saw a change and loaded held data that the
+       same reset had cleared.
+     - medium
+     - Four-phase request and acknowledge handshake; the held data is never
+       reset and a fabric reset clears only the request. AHB reads return
+       the core's copy.
+     - ``smc_top bench run test=ahb`` (fabric reset alone in mid-traffic,
+       then a read in the first cycle after it)
+   * - M1
+     - Link model: the controller's last ack header is corrupted and the
+       controller goes quiet. The device replays its unacknowledged response
+       frames on every timeout, and the controller drops each as a duplicate
+       without sending a header. The link never drains.
+     - low
+     - A sequenced frame that arrives behind the expected one makes a header
+       owed. The RTL instead repeats a new ack every 32 cycles for 128
+       cycles, which covers the case unless every one of those headers is
+       lost; the rule is not yet in the RTL.
+     - link model; planned: ``smc_top bench run test=rx_replay`` with every
+       header that carries the controller's last ack corrupted on an idle
+       link
+
+Checked and found sound: frame slot capacity (over 2 slots a core cycle
+against 1 needed); a 64-frame replay window holding 192 requests (240 ns of
+acknowledgement round trip); 256 tags; TX launch (about 320 of 410 ps,
+*plan*); core clock insertion (about 400 of 595 ps, *plan*); north-edge pin
+count; partition area.

@@ -1,0 +1,801 @@
+Kiens-SMC specification
+=======================
+
+Kiens-SMC is an eight-lane serial memory controller for ASAP7 at an 800 MHz core
+clock. It takes reads, read-modify-writes, fetch-and-adds and compare-and-swaps
+from the packet engines on 128-bit valid/ready links, sends them in 512-bit
+frames over eight 50 Gb/s SerDes lanes to a memory device, and returns the
+device's responses in request order. A go-back-N replay protects every frame,
+and a 16-entry in-flight table folds same-address fetch-and-adds so that a
+fetch-and-add behind one under replay joins it instead of racing it.
+
+The design has two levels:
+
+* ``smc_lane``, the lane partition, hardened once and placed eight times
+  (``u_lane0`` to ``u_lane7``). It holds the SerDes word interface, word lock,
+  scrambling, the lane CRC, the elastic buffer, the deskew FIFO and the TX
+  FIFO.
+* ``smc_top``, the top level. It holds the request path, the frame builder,
+  the replay buffer, the frame checker, the tag store, the reorder buffer,
+  in-order retirement and the AHB-Lite registers.
+
+The ports, register map and ordering rules seen from outside are in the
+interface specification. The hand-off views and what the chip must provide are
+in the integration notes. The requirements and the architecture plan are the
+background for this document. Where this document departs from the plan, it
+says why.
+
+Figures marked *plan* are estimates that no run has measured yet. Measured
+figures are in the README and the run records.
+
+Clocks and throughput
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - clock
+     - period
+     - use
+   * - ``clk_core``
+     - 1.25 ns
+     - request and response paths, frame layer, lane FIFO core sides
+   * - ``clk_fab``
+     - 2.5 ns
+     - AHB-Lite registers
+   * - ``sdN_rx_clk``
+     - 1.279872 ns
+     - recovered RX clock of lane N, 781.25 MHz + 100 ppm (the fast end)
+   * - ``sdN_tx_clk``
+     - 1.28 ns
+     - SerDes TX clock of lane N
+
+All clocks are asynchronous to each other. Crossings use two-flop synchronizers
+only (``smc_sync2``): Gray-pointer FIFOs for word streams, and levels or
+toggles with held data for status and configuration.
+
+One request and one response can pass each core cycle (800 M transactions/s).
+A frame carries up to three slots, and the eight lanes carry one frame every
+1.28 ns, so the link offers about 2.8 slots a core cycle after markers and
+diagnostic words, against the one needed. The credit loop of the TX FIFO (about 10 core cycles, 8 entries) lets
+the top write about 0.8 frames a core cycle, 2.4 slots.
+
+Lane words and metaframes
+-------------------------
+
+Each lane carries 64-bit words, bit 0 first in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - word
+     - content
+   * - marker
+     - ``64'h4B1E_D3A7_96C5_0F2D``, not scrambled
+   * - diagnostic word
+     - ``{32'hD1A6_C0DE, lane_crc[31:0]}``, header in bits 63:32, not
+       scrambled
+   * - skip
+     - ``64'h1E0F_87C3_E1F0_783C``, not scrambled
+   * - data
+     - one 64-bit slice of a frame, scrambled
+
+A metaframe is a marker, its diagnostic word, then zero or more data words up
+to the next marker. Skip words may stand anywhere except between a marker and
+its diagnostic word, and receivers drop them.
+
+* Scrambler: self-synchronous, s[n] = d[n] ^ s[n-39] ^ s[n-58], with bit
+  n = 64w + i. Only data words advance it. Its state (the last 58 scrambled
+  bits) is set to all ones at every marker, at both ends.
+* Lane CRC: the diagnostic word carries the IEEE 802.3 CRC-32 of the previous
+  metaframe's unscrambled data words, each word taken as 8 bytes little-endian
+  (as ``zlib.crc32``). An empty metaframe gives 0. A receiver checks the
+  diagnostic word only when it received the whole previous metaframe while
+  locked. A diagnostic header more than two bits away from ``D1A6_C0DE``
+  counts as a lane CRC error.
+* Recognition: after lock, a word within two bits (Hamming distance) of the
+  marker is a marker, and within two bits of the skip word is a skip. The word
+  after a marker is its diagnostic word, whatever it looks like.
+* Hunting: the aligner looks for an exact marker at any of 64 bit offsets in
+  the 128-bit window ``{current, previous}``.
+* Lock: 4 markers in a row at the same offset, each within 160 words of the
+  previous one. Lock is lost when 160 words pass without a marker at the
+  locked offset.
+
+The top decides where metaframes start. It writes a metaframe-start token into
+all eight TX FIFOs in one core cycle, at least every 64 core cycles and also on
+an idle link (the builder makes a token due after 48 cycles and urgent after
+56). Each lane sends its marker and diagnostic word when it reads the token, so
+on every lane the same frame follows a marker. A lane sends a skip word
+whenever its TX FIFO is empty, at any position, so an idle link carries only
+markers, diagnostic words and skips.
+
+Frame format
+------------
+
+A frame is 512 bits. Lane k carries bits 64k+63 to 64k, and one frame is
+written into all eight TX FIFOs in the same core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 0
+     - sequenced: 1 when any slot is valid. A frame with no slot is a null
+       frame. It takes no sequence number and is never replayed.
+   * - 15:8
+     - seq, the sequence number of a sequenced frame (0 in a null frame)
+   * - 23:16
+     - ack, the sequence number of the next frame the sender expects
+       (cumulative)
+   * - 24
+     - NAK
+   * - 26:25
+     - link state of the sender: 0 DOWN, 1 TRAIN, 2 UP
+   * - 30:28
+     - slot valid bits, bit 28 for slot 0
+   * - 191:64
+     - slot 0
+   * - 319:192
+     - slot 1
+   * - 447:320
+     - slot 2
+   * - 479:448
+     - zero
+   * - 511:480
+     - CRC-32 of bits 479:0 as 60 bytes little-endian (``zlib.crc32``)
+
+All other header bits are 0.
+
+Slots and operations
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - slot
+     - fields
+   * - request slot
+     - [63:0] operand, [99:64] 36-bit word address, [107:100] byte mask,
+       [115:108] tag, [119:116] opcode, [127:120] 0
+   * - response slot
+     - [63:0] result, [115:108] tag, [119:116] opcode, all other bits 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - opcode
+     - name
+     - effect (a = address, m = mem[a] before)
+   * - 0
+     - READ
+     - result = m
+   * - 1
+     - RMW
+     - mem[a] = (m & ~M) | (operand & M), M the byte mask expanded to bits;
+       result = m
+   * - 2
+     - FAA
+     - mem[a] = m + operand (64 bits, wraps); result = m
+   * - 3
+     - CAS
+     - if m[31:0] = operand[31:0] then mem[a][31:0] = operand[63:32], bits
+       63:32 unchanged; result = m
+   * - 4 to 15
+     - illegal
+     - sent to the device as READ; the response carries the request's own
+       opcode
+
+The device sends at most one even-tag and one odd-tag response slot in a frame,
+so each bank of the reorder buffer takes at most one write a frame. The frame
+checker asserts this rule.
+
+Request path
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - stage
+     - register
+     - work
+   * - 1
+     - input register (``smc_top_request``)
+     - ``pe_req_ready`` is a flop; a skid register takes the request
+       accepted while the input register waits. The address is compared
+       with the table entries one cycle ahead.
+   * - 2
+     - allocate stage
+     - tag allocation, fold or new table entry, tag-store record, command
+       into the in-flight table (``smc_top_inflight``); an empty table
+       passes the command straight to the builder
+   * - 3
+     - frame register (``smc_top_builder``)
+     - slot buffer of three, packing, header, null frames, tokens, replayed
+       frames with a current header
+   * - 4
+     - CRC register (``smc_top_frame_crc``)
+     - frame CRC-32; a new sequenced frame is written into the replay
+       buffer from the frame register in the same cycle
+   * - 5
+     - transport register (``smc_top_transport``)
+     - at the middle of the row, drives ``txq_*`` of all eight lanes
+   * - 6
+     - TX FIFO entry in each lane
+     - written at the sixth edge, read on ``tx_clk``
+
+A frame leaves with fewer than three slots only when no further command is on
+its way, so a lone request does not wait for company. A frame goes out only
+for commands, a replay, a token or an owed header, so the TX FIFOs are empty on
+an idle link and a new request never queues behind padding.
+
+Lane transmit path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - clock
+     - register
+     - work
+   * - core
+     - TX FIFO entry (8 entries, one clock gate each)
+     - written from ``txq_*``; ``txq_credit`` counts free entries
+   * - ``tx_clk``
+     - two synchronizer stages
+     - Gray write pointer from the core side
+   * - ``tx_clk``
+     - read, select and scramble (``smc_lane_transmitter``)
+     - token gives marker then diagnostic word; data entry gives a
+       scrambled data word; empty FIFO gives a skip word; lane CRC one cycle
+       behind the read
+   * - ``tx_clk``
+     - output register at the pins
+     - drives ``tx_data`` on a short clock branch
+
+Response path
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - register, in order
+     - work
+   * - ``rxq_*`` outputs of each lane
+     - deskew FIFO heads, popped on all eight lanes together
+   * - transport register (``smc_rx_align``)
+     - row alignment: a marker on one lane needs markers on all eight,
+       otherwise the top realigns
+   * - frame check stage 1 (``smc_rx_frame_check``)
+     - frame CRC-32, slot selection by tag parity
+   * - frame check stage 2
+     - sequence check, ack and NAK state, peer header fields, reorder-buffer
+       write enables
+   * - reorder-buffer write
+     - by tag, bank by tag bit 0, no staging
+   * - retirement (``smc_ret_issue``, ``smc_ret_result``)
+     - issue in tag order, macro read, registered macro outputs, bank select
+       and head value, sum for a folded request
+   * - output queue (6 entries)
+     - ``pe_rsp_*``; a tag is free again only when its response has left
+
+Lane receive path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - clock
+     - register
+     - work
+   * - ``rx_clk``
+     - input register at the pins
+     - ``rx_data`` straight into a flop
+   * - ``rx_clk``
+     - aligner stages A and B (``smc_lane_rx_aligner``)
+     - exact marker at each of 64 offsets, word at the locked offset, offset
+       of the match
+   * - ``rx_clk``
+     - lock stages B to D (``smc_lane_rx_lock``)
+     - pattern checks within two bits, lock state machine, word kind,
+       descrambler, output register
+   * - ``rx_clk``
+     - parser (``smc_lane_rx_parser``)
+     - drops markers, skips and diagnostic words, checks the lane CRC,
+       writes marker entries (data 0) and data entries
+   * - ``rx_clk`` to core
+     - elastic buffer (8 entries, Gray pointers)
+     - read every cycle an entry is there; never held back
+   * - core
+     - deskew FIFO (``DESKEW_DEPTH`` entries)
+     - seeks a marker after reset, lock, overflow and ``rxq_realign``, then
+       holds words until the top pops all eight lanes together
+   * - core
+     - ``rxq_*`` output registers
+     - popped head entry and ``rxq_level``
+
+Link states
+-----------
+
+* DOWN: the core domain is in reset or ``LINK_ENABLE`` is 0. The link stays
+  DOWN for 512 core cycles after either ends, so the peer can lock and see
+  DOWN headers. In-flight state is flushed while DOWN.
+* TRAIN: markers, tokens and null frames with link state TRAIN. No sequenced
+  frame goes out, and the frame checker does not sequence-check received
+  frames.
+* UP: all eight RX lanes are locked and marker-aligned, the peer's last good
+  header said UP, no realignment is pending and every lane's TX FIFO returns
+  credit.
+
+Any lane loss, a realignment, a peer header without UP, or a lane whose TX FIFO
+has returned no credit for eight cycles (its TX side is in reset) takes the
+link from UP to TRAIN. The first cycle of UP starts a replay of every
+unacknowledged frame.
+
+Reset of each clock domain alone
+--------------------------------
+
+Every domain has its own reset port, synchronized inside the level that owns
+the domain (asynchronous assert, synchronous release). Only the synchronizer
+flops have asynchronous resets. The top passes its raw ``rst_core_n`` to every
+lane, which synchronizes it again, so a lane's core domain may leave reset one
+cycle apart from the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Every transaction in flight is dropped and gets no response.
+       ``pe_req_ready`` and ``pe_rsp_valid`` are 0. The link goes DOWN, then
+       TRAIN. Sequence numbers restart at 0 on both sides, since the device
+       sees our DOWN and TRAIN headers and restarts its numbering. Device
+       memory keeps its contents. The core copy of the configuration returns
+       to reset values and the fabric side sends its registers again.
+   * - ``sdN_rx_rst_n``
+     - Lane N's receiver unlocks, the link leaves UP for TRAIN. When UP again
+       both sides replay every unacknowledged frame, and sequence numbers
+       continue. No transaction is lost or duplicated.
+   * - ``sdN_tx_rst_n``
+     - Lane N's TX FIFO flushes and returns no credit. After eight cycles
+       without credit the link leaves UP, and the rest is as for an RX
+       reset.
+   * - ``ahb_hresetn``
+     - Fabric registers (IRQ status and mask, the fabric copies of CTRL and
+       REPLAY_TIMEOUT, the AHB state) return to reset values. The core keeps
+       its configuration, because configuration crosses by a four-phase
+       handshake whose held data is never reset, and a fabric reset clears
+       only the request. AHB reads return the core's copy.
+
+Each FIFO side learns through a synchronized level that the other side is in
+reset and flushes. No port accepts a transfer while the logic behind it is in
+reset.
+
+Replay
+------
+
+Rules, for each direction:
+
+* Receiver: a frame with a bad CRC, or a sequenced frame ahead of the expected
+  one, sets NAK. A sequenced frame 1 to 64 behind is dropped without NAK. The
+  expected frame is accepted, advances ack and clears NAK. NAK stays set in
+  every header until the expected frame arrives.
+* Header fields (ack, NAK, link state) are taken from every frame with a good
+  CRC, sequenced or not, in order or not.
+* An ack is taken only when it lies between the oldest unacknowledged frame
+  and the next sequence number. The model shows that no other ack occurs.
+* Sender: at most 64 frames unacknowledged (replay buffer index seq[5:0]).
+  Go-back-N from the first unacknowledged frame on a NAK header when it has
+  not replayed for this NAK, when the ack has not moved for ``REPLAY_TIMEOUT``
+  core cycles (default 256) while frames are unacknowledged, and at the first
+  cycle of UP. New frames wait during a replay, while requests keep queuing
+  and folding.
+* NAK episode: a replay started by NAK is not restarted by further NAK headers
+  until a header without NAK is seen. A NAK while nothing is unacknowledged
+  starts nothing and leaves the next NAK free to start a replay.
+* A replayed frame keeps its sequence number and slots and carries the current
+  ack, NAK and link state, with a new CRC. The replay buffer stores bits 479:0
+  of the frame, and the header fields are replaced on the way out.
+* Headers: a header goes out (in a null frame if no command waits) whenever the
+  ack, NAK or link state to send changes, and every 32 core cycles while
+  frames are unacknowledged in either direction. The RTL counts a direction as
+  unacknowledged while it has frames out, tags outstanding, or sent a new ack
+  in the last 128 cycles. Outside UP, headers repeat every 32 cycles.
+* ``REPLAY_TIMEOUT`` = 0 turns the replay timer off. Then a lost last frame is
+  recovered only by a later NAK, so 0 is for tests only.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models check the replay and ordering rules with Rumur
+(``make model``). Each explores every state at the smallest size at which
+requests collide and must finish within five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - model
+     - size and abstraction
+     - checks
+   * - link
+     - Message level. Sequence numbers modulo 8, a window of 2 frames, 2
+       request tags, channels of 2 frames each way, one message a frame.
+       Any frame can arrive with a bad CRC. The link can retrain at any
+       time, which loses every frame in flight and replays from the oldest
+       unacknowledged frame. As in the RTL, a replay runs on from where it
+       started, so frames acknowledged during it are sent again. The replay
+       timer can fire at any time while frames are unacknowledged, which
+       covers every timeout value. The controller can go quiet (offer no
+       more requests) at any time.
+     - Every request and response is delivered exactly once and in order;
+       no ack outside the window; no sequence number outside the window;
+       requests are conserved; the window never overruns; once quiet, the
+       link always drains (no deadlock, no livelock).
+   * - fold
+     - One rule firing per core cycle: input register, allocate stage,
+       in-flight table (the command queue, as in the RTL), frame builder, tag
+       store, reorder buffer and kept head values. Two table entries,
+       two addresses, 2-bit values that wrap, 3 tags; FAA +1, CAS (1, 3),
+       READ. The device executes in the order the builder takes commands.
+       Retirement in tag order, at any later time.
+     - Every result equals request-order execution; memory equals
+       request-order execution when idle; every queued command holds its own
+       entry; every request retires.
+
+Measured with 4 threads on a shared machine: the link model explores
+4,985,876 states in 2 to 3 minutes, and the fold model 994,398 states in under
+2 minutes.
+
+What the models leave out:
+
+* A window of 3 and sequence numbers of 8 bits: the window of 3 takes longer
+  than the five minutes allowed. The link model takes a frame up to the
+  window behind as a duplicate and less than the window ahead as ahead, and
+  any other sequence number is an error. The RTL takes every frame that is
+  not 1 to 64 behind as ahead.
+* Frames lost alone while UP: in this design frames vanish only when the link
+  retrains, and the retrain rule loses every frame in flight.
+* Core reset and the DOWN state, link-state fields, lanes and markers, RMW,
+  byte masks, the replay buffer's memory timing, and the output queue.
+* Timing: the replay timer and the periodic header may fire at any time, so
+  the models show that the rules are safe and can always make progress, not
+  how fast they recover.
+
+Decisions the models fixed (each holds in the RTL unless noted):
+
+#. A replayed frame carries the current header and a new CRC. The link model
+   with stored headers found no safety error at its size (its liveness check
+   did not finish in 10 minutes). We still send the current header: a stored
+   ack can lie any distance behind the current one, and with 8-bit numbers
+   and a 64-frame window an ack 192 or more behind falls inside the window.
+   Stored NAK bits would also start needless replays.
+#. A NAK with nothing unacknowledged does not start or use up a NAK episode.
+#. Every decision of the allocate stage reads the state at the start of the
+   cycle. The one same-cycle path is a fold into the entry that the builder
+   takes in that cycle, whose sum is forwarded to the builder.
+#. An entry that the builder frees in a cycle is not reused in that cycle.
+#. A head's returned value is kept (by entry index) when the head retires, not
+   when its response arrives. An entry is reused only after the builder took
+   its command, so every request folded into it has a lower tag than the next
+   user of the entry, and retirement in tag order reads the right value.
+#. A duplicate frame (behind the expected one) should make a header owed.
+   Without this the link does not drain: if the controller's last ack header
+   is corrupted and the controller then goes quiet, the device replays its
+   unacknowledged response frames every timeout, and the controller drops
+   each as a duplicate without sending a header. The RTL does not yet owe a
+   header on a duplicate. It repeats a new ack every 32 cycles for 128
+   cycles, which covers the case unless all of those headers are lost.
+
+Counterexamples found and the bench cases that repeat them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - model
+     - counterexample
+     - bench case
+   * - fold, builder takes the operand before the fold
+     - Cycle 1: FAA(A,+1) enters the input register. Cycle 2: it takes
+       entry 0 (sum 1) while a second FAA(A,+1) enters. Cycle 3: the second
+       FAA folds (sum 2) while the builder takes entry 0 and sends +1. Both
+       retire with 0 and 1, memory ends at 1 instead of 2.
+     - ``smc_top bench run test=atomics``, back-to-back FAAs at every offset
+       to the frame build
+   * - fold, a READ does not close the entry
+     - FAA(A,+1), READ(A), FAA(A,+1) on consecutive cycles with the builder
+       stalled. The second FAA folds into the first entry (sum 2), and the
+       builder sends FAA +2 then READ. The READ returns 2 instead of 1.
+     - ``smc_top bench run test=atomics``, FAA, CAS, FAA to one word
+   * - link, a duplicate owes no header
+     - The controller sends requests 0 and 1, the device answers both, and
+       the controller accepts both responses. The null frame that carries
+       the controller's new ack is corrupted, and the controller has no more
+       requests. The device replays responses 0 and 1 on every timeout, and
+       the controller drops them as duplicates and stays silent. The link never
+       drains.
+     - planned: ``smc_top bench run test=rx_replay``, corrupt every header
+       carrying the controller's last ack on an idle link and check that the
+       device's replays stop
+
+In-flight table and folding
+---------------------------
+
+The in-flight table is the command queue between the allocate stage and the
+frame builder (``smc_top_inflight``). It has 16 entries. Every request that
+does not fold takes an entry, from the allocate stage until the frame builder
+takes its command. This departs from the plan, in which only atomics took an
+entry: one queue for all commands keeps the order of commands and the table in
+one structure, and the 16 entries still cover a full round of frame building.
+Only a fetch-and-add entry is open to folds.
+
+* Every request compares its address with the open entries, one cycle ahead
+  of the allocate stage, with the entry written at the same edge forwarded.
+* A fetch-and-add that matches an open entry folds into it: a one-hot select
+  of the matched entry and a 64-bit add of its operand into the entry's
+  operand, in one cycle. Back-to-back folds work. The request keeps its own
+  tag. Its record has folded = 1, the entry index and the entry's operand
+  before this fold (the sum ahead of it). It sends no command.
+* Any other request to the address of an open entry closes that entry to
+  folds, so no fold passes another request to its address.
+* The builder takes commands from the head of the queue. The entry closes in
+  the cycle the builder takes it, and the builder takes the operand after that
+  cycle's fold.
+* A head (a fetch-and-add that took an entry) has ``head`` = 1 in its record.
+  When it retires, its returned value is kept by entry index. A folded request
+  retires with result = kept value + its sum ahead. It has no response of its
+  own and is complete as soon as its record is written.
+* When the table is full, the next request that needs an entry holds the
+  allocate stage, ``pe_req_ready`` falls, and nothing passes it. A
+  fetch-and-add that folds needs no entry and passes a full table.
+* When all 256 tags are in use, the allocate stage holds in the same way.
+
+The fold loop is the one path with a 64-bit add and other logic in one cycle:
+the operand of the matched entry is selected a cycle ahead, so the loop is the
+add, the write back and the forward of the sum to the next request.
+
+Memories and wrappers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - function
+     - macro (wrapper)
+     - count
+     - organization
+   * - replay buffer
+     - ``fakeram7_64x256`` (``smc_ram_64x256``)
+     - 2
+     - 64 frames x 480 bits, frame bits 255:0 west, 479:256 east; write on
+       send, read on replay
+   * - tag store
+     - ``fakeregfile_128x64`` (``smc_regfile_128x64``)
+     - 4
+     - 256 tags x 128 bits; bank by tag bit 0, half by bit position; write at
+       allocation, read at retirement
+   * - reorder buffer
+     - ``fakeregfile_128x64`` (``smc_regfile_128x64``)
+     - 2
+     - 256 tags x 64 bits of result; bank by tag bit 0; write at arrival, read
+       at retirement
+
+Both ports of the register files run on ``clk_core``. The access time is about
+220 ps, so every macro output is registered before further logic. Clock gates
+(``smc_clock_gate``, SE pin on ``scan_en``) serve wide storage with one gate
+per entry or field group. Synchronizers are ``smc_sync2`` and
+``smc_reset_sync``.
+
+Floorplan
+---------
+
+Lane partition:
+
+* Width 40.5 um, fixed by the row. The height is set from the cell area after
+  the scan swap at 58% utilization, in pairs of rows, plus one empty row at the
+  north and south edges for the outer supply rails. The first plan was about
+  108 um for about 2,500 um2 of cells. The flow sets the height from the
+  synthesized area.
+* SerDes pins on the south edge, RX on the west half, TX on the east half.
+  ``rxq_*``, ``txq_*``, ``ln_*``, ``clk_core``, resets and scan on the north
+  edge. TX output flops stand in a row at the south edge, RX input flops at
+  their pins.
+* Routing on M1 to M6.
+
+Row and top region:
+
+* Eight lanes along the south edge, west to east, flush with the south core
+  edge, 8 um channels (limit 10 um): 8 x 40.5 + 7 x 8 = 380 um. Lane origins
+  are on a 0.432 um grid so that every copy's pins are on the same tracks. The
+  channels carry routing and buffers only.
+* Replay macros side by side at the centre, on a transport strip just north of
+  the row, pins facing each other across a 30.24 um gap that holds the frame
+  builder, the frame CRC and the clock trunk.
+* Tag-store and reorder-buffer macros flush with the north core edge, beside
+  the replay macros: tag store west (request side), reorder buffer east
+  (response side), 2.16 um halos.
+* ``pe_req_*`` on the north edge west of the tag store, ``pe_rsp_*`` east of
+  the reorder buffer, ``clk_core`` and ``rst_core_n`` at the north edge
+  centre, AHB and ``clk_fab`` on the west edge above the row, scan pins above
+  their chains.
+* Each top SerDes port is on the south die edge straight below the lane pin it
+  connects to.
+* Top routing on M1 to M7, while M8 and M9 carry power. Plan die about 385 x 175 um.
+
+Clocking
+--------
+
+``clk_core`` enters at the north edge centre. A buffered trunk runs down the gap
+between the replay macros to the row, and a spine runs along the lanes' north
+edges, tapping each lane's ``clk_core`` pin and the top's clusters. Both
+corridors are reserved during placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - tree
+     - limit
+     - plan
+     - split
+   * - ``clk_core`` insertion
+     - 595 ps
+     - 550 ps
+     - partition tree about 150 ps; top trunk and spine to the partition
+       pins about 400 ps; the top's own clusters balanced to the partitions'
+       latency from their timing views
+   * - ``clk_core`` skew
+     - 100 ps
+     - 80 ps
+     - across the top and all eight partitions
+   * - lane clock insertion
+     - 350 ps
+     - 300 ps
+     - from the partition pin; TX output flops on a short branch (target
+       200 ps)
+   * - lane clock skew
+     - 80 ps
+     - 60 ps
+     - within a partition
+
+Budgets hold at SS, 0.63 V and 100 C with 5% OCV, a setup uncertainty of 3% of
+the period and a hold uncertainty of 10 ps:
+
+* TX launch: the data must leave 832 ps before the next edge at the pin, so
+  1280 - 832 - 38.4 (3%) = 409.6 ps, about 410 ps, remain for clock insertion,
+  clock-to-output and the output wire. Plan: 200 ps insertion, about 60 ps
+  clock-to-output, the rest for the wire from a flop at the pin.
+* RX capture: data arrives 832 ps after the clock at the pin, so
+  1279.872 - 832 - 38.4 = 409.5 ps remain for the input wire and setup, plus
+  the capture flop's clock insertion. Hold allows any insertion below about
+  800 ps.
+* Packet-engine inputs: 1250 - 560 - 37.5 = 652.5 ps from the pin to the input
+  register, against the mean clock arrival at the registers.
+* Packet-engine outputs: 1250 - 625 - 37.5 = 587.5 ps from the output
+  register's clock to the pin, against the same mean arrival.
+* AHB: 2500 - 1000 - 75 = 1425 ps each way.
+* Lane to top: the ``rxq_*`` and ``txq_credit`` outputs are flops, captured by
+  the top's transport register at the row's middle. The farthest lane is
+  about 190 um away, which fits in one cycle after 100 ps of skew (*plan*).
+* Crossings: ``set_max_delay -ignore_clock_latency`` of 600 ps and
+  ``set_false_path -hold`` on every crossing. Gray-pointer bits land within
+  150 ps of each other.
+
+Power
+-----
+
+* Partition: followpin rails, M5 and M6 straps, supply pins on M6, nothing
+  above M6.
+* Top: M7 straps joining the partitions' M6 pins, and an M8 and M9 mesh. The
+  top's supply pins are its M9 straps.
+* Static IR budget 3% per rail, shared because the drops add: 1% inside a
+  partition (6.3 mV at 0.63 V) and 2% at the top (12.6 mV).
+* Macro power: 8 mW per ``fakeram7_64x256``, 3 mW per ``fakeregfile_128x64``.
+
+Vt policy
+---------
+
+LVT first: flops and clock buffers are LVT. SLVT is used for the fast logic
+where timing needs it, capped at 25% of cells. No RVT is needed.
+
+Scan
+----
+
+* Shift mode: every clock port carries a 10 ns clock, ``scan_en`` = 1,
+  ``test_mode`` = 1.
+* One chain per clock domain per partition: lane N uses ``scan_in`` bits 3N to
+  3N+2 (core, RX, TX). Bits 24 to 30 are the top's core-domain chains and bit
+  31 the fabric chain.
+* Chains never mix clock domains, so no lockup latches are needed. Flops are
+  swapped to scan flops and chains are stitched after placement by location.
+  No chain ends on a synchronizer's first stage.
+* In RTL, ``scan_out`` is 0 and ``scan_in`` is unread.
+
+Deskew tolerance
+----------------
+
+The rated lane-to-lane skew tolerance is
+
+  tolerance = (``DESKEW_DEPTH`` - J) x 1.28 ns
+
+where J is the number of deskew FIFO entries taken by other causes than skew:
+skip words on one lane and not another, elastic-buffer bubbles, and the pop
+loop through the registered ``rxq_*`` interface (two cycles from a push to its
+pop).
+
+* J = *value to be derived from the RTL* (``smc_lane_deskew_fifo``,
+  ``smc_rx_align``).
+* ``DESKEW_DEPTH`` = 24 (range 8 to 24), so 30.72 ns before J. Trial
+  synthesis gave 12,122, 13,856 and 15,680 cells a lane at depths 8, 16 and
+  24, and 35,638 cells at the top, so the whole design has 132,614, 146,486
+  and 161,078 instances. A depth of 24 is nearest to the 187,000 of the
+  requirements.
+  Throughput does not depend on the depth.
+* The requirements' 20 ns at 16 words was the planning figure; 16 words hold
+  20.48 ns before J.
+* The 40,000-cycle run uses the rated tolerance, and a run at the rating plus
+  one word must fail to align.
+
+Latency
+-------
+
+A request passes from ``pe_req_*`` to the TX lane pins in at most 13 cycles,
+core and lane cycles alike. On an idle link:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - cycle
+     - clock
+     - stage
+   * - 1
+     - core
+     - input register
+   * - 2
+     - core
+     - allocate and match
+   * - 3
+     - core
+     - frame register
+   * - 4
+     - core
+     - CRC register and replay-buffer write
+   * - 5
+     - core
+     - transport register
+   * - 6
+     - core
+     - TX FIFO write
+   * - 7
+     - lane
+     - first synchronizer stage of the write pointer
+   * - 8
+     - lane
+     - second synchronizer stage
+   * - 9
+     - lane
+     - read, select and scramble
+   * - 10
+     - lane
+     - output register at the pins
+
+Worst case, with a marker and a diagnostic word ahead of the first data word:
+5 x 1.25 (core edges after the accepting one) + 0.6 (write pointer to the
+first synchronizer stage) + 1.28 (phase to the next ``tx_clk`` edge) + 3 x 1.28
+(two synchronizer stages and the read stage) + 2 x 1.28 (marker and
+diagnostic word) = 14.5 ns = 12 lane cycles (*plan*). The bench reports the
+measured figure as ``tx_latency_cycles``. Waiting behind a replay, a full
+window or a full TX FIFO is queueing, not latency.
