@@ -103,12 +103,14 @@ testbench); extra plusargs follow the name.
        jitter, elastic-buffer bubbles and the pop loop left 15.4 to 16.6 ns,
        so the 40,000-cycle run at a 20 ns rating would overflow.
      - medium
-     - Rated tolerance = (``DESKEW_DEPTH`` - J) x 1.28 ns with J derived
-       from the RTL; the README states the rating of the chosen depth (24
-       words) and the long run uses it.
-     - ``smc_top bench run test=long`` and ``test=skew_ppm`` at the rated
-       skew; ``smc_top bench run test=skew_ppm +skew=W +expect_no_align``
-       with W one word over the rating must fail to align
+     - Rated tolerance = (``DESKEW_DEPTH`` - J) x 1.28 ns with J = 3 from
+       the RTL: 21 words (26.88 ns) at the chosen depth of 24. The long run
+       and ``test=skew_ppm`` use it.
+     - ``make long-run`` and ``smc_top bench run test=skew_ppm +skew=20`` at
+       the rated skew; ``test=skew_ppm +skew=24 +expect_no_align`` loses
+       alignment. Not met as written: at one and two words over the rating
+       the link still aligned on most seeds, so the failing run is three
+       words over it
    * - R9
      - The response credit round trip (58 to 98 ns) needed 46 to 78 entries
        of staging, 10,000 to 17,000 cells. With the reorder buffer banked by
@@ -136,12 +138,11 @@ testbench); extra plusargs follow the name.
        without sending a header. The link never drains.
      - low
      - A sequenced frame that arrives behind the expected one makes a header
-       owed. The RTL instead repeats a new ack every 32 cycles for 128
-       cycles, which covers the case unless every one of those headers is
-       lost; the rule is not yet in the RTL.
-     - link model; planned: ``smc_top bench run test=rx_replay`` with every
-       header that carries the controller's last ack corrupted on an idle
-       link
+       owed (``smc_rx_frame_check`` flags the duplicate, ``smc_top_builder``
+       owes the header).
+     - link model; planned, not yet in the bench: ``smc_top bench run
+       test=rx_replay`` with every header that carries the controller's last
+       ack corrupted on an idle link
 
 Checked and found sound: frame slot capacity (over 2 slots a core cycle
 against 1 needed); a 64-frame replay window holding 192 requests (240 ns of

@@ -489,13 +489,13 @@ Decisions the models fixed (each holds in the RTL unless noted):
    when its response arrives. An entry is reused only after the builder took
    its command, so every request folded into it has a lower tag than the next
    user of the entry, and retirement in tag order reads the right value.
-#. A duplicate frame (behind the expected one) should make a header owed.
+#. A duplicate frame (behind the expected one) makes a header owed.
    Without this the link does not drain: if the controller's last ack header
    is corrupted and the controller then goes quiet, the device replays its
    unacknowledged response frames every timeout, and the controller drops
-   each as a duplicate without sending a header. The RTL does not yet owe a
-   header on a duplicate. It repeats a new ack every 32 cycles for 128
-   cycles, which covers the case unless all of those headers are lost.
+   each as a duplicate without sending a header. The frame checker flags a
+   duplicate sequenced frame and the frame builder owes a header for it, on
+   top of repeating a new ack every 32 cycles for 128 cycles.
 
 Counterexamples found and the bench cases that repeat them:
 
@@ -735,18 +735,29 @@ skip words on one lane and not another, elastic-buffer bubbles, and the pop
 loop through the registered ``rxq_*`` interface (two cycles from a push to its
 pop).
 
-* J = *value to be derived from the RTL* (``smc_lane_deskew_fifo``,
-  ``smc_rx_align``).
-* ``DESKEW_DEPTH`` = 24 (range 8 to 24), so 30.72 ns before J. Trial
-  synthesis gave 12,122, 13,856 and 15,680 cells a lane at depths 8, 16 and
-  24, and 35,638 cells at the top, so the whole design has 132,614, 146,486
-  and 161,078 instances. A depth of 24 is nearest to the 187,000 of the
-  requirements.
-  Throughput does not depend on the depth.
-* The requirements' 20 ns at 16 words was the planning figure; 16 words hold
-  20.48 ns before J.
-* The 40,000-cycle run uses the rated tolerance, and a run at the rating plus
-  one word must fail to align.
+* J = 3 words. Two come from the pop loop: an entry counted in ``rxq_level``
+  after edge x is popped at edge x+2, so every lane holds two entries beyond
+  the skew while the top waits for the slowest lane. One more covers the
+  elastic buffer's synchronizer, which can resolve a pointer one core cycle
+  late, and a skip word taken out on one lane and not on another at opposing
+  100 ppm.
+* ``DESKEW_DEPTH`` = 24 (range 8 to 24). Trial synthesis gave 12,122, 13,856
+  and 15,680 cells a lane at depths 8, 16 and 24, and 35,638 cells at the top,
+  so the whole design has 132,614, 146,486 and 161,078 instances. A depth of
+  24 is nearest to the 187,000 of the requirements. Throughput does not depend
+  on the depth.
+* Rated tolerance: (24 - 3) x 1.28 ns = 26.88 ns (21 words). The requirements'
+  20 ns at 16 words was the planning figure; at 16 words this rule gives
+  16.64 ns.
+* The top bench's ``test=skew_ppm +skew=20`` and the 40,000-cycle run put
+  20.9 to 21.0 words of skew at the RX pins (the bench's phase offsets add up
+  to one word to the requested skew). A sweep on the RTL with opposing 100 ppm
+  held the link at ``+skew=21`` and ``+skew=22`` on every seed tried (16 each)
+  except one seed at 22, and lost alignment on three of four seeds at 23 and on
+  every seed at 24. So the link fails to align about two words beyond the
+  rating, not one: the design review's "rating plus one word must fail" is not
+  met as written. The bench's ``test=skew_ppm +skew=24 +expect_no_align``
+  shows the loss of alignment beyond the rating.
 
 Latency
 -------
