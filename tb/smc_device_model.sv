@@ -196,6 +196,67 @@ module smc_device_model (
     end
   end
 
+  // Replay bursts on the controller's lanes, seen in lane 0's words (each carries a frame header).
+  // A replayed frame is a sequenced frame behind the next new sequence number, and a burst is a run
+  // of replayed frames with consecutive sequence numbers. Bursts count only while the bench measures.
+  bit         burst_measure = 1'b0;
+  logic [7:0] header_next_new = 8'd0;
+  int         burst_frames = 0;
+  logic [7:0] burst_last_seq = 8'd0;
+  longint     burst_first_ps = 0;
+  longint     burst_last_ps = 0;
+  int         burst_count = 0;                // bursts of at least burst_min_frames frames
+  int         burst_min_frames = 32;
+  int         burst_slowest_ps = 0;           // largest mean launch spacing of those bursts
+  int         burst_slowest_frames = 0;
+
+  function automatic void close_burst();
+    int spacing_ps;
+    if (burst_measure && burst_frames >= burst_min_frames) begin
+      spacing_ps = int'((burst_last_ps - burst_first_ps) / (burst_frames - 1));
+      burst_count++;
+      if (spacing_ps > burst_slowest_ps) begin
+        burst_slowest_ps = spacing_ps;
+        burst_slowest_frames = burst_frames;
+      end
+      if (debug_findings)
+        $display("%0d ps: replay burst of %0d frames, %0d ps apart", now_ps(), burst_frames, spacing_ps);
+    end
+    burst_frames = 0;
+  endfunction
+
+  function automatic void note_header(logic [63:0] header, longint launch_ps);
+    logic [7:0] seq;
+    logic [7:0] behind;
+    seq = header[15:8];
+    behind = header_next_new - seq;
+    if (header[26:25] == LINK_DOWN) begin
+      close_burst();
+      header_next_new = 8'd0;
+      return;
+    end
+    if (!header[0])
+      return;
+    if (seq == header_next_new) begin
+      close_burst();
+      header_next_new++;
+      return;
+    end
+    if (behind == 0 || behind > 64) begin
+      close_burst();
+      return;
+    end
+    if (burst_frames > 0 && seq == burst_last_seq + 8'd1) begin
+      burst_frames++;
+    end else begin
+      close_burst();
+      burst_frames = 1;
+      burst_first_ps = launch_ps;
+    end
+    burst_last_seq = seq;
+    burst_last_ps = launch_ps;
+  endfunction
+
   task automatic receive_word(int lane, logic [63:0] word, longint launch_ps);
     lane_entry_t entry;
     bit is_marker;
@@ -242,6 +303,8 @@ module smc_device_model (
       entry.launch_ps = launch_ps;
       in_crc[lane] = crc32_word(in_crc[lane], entry.data);
       in_queue[lane].push_back(entry);
+      if (lane == 0)
+        note_header(entry.data, launch_ps);
     end
 
     // Lock is lost after 160 words without a marker

@@ -663,7 +663,9 @@ module smc_top_tb;
     drain();
 
     // A device that stops acknowledging fills the replay window and stalls the frame builder, so that
-    // requests queue: folds, closes, and a full in-flight table that holds the next atomic
+    // requests queue: folds, closes, and a full in-flight table that holds the next atomic. The replay
+    // timer then resends the full window, which is measured below.
+    u_device.burst_measure = 1'b1;
     for (int round = 0; round < 2; round++) begin
       u_device.hold_receive = 1'b1;
       u_device.check_timers = 1'b0;
@@ -720,6 +722,17 @@ module smc_top_tb;
       u_device.check_timers = 1'b1;
       resume_checks();
     end
+
+    // A replay sends its frames as fast as the TX FIFO credit loop allows (8 entries a loop): a replay of
+    // the full window must average at least 0.52 frames a core cycle at the TX pins, markers included
+    u_device.burst_measure = 1'b0;
+    $display("replays of %0d frames or more: %0d, slowest %0d ps a frame (%0d frames)", u_device.burst_min_frames,
+             u_device.burst_count, u_device.burst_slowest_ps, u_device.burst_slowest_frames);
+    if (u_device.burst_count == 0)
+      fail("the stalled device caused no replay of a full window");
+    if (u_device.burst_slowest_ps > 2400)
+      fail($sformatf("a replay of %0d frames left %0d ps a frame apart, more than 2,400 ps",
+                     u_device.burst_slowest_frames, u_device.burst_slowest_ps));
 
     // Atomic-heavy stream on four words, one request a cycle
     stream_kind = 1;
