@@ -1,0 +1,93 @@
+# INPUTS
+# The lane enters as its placed abstract and its Liberty views. LANE_POWER_MW, the power of one lane from
+# its own power run, is needed by the IR drop report only.
+OPENROAD ?= openroad
+NUM_CORES ?= 4
+
+TOP_DIR := build/smc_top
+TOP_FLOW := flow/smc_top
+TOP_COMMON := $(wildcard flow/common/*.tcl flow/common/*.py)
+TOP_NETLIST ?= build/synth-top/1_synth.v
+TOP_SDC ?= constraints/smc_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/smc_top.shift.sdc
+LANE_VIEWS ?= build/smc_lane/views
+LANE_LEF ?= $(LANE_VIEWS)/smc_lane.lef
+LANE_LIB_SLOW ?= $(LANE_VIEWS)/smc_lane_slow.lib
+LANE_POWER_MW ?=
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+TOP_MACRO_SLOW_LIBS := $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC LANE_LEF LANE_LIB_SLOW LANE_POWER_MW TOP_MACRO_LEFS TOP_MACRO_SLOW_LIBS
+
+# STAGES
+# Each stage reads the database of the one before and writes its own under build/smc_top.
+# One OpenROAD session a stage: $(call top_stage,script,input database,output database,log name,more settings)
+top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
+  TOP_IN=$(2) TOP_OUT=$(3) TOP_REPORTS=$(TOP_DIR)/reports $(5) \
+  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/$(1) > $(TOP_DIR)/logs/$(4).log 2>&1 || \
+  { tail -20 $(TOP_DIR)/logs/$(4).log; exit 1; }
+
+.PHONY: top-floorplan top-pdn top-place top-report top-ir top-picture top-check top-clean
+
+top-floorplan: $(TOP_DIR)/1_4_tapcell.odb
+top-pdn: $(TOP_DIR)/2_2_pins.odb
+top-place: $(TOP_DIR)/3_3_place.odb
+top-report: $(TOP_DIR)/reports/3_place_timing_func.rpt $(TOP_DIR)/reports/3_place_timing_shift.rpt
+top-ir: $(TOP_DIR)/reports/3_place_ir.rpt
+top-picture: $(TOP_DIR)/reports/3_place.png
+
+# FLOORPLAN
+$(TOP_DIR)/1_1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
+	$(call top_stage,floorplan.tcl,,$@,1_1_floorplan)
+
+$(TOP_DIR)/1_2_partitions.odb: $(TOP_DIR)/1_1_floorplan.odb $(TOP_FLOW)/partitions.tcl
+	$(call top_stage,partitions.tcl,$<,$@,1_2_partitions)
+
+$(TOP_DIR)/1_3_macros.odb: $(TOP_DIR)/1_2_partitions.odb $(TOP_FLOW)/macros.tcl
+	$(call top_stage,macros.tcl,$<,$@,1_3_macros)
+
+$(TOP_DIR)/1_4_tapcell.odb: $(TOP_DIR)/1_3_macros.odb $(TOP_FLOW)/tapcell.tcl
+	$(call top_stage,tapcell.tcl,$<,$@,1_4_tapcell)
+
+# POWER GRID AND PINS
+# Pins come after the grid, so that those on the north, west and east edges avoid the supply straps.
+$(TOP_DIR)/2_1_pdn.odb: $(TOP_DIR)/1_4_tapcell.odb $(TOP_FLOW)/pdn.tcl
+	$(call top_stage,pdn.tcl,$<,$@,2_1_pdn)
+
+$(TOP_DIR)/2_2_pins.odb: $(TOP_DIR)/2_1_pdn.odb $(TOP_FLOW)/pins.tcl $(TOP_COMMON)
+	$(call top_stage,pins.tcl,$<,$@,2_2_pins)
+
+# PLACEMENT
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_2_pins.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/load_timing.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call top_stage,global_place.tcl,$<,$@,3_1_global)
+
+$(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global.odb $(TOP_FLOW)/scan.tcl $(TOP_COMMON)
+	$(call top_stage,scan.tcl,$<,$@,3_2_scan)
+
+$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_2_scan.odb $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/load_timing.tcl $(TOP_SDC)
+	$(call top_stage,detail_place.tcl,$<,$@,3_3_place)
+
+# REPORTS
+# Timing in each mode, from its own SDC
+$(TOP_DIR)/reports/3_place_timing_func.rpt: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/report_timing.tcl $(TOP_FLOW)/load_timing.tcl $(TOP_SDC)
+	$(call top_stage,report_timing.tcl,$<,,3_place_timing_func,TOP_MODE=func)
+
+$(TOP_DIR)/reports/3_place_timing_shift.rpt: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/report_timing.tcl $(TOP_FLOW)/load_timing.tcl $(TOP_SHIFT_SDC)
+	$(call top_stage,report_timing.tcl,$<,,3_place_timing_shift,TOP_MODE=shift TOP_SDC=$(TOP_SHIFT_SDC))
+
+$(TOP_DIR)/reports/3_place_ir.rpt: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/ir.tcl $(TOP_FLOW)/load_timing.tcl
+	$(call top_stage,ir.tcl,$<,,3_place_ir)
+
+$(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/picture.tcl $(TOP_COMMON)
+	$(call top_stage,picture.tcl,$<,,3_place_picture)
+
+top-clean:
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/logs $(TOP_DIR)/reports
+
+# FLOORPLAN CHECK
+# Lanes, channels, SRAM orientation and clearance, pin sides, keep-outs, scan ports and utilization of the
+# placed top.
+top-check: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/check_floorplan.tcl
+	TOP_IN=$< $(OPENROAD) -no_init -exit $(TOP_FLOW)/check_floorplan.tcl
