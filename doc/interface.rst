@@ -604,7 +604,12 @@ Resets
      - Lane N stops, STATUS shows the link in TRAIN (and lane N unlocked for
        an RX reset), IRQ_STATUS[0] sets. Requests are still accepted while
        tags and table entries last. After the link is UP again every
-       transaction completes once, in order.
+       transaction completes once, in order. A TX reset must be held for at
+       least 8 core cycles for the link to leave UP: the top sees a TX reset
+       only as a lane whose credit stays 0 for 8 cycles. A shorter TX reset
+       pulse (seen with pulses of 0.3 to 5 ns) flushes the lane's TX FIFO
+       without the link leaving UP or IRQ_STATUS[0] setting; the device then
+       realigns and the NAK replay recovers every transaction.
    * - ``ahb_hresetn``
      - ``ahb_hreadyout`` = 1 and no transfer is taken while low. IRQ_STATUS,
        IRQ_MASK and ``ahb_irq`` return to 0. The core keeps its

@@ -58,8 +58,10 @@ toggles with held data for status and configuration.
 One request and one response can pass each core cycle (800 M transactions/s).
 A frame carries up to three slots, and the eight lanes carry one frame every
 1.28 ns, so the link offers about 2.8 slots a core cycle after markers and
-diagnostic words, against the one needed. The credit loop of the TX FIFO (about 10 core cycles, 8 entries) lets
-the top write about 0.8 frames a core cycle, 2.4 slots.
+diagnostic words, against the one needed. The credit loop of the TX FIFO (8 entries) was planned at about 10 core
+cycles, 0.8 frames a core cycle. As built it is about 14 cycles: a replay of
+the full window leaves at 2,133 to 2,173 ps a frame, 0.58 frames a core cycle
+or 1.7 slots, still well above the one slot needed (top bench, atomics run).
 
 Lane words and metaframes
 -------------------------
