@@ -14,7 +14,7 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD_STAGE = openroad -threads 4 -no_init -no_splash -exit
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place
 
 # SYNTHESIS
 lane-synth: $(LANE_BUILD)/1_synth.v
@@ -66,11 +66,3 @@ $(LANE_BUILD)/reports/3_place_setup.txt: $(LANE_BUILD)/3_place.odb flow/smc_lane
 	rm -f $(LANE_BUILD)/reports/3_place_paths.txt
 	$(OPENROAD_STAGE) -log $(LANE_BUILD)/logs/3_6_report_place.log flow/smc_lane/report_place.tcl
 
-# VIEWS
-# A Liberty view for each corner, each written in a session of its own, and the LEF abstract
-lane-abstract: $(LANE_BUILD)/views/smc_lane.lef
-
-$(LANE_BUILD)/views/smc_lane.lef: $(LANE_BUILD)/3_place.odb $(LANE_SDC) flow/smc_lane/abstract.tcl
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD_STAGE) -log $(LANE_BUILD)/logs/3_7_abstract_$$corner.log flow/smc_lane/abstract.tcl || exit 1; \
-	done

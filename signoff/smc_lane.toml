@@ -37,10 +37,15 @@ against = "mean"
 
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains stitched after placement, with a buffer at each scan output; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's fixed port list; the lane's scan needs scan_en only"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,5 @@
 source flow/smc_lane/corners.tcl
-source flow/smc_lane/stage_report.tcl
+source flow/smc_lane/stage_common.tcl
 
 read_db $build_dir/3_place.odb
 apply_design_settings

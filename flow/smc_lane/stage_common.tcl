@@ -67,3 +67,29 @@ proc report_stage {report_file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
   report_cell_summary [file rootname $report_file]_cells.txt
 }
+
+# Setup at the slow corner and hold at the fast one, against the functional constraints. Hold gets 5 ps of
+# margin for the few ps by which flat timing of the top reads it worse. The scan connections from QN to SI
+# are repaired apart, with the smaller margin given: their hold slack is 0 to 8 ps at the fast corner, so
+# 5 ps would put a buffer on most of the 3,800 of them. Their hold check does not depend on the scan
+# enable, so the functional constraints time them too.
+proc repair_setup_and_hold {scan_hold_margin} {
+  repair_design
+  repair_timing -setup -setup_margin 10
+
+  set scan_flops [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin 5 -setup_margin 10
+  unset_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $scan_hold_margin -setup_margin 10
+}
+
+# The functional constraints on a built tree. The core ports are timed from the register at the mean
+# clock arrival, so the SDC is read with the parasitics in place, and the parasitics are estimated again
+# after its loads.
+proc read_constraints_on_tree {parasitics} {
+  estimate_parasitics $parasitics
+  set ::clock_tree_built 1
+  read_sdc constraints/smc_lane.func.sdc
+  estimate_parasitics $parasitics
+}

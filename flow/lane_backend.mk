@@ -1,0 +1,89 @@
+# Lane partition (smc_lane): clock tree, routing, the final layout and the hand-off views, then sign-off.
+# Included by the root Makefile after flow/lane.mk, whose LANE_BUILD and LANE_SDC it uses.
+
+LANE_BACKEND_THREADS ?= 8
+LANE_BACKEND_COMMON := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/common/settings.tcl \
+                       flow/common/reports.tcl
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_CORNERS := slow typical fast
+
+OPENROAD_BACKEND = LANE_BUILD=$(LANE_BUILD) openroad -threads $(LANE_BACKEND_THREADS) -no_init -no_splash -exit
+
+.PHONY: lane-cts lane-route lane-final lane-views lane-signoff
+
+# CLOCK TREE
+lane-cts: $(LANE_BUILD)/4_cts.odb
+
+$(LANE_BUILD)/4_1_tree.odb: $(LANE_BUILD)/3_place.odb $(LANE_SDC) flow/smc_lane/cts.tcl $(LANE_BACKEND_COMMON)
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/4_1_tree.log flow/smc_lane/cts.tcl
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_1_tree.odb flow/smc_lane/cts_repair.tcl
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/4_2_repair.log flow/smc_lane/cts_repair.tcl
+
+# ROUTING
+lane-route: $(LANE_BUILD)/5_route.odb
+
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/smc_lane/route.tcl
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_1_grt.log flow/smc_lane/route.tcl
+
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/smc_lane/detail_route.tcl
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_2_route.log flow/smc_lane/detail_route.tcl
+
+# ECO ON THE ROUTED LANE
+# Hold at the fast corner on extracted wires, the shift mode's hold at the RX pins and the scan output
+# buffers, with the changed nets routed again. Not yet part of the chain to the final layout: its
+# detailed routing stops on nets whose pins the repair moved.
+.PHONY: lane-eco
+lane-eco: $(LANE_BUILD)/5_3_eco.odb
+
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco.tcl
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_3_eco.log flow/smc_lane/eco.tcl
+
+# FINAL LAYOUT
+# Fill, the final database, DEF, netlist and SPEF, then the GDS from the DEF and the kit's cell layouts
+lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/finish.tcl
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/6_1_finish.log flow/smc_lane/finish.tcl
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/smc_lane/stream.py
+	$(PYTHON_EXE) flow/smc_lane/stream.py smc_lane $(LANE_BUILD)/6_final.def $@ > $(LANE_BUILD)/logs/6_2_stream.log
+
+$(LANE_BUILD)/6_final.png: $(LANE_BUILD)/6_final.gds flow/smc_lane/picture.py
+	$(PYTHON_EXE) flow/smc_lane/picture.py smc_lane $< $@ 400
+
+# HAND-OFF VIEWS
+# A Liberty view for each corner, each written in a session of its own, the abstract LEF, and copies of
+# the GDS, netlist, SPEF and the constraints of both modes
+lane-views: $(LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/smc_lane_$(corner).lib) \
+            $(LANE_VIEWS)/smc_lane.gds $(LANE_VIEWS)/smc_lane.v $(LANE_VIEWS)/smc_lane.spef \
+            $(LANE_VIEWS)/smc_lane.func.sdc $(LANE_VIEWS)/smc_lane.shift.sdc
+
+$(LANE_VIEWS)/smc_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_SDC) flow/smc_lane/views.tcl
+	mkdir -p $(LANE_VIEWS)
+	VIEW_CORNER=$* $(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/7_views_$*.log flow/smc_lane/views.tcl
+
+# This rule replaces the placement-stage abstract of flow/lane.mk once the routed lane exists
+$(LANE_VIEWS)/smc_lane.lef: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_VIEWS)
+	cp $(LANE_BUILD)/6_final.lef $@
+
+$(LANE_VIEWS)/smc_lane.gds: $(LANE_BUILD)/6_final.gds
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE_VIEWS)/smc_lane.v: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_VIEWS)
+	cp $(LANE_BUILD)/6_final.v $@
+
+$(LANE_VIEWS)/smc_lane.spef: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_VIEWS)
+	cp $(LANE_BUILD)/6_final.spef $@
+
+$(LANE_VIEWS)/smc_lane.%.sdc: constraints/smc_lane.%.sdc
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+# SIGN-OFF
+lane-signoff: $(LANE_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/smc_lane.toml -j $(LANE_BACKEND_THREADS)
