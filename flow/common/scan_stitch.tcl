@@ -23,14 +23,15 @@ dict for {root flops} $domains {
 }
 
 # SYNCHRONIZER PAIRS
-# A first stage takes its D from a flop of another clock; its second stage is the flop that its QN reaches.
-# The pair stays together in the chain, so that the first stage feeds only the second and no chain ends on it.
+# A first stage is the stage1 flop of a two-flop synchronizer (smc_sync2); its second stage is the flop that
+# its QN reaches. The pair stays together in the chain, so that the first stage feeds only the second and no
+# chain ends on it. A flop that only captures data from another clock under a handshake, such as a held copy
+# register, is an ordinary flop. Reset synchronizer flops have an asynchronous reset and are not scan flops.
 set second_stage {}
 set is_second {}
 dict for {root flops} $domains {
   foreach inst $flops {
-    set source [source_flop [[$inst findITerm D] getNet]]
-    if {$source eq "" || ![info exists domain_of([$source getName])] || $domain_of([$source getName]) eq $root} {
+    if {![regexp {(^|\.)stage1(\$_[A-Z0-9_]+)?$} [$inst getName]]} {
       continue
     }
     set next [load_flops [[$inst findITerm QN] getNet]]
