@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are in ps at the
+slow corner (SS 0.63 V 100 C, 5% OCV, the SDC's uncertainty); placement runs
+have ideal clocks, so their hold figures are not a sign-off figure. "-" means
+that the run did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane trial synthesis, depths 8/16/24
+     - smc_lane
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,724 / 1,985 / 2,249
+     - ``lane_synthesis_depth.rst``
+   * - lane placement, RTL of 16:28
+     - smc_lane
+     - placement
+     - -426.3 (crossing bound)
+     - -13,275
+     - -
+     - -
+     - -
+     - 2,071 (synthesis)
+     - ``lane_place_crc_crossing.rst``
+   * - lane placement, depth 24
+     - smc_lane
+     - placement
+     - +161.2 (crossing bound), +289.3 (tx_clk)
+     - 0
+     - -
+     - -
+     - -
+     - 2,531 cells, 4,221 core
+     - ``lane_place.rst``
+   * - top placement
+     - smc_top
+     - placement
+     - -494.7 (reset to HREADYOUT), +144.4 (clk_core)
+     - -494.7
+     - -8.6 (ideal clocks)
+     - 0 (trial global route)
+     - -
+     - 6,803 top cells, 64,090 core
+     - ``top_place.rst``
+   * - lane route and sign-off
+     - smc_lane
+     - GDS, whole sign-off run (open: 3 items)
+     - +160.6 (crossing bound), +199.2 (tx_clk)
+     - 0
+     - -0.024 (shift, rx_data); -7e-06 (func, FF)
+     - 0
+     - 0 routing, 0 KLayout beyond stock
+     - 2,729 cells, 4,221 core
+     - ``lane_route_signoff.rst``
+   * - top clock tree
+     - smc_top
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_cts.rst``
+   * - top mutants
+     - smc_top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_mutants.rst``
+   * - 40,000-cycle run
+     - smc_top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``long_run.rst``
