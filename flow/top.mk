@@ -13,13 +13,17 @@ TOP_SHIFT_SDC ?= constraints/smc_top.shift.sdc
 LANE_VIEWS ?= build/smc_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/smc_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/smc_lane_slow.lib
+LANE_LIB_FAST ?= $(LANE_VIEWS)/smc_lane_fast.lib
+LANE_GDS ?= build/smc_lane/6_final.gds
+LANE_TREE_PS ?=
+LANE_TREE_FAST_PS ?=
 LANE_POWER_MW ?=
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 TOP_MACRO_SLOW_LIBS := $(ASAP7)/lib/NLDM/fakeram7_64x256.lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
-export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC LANE_LEF LANE_LIB_SLOW LANE_POWER_MW TOP_MACRO_LEFS TOP_MACRO_SLOW_LIBS
+export TOP_NETLIST TOP_SDC TOP_SHIFT_SDC LANE_LEF LANE_LIB_SLOW LANE_LIB_FAST LANE_GDS LANE_TREE_PS LANE_TREE_FAST_PS LANE_POWER_MW TOP_MACRO_LEFS TOP_MACRO_SLOW_LIBS
 
 # STAGES
 # Each stage reads the database of the one before and writes its own under build/smc_top.
@@ -29,7 +33,7 @@ top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
   $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(TOP_FLOW)/$(1) > $(TOP_DIR)/logs/$(4).log 2>&1 || \
   { tail -20 $(TOP_DIR)/logs/$(4).log; exit 1; }
 
-.PHONY: top-floorplan top-pdn top-place top-report top-ir top-picture top-check top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-final top-report top-ir top-picture top-check top-clean
 
 top-floorplan: $(TOP_DIR)/1_4_tapcell.odb
 top-pdn: $(TOP_DIR)/2_2_pins.odb
@@ -37,6 +41,9 @@ top-place: $(TOP_DIR)/3_3_place.odb
 top-report: $(TOP_DIR)/reports/3_place_timing_func.rpt $(TOP_DIR)/reports/3_place_timing_shift.rpt
 top-ir: $(TOP_DIR)/reports/3_place_ir.rpt
 top-picture: $(TOP_DIR)/reports/3_place.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/6_final.png
 
 # FLOORPLAN
 $(TOP_DIR)/1_1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON)
@@ -68,6 +75,34 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_1_global.odb $(TOP_FLOW)/scan.tcl $(TOP_CO
 
 $(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_2_scan.odb $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/load_timing.tcl $(TOP_SDC)
 	$(call top_stage,detail_place.tcl,$<,$@,3_3_place)
+
+# CLOCK TREE
+# Both corners from here on: setup at the slow one, hold at the fast one. With the lane's views from its
+# placement, whose clocks are ideal, LANE_TREE_PS and LANE_TREE_FAST_PS give the lane's own clock tree
+# latency at the slow and the fast corner; the routed lane's views carry it themselves.
+TOP_TIMING := $(TOP_FLOW)/load_corners.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_SDC) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_TIMING)
+	$(call top_stage,cts.tcl,$<,$@,4_cts)
+
+# ROUTING
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_TIMING)
+	$(call top_stage,route.tcl,$<,$@,5_1_grt)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/load_corners.tcl
+	$(call top_stage,detail_route.tcl,$<,$@,5_route)
+
+# FILL, GDS AND PICTURE
+# The lanes enter the GDS as their own layout where it exists, else they stay abstracts.
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_TIMING)
+	$(call top_stage,finish.tcl,$<,$@,6_final)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_FLOW)/stream.py
+	python3 $(TOP_FLOW)/stream.py smc_top $(TOP_DIR)/6_final.def $@ $(LANE_LEF) $(LANE_GDS) > $(TOP_DIR)/logs/6_stream.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/6_stream.log; exit 1; }
+
+$(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl $(TOP_COMMON)
+	$(call top_stage,picture.tcl,$<,,6_final_picture,TOP_PICTURE=$@)
 
 # REPORTS
 # Timing in each mode, from its own SDC

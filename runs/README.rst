@@ -79,6 +79,16 @@ that the run did not measure the figure.
      - -
      - -
      - ``top_cts.rst``
+   * - top global route
+     - smc_top
+     - global route
+     - -74.3 (clk_core), -469 (reset to HREADYOUT)
+     - -138 (clk_core)
+     - -5.6 (fast)
+     - 0
+     - -
+     - 46,144 cells
+     - ``top_route.rst``
    * - top mutants
      - smc_top
      - RTL

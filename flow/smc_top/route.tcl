@@ -1,0 +1,43 @@
+source flow/smc_top/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source flow/smc_top/clock_arrival.tcl
+set reports $::env(TOP_REPORTS)
+set out_dir [file dirname $::env(TOP_OUT)]
+
+# GLOBAL ROUTE
+# Signals route on M2 to M7 (M1 holds the cells' pins) and clocks on M4 to M7; M8 and M9 carry only the
+# supply mesh. A quarter of each layer's tracks is held back for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_1_grt_timing.txt
+puts [exec cat $reports/5_1_grt_timing.txt]
+
+# REPAIR ON ROUTED WIRES
+# Setup at the slow corner and hold with margin at the fast one, on the global route's parasitics. The scan
+# enable and test mode are freed for the repair, as in placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set_lane_latency slow
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set_lane_latency fast
+lane_port_hold_exclusion
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  puts "Hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+estimate_parasitics -global_routing
+report_stage_timing $reports/5_1_grt_repaired_timing.txt
+puts [exec cat $reports/5_1_grt_repaired_timing.txt]
+report_clock_arrival $reports/5_1_grt_tree.txt [lsort -dictionary [lmap cell [get_cells -filter "ref_name == smc_lane" u_lane*] { get_full_name $cell }]] \
+  [lane_tree_slow]
+# ANTENNAS
+# The kit has no diode cell, so long nets are repaired by jumpers to a higher layer
+repair_antennas -jumper_only -iterations 5 -ratio_margin 20
+check_placement -verbose
+write_db $::env(TOP_OUT)

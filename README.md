@@ -8,23 +8,23 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer, a 16-entry in-flight table that folds
 same-address fetch-and-adds, and AHB-Lite control registers).
 
-![Placed smc_top](runs/smc_top_place.png)
+![smc_top after global route](runs/smc_top_grt.png)
 
 **Status: not signed off.** The lane partition is routed, streamed to GDS and has had a whole sign-off run:
 SIGNOFF OPEN, with three listed items (scan-output port buffers, a shift-mode hold miss of 24 ps on `rx_data`,
-one scan hold miss of 7e-06 ns). The top level is placed and has its clock tree; it has not been routed to
-GDS or signed off. Figures come from commit a982aa6 (lane sign-off run, top clock tree) and the runs named in the table; `runs/README.rst`
+one scan hold miss of 7e-06 ns). The top level is globally routed with no overflow; its detailed routing,
+GDS and sign-off run are not done. Figures come from commit a982aa6 (lane sign-off run) and the top flow committed after it (top clock tree and global route) and the runs named in the table; `runs/README.rst`
 lists every run that decided something.
 
 ## Targets and measured results
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV | lane routed: setup WNS +219 ps, hold +13 ps (SS) / -0.0 ps (FF); top after clock tree: see `runs/top_cts.rst` | lane sign-off run; top clock-tree stage | lane met; top open |
+| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV | lane routed: setup WNS +219 ps, hold +13 ps (SS) / -0.0 ps (FF); top at global route: setup -74.3 ps on 4 endpoints, hold -5.6 ps on 14 (FF) | lane sign-off run; top global route | lane met; top open |
 | Lane clocks | 1.279872 / 1.28 ns | lane routed: rx_clk +495 ps, tx_clk +199 ps | lane sign-off run | met at the lane |
 | SerDes ports | RX in 832 ps, TX out 832 ps, against the pin | included in the lane's slack above | lane sign-off run | met (func); shift-mode hold on `rx_data` open |
 | Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | placed top: `pe_*` paths +144 ps; `ahb_hresetn` to `ahb_hreadyout` -495 ps | top placement | open (RTL drives HREADYOUT from the reset pin) |
-| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 390.4 ps, 94.5 ps (SS, after the top's clock tree, lanes from their routed timing views) | top clock-tree stage | met at the tree; not yet flat on routed parasitics |
+| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 391.0 ps, 95.4 ps after the top's clock tree; 431.1 ps, 102.2 ps at global route (SS, lanes from their routed timing views) | top clock tree; top global route | skew 2 ps over at global route |
 | Lane clock insertion and skew | 350 ps, 80 ps | rx_clk 149 / 42 ps, tx_clk 94 / 7 ps (lane alone, routed, SS); 174 / 45 ps flat from the top pins (lane after its tree, top placed, estimated parasitics) | lane sign-off run; `make flat-timing` | met |
 | Gray pointers | 600 ps, bits within 150 ps | worst 119.4 ps, spread 24.5 ps (flat, SS, lane after its tree, estimated parasitics) | `make flat-timing` | met (estimate) |
 | SLVT share | 25% of cells | lane 11.5% (routed), top 3.4% (placed), whole design 11.2% (placed) | sign-off run; `make vt-share` | met |
@@ -37,7 +37,7 @@ lists every run that decided something.
 | Deskew FIFO | 8 to 24 words | 24 words; rated skew tolerance (24 - 3) x 1.28 ns = 26.88 ns | trial synthesis; plan, section Deskew tolerance | chosen |
 | 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,297 transactions, 12,993 atomics, TXN LOG PASS | `make long-run` | met |
 | Mutants | 26 of 30 overall, 14 of 20 in control logic | lane 29 of 30 and 17 of 20; top 24 of 30 and 17 of 20 | lane sign-off run; `signoff run --only mutants` on the top | top open |
-| Size | about 187,000 instances | 161,078 cells at synthesis (8 x 15,680 + 35,638) | trial synthesis | under the estimate |
+| Size | about 187,000 instances | 161,078 cells at synthesis (8 x 15,680 + 35,638); 180,704 after the lanes' routing and the top's global route (8 x 16,820 + 46,144) | trial synthesis; lane sign-off run; top global route | top over its 38,000-cell plan by its hold buffers |
 
 ## What is closed and what is open
 
@@ -49,13 +49,15 @@ Closed:
 - Reference model and its tests; the 40,000-cycle run checked by it.
 - Lane: synthesis, floorplan, placement, clock trees, routing, GDS, views, and a whole sign-off run with 24
   checks passing (drc, lvs, equiv, rtl, crossings, clocks, routing, ir, power among them).
-- Top: synthesis, floorplan, placement, scan chains, clock tree.
+- Top: synthesis, floorplan, placement, all 32 scan chains, clock tree, global route with no overflow.
 
 Open (each stands in `signoff/pending` or below with its cause):
 - Lane: scan outputs without port buffers, 64 `rx_data` hold misses of up to 24 ps in shift mode, one scan hold
   miss of 7e-06 ns. The ECO that fixes them crashed in incremental routing.
-- Top: routing, GDS and the sign-off run; the `ahb_hresetn` to `ahb_hreadyout` path, which the RTL makes
-  combinational from the reset pin, cannot meet the 600 ps reset bound less the 1.0 ns output budget.
+- Top: detailed routing, GDS and the sign-off run. At global route clk_core misses setup by 74 ps on 4
+  endpoints and hold by 5.6 ps on 14, the core clock skew is 102.2 ps (limit 100), and 7,294 hold buffers on
+  scan connections take the top to 46,144 cells. The `ahb_hresetn` to `ahb_hreadyout` path, which the RTL
+  makes combinational from the reset pin, cannot meet the 600 ps reset bound less the 1.0 ns output budget.
 - Top mutants: 24 of 30 caught, against 26; the six survivors change nothing at the ports.
 - The design review's "rating plus one word must fail to align" is not met as written: the link still aligned
   one and two words beyond the rated skew on most seeds.
