@@ -21,7 +21,7 @@ them 2,133 to 2,173 ps apart, and with the mutant 2,620 ps. After the change::
 
    mutants: 24 of 30 caught (80%, bar 85%)
 
-The other six change nothing that the ports show (reasons in tb/pending), so
+The other six change nothing that the ports show (reasons in signoff/pending), so
 the check stays open as a listed miss. The control-logic draw passes. The lane
 bench at its own level passes both bars (29 of 30, and 17 of 20 in control
 logic, in a CI trial run of ``make ci``).

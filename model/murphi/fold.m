@@ -86,7 +86,7 @@ var
   -- REFERENCE
   shadow: array [Address] of Value;
 
--- HELPERS
+-- FUNCTIONS
 
 function TableFull(): boolean;
 begin

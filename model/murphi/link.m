@@ -75,7 +75,7 @@ var
   -- without new traffic to carry its headers.
   quiet: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function Ahead(origin: SeqNum; target: SeqNum): SeqNum;
 begin
