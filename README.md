@@ -10,9 +10,11 @@ same-address fetch-and-adds, and AHB-Lite control registers).
 
 ![smc_top after global route](runs/smc_top_grt.png)
 
-**Status: not signed off.** The lane partition is routed, streamed to GDS and has had a whole sign-off run:
-SIGNOFF OPEN, with three listed items (scan-output port buffers, a shift-mode hold miss of 24 ps on `rx_data`,
-one scan hold miss of 7e-06 ns). The top level is globally routed with no overflow; its detailed routing,
+**Status: not signed off.** The lane partition is routed, streamed to GDS and has had a whole sign-off run
+(`signoff run signoff/smc_lane.toml --record`): 24 checks pass, and slack and electrical are open on three
+listed items (scan-output port buffers, a shift-mode hold miss of 24 ps on `rx_data`, one scan hold miss of
+7e-06 ns). That run's verdict was FAIL only because the open-items list still held a row for the record
+check, which the run itself satisfied; the row was removed after it, and no run has been made since. The top level is globally routed with no overflow; its detailed routing,
 GDS and sign-off run are not done. Figures come from commit a982aa6 (lane sign-off run) and the top flow committed after it (top clock tree and global route) and the runs named in the table; `runs/README.rst`
 lists every run that decided something.
 
