@@ -46,8 +46,8 @@ lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/finish.tcl
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/6_1_finish.log flow/smc_lane/finish.tcl
 
-$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/smc_lane/stream.py
-	$(PYTHON_EXE) flow/smc_lane/stream.py smc_lane $(LANE_BUILD)/6_final.def $@ > $(LANE_BUILD)/logs/6_2_stream.log
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py
+	$(PYTHON_EXE) flow/common/stream.py smc_lane $(LANE_BUILD)/6_final.def $@ > $(LANE_BUILD)/logs/6_2_stream.log
 
 $(LANE_BUILD)/6_final.png: $(LANE_BUILD)/6_final.gds flow/smc_lane/picture.py
 	$(PYTHON_EXE) flow/smc_lane/picture.py smc_lane $< $@ 400

@@ -97,8 +97,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TO
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_TIMING)
 	$(call top_stage,finish.tcl,$<,$@,6_final)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_FLOW)/stream.py
-	python3 $(TOP_FLOW)/stream.py smc_top $(TOP_DIR)/6_final.def $@ $(LANE_LEF) $(LANE_GDS) > $(TOP_DIR)/logs/6_stream.log 2>&1 || \
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/common/stream.py
+	python3 flow/common/stream.py smc_top $(TOP_DIR)/6_final.def $@ \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(LANE_LEF) $(LANE_GDS) > $(TOP_DIR)/logs/6_stream.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/6_stream.log; exit 1; }
 
 $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl $(TOP_COMMON)
