@@ -15,7 +15,7 @@ same-address fetch-and-adds, and AHB-Lite control registers).
 listed items (scan-output port buffers, a shift-mode hold miss of 24 ps on `rx_data`, one scan hold miss of
 7e-06 ns). That run's verdict was FAIL only because the open-items list still held a row for the record
 check, which the run itself satisfied; the row was removed after it, and no run has been made since. The top level is globally routed with no overflow; its detailed routing,
-GDS and sign-off run are not done. Figures come from commit a982aa6 (lane sign-off run) and the top flow committed after it (top clock tree and global route) and the runs named in the table; `runs/README.rst`
+GDS and sign-off run are not done. Figures come from commit a982aa6 (lane sign-off run) and commit 16cdcbb (top clock tree and global route) and the runs named in the table; `runs/README.rst`
 lists every run that decided something.
 
 ## Targets and measured results
