@@ -1,7 +1,8 @@
 Top global route
 ================
 
-Run: ``make top-cts top-route`` on the placed top with its stitched chains
+Run: ``make top-cts top-route`` on the placed top (netlist synthesised at 18:23, before the duplicate-frame
+header change of commit 2bf3ac5) with its stitched chains
 (bits 24 to 31 now stitched: chains 24 to 30 hold 1,270 to 1,276 flops,
 chain 31 316), the lanes' routed timing views of 20:36, signals on M2 to M7.
 

@@ -60,6 +60,9 @@ Open (each stands in `signoff/pending` or below with its cause):
   endpoints and hold by 5.6 ps on 14, the core clock skew is 102.2 ps (limit 100), and 7,294 hold buffers on
   scan connections take the top to 46,144 cells. The `ahb_hresetn` to `ahb_hreadyout` path, which the RTL
   makes combinational from the reset pin, cannot meet the 600 ps reset bound less the 1.0 ns output budget.
+- The top's layout (placement, clock tree, global route) was built from the top netlist synthesised at 18:23,
+  before the RTL change that owes a header on a duplicate frame (commit 2bf3ac5). The next top synthesis
+  takes it in; the top's figures above do not include it.
 - Top mutants: 24 of 30 caught, against 26; the six survivors change nothing at the ports.
 - The design review's "rating plus one word must fail to align" is not met as written: the link still aligned
   one and two words beyond the rated skew on most seeds.
