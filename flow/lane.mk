@@ -53,7 +53,8 @@ $(LANE_BUILD)/3_1_port_flops.odb: $(LANE_BUILD)/2_5_pins.odb flow/smc_lane/port_
 $(LANE_BUILD)/3_2_global_place.odb: $(LANE_BUILD)/3_1_port_flops.odb flow/smc_lane/global_place.tcl
 	$(OPENROAD_STAGE) -log $(LANE_BUILD)/logs/3_2_global_place.log flow/smc_lane/global_place.tcl
 
-$(LANE_BUILD)/3_3_scan_stitch.odb: $(LANE_BUILD)/3_2_global_place.odb flow/smc_lane/scan_stitch.tcl
+$(LANE_BUILD)/3_3_scan_stitch.odb: $(LANE_BUILD)/3_2_global_place.odb flow/smc_lane/scan_stitch.tcl \
+                                   flow/common/scan_stitch.tcl flow/common/netlist_query.tcl
 	$(OPENROAD_STAGE) -log $(LANE_BUILD)/logs/3_3_scan_stitch.log flow/smc_lane/scan_stitch.tcl
 
 $(LANE_BUILD)/3_4_repair.odb: $(LANE_BUILD)/3_3_scan_stitch.odb flow/smc_lane/repair.tcl

@@ -17,16 +17,16 @@ lane-cts: $(LANE_BUILD)/4_cts.odb
 $(LANE_BUILD)/4_1_tree.odb: $(LANE_BUILD)/3_place.odb $(LANE_SDC) flow/smc_lane/cts.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/4_1_tree.log flow/smc_lane/cts.tcl
 
-$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_1_tree.odb flow/smc_lane/cts_repair.tcl
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_1_tree.odb flow/smc_lane/cts_repair.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/4_2_repair.log flow/smc_lane/cts_repair.tcl
 
 # ROUTING
 lane-route: $(LANE_BUILD)/5_route.odb
 
-$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/smc_lane/route.tcl
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/smc_lane/route.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_1_grt.log flow/smc_lane/route.tcl
 
-$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/smc_lane/detail_route.tcl
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/smc_lane/detail_route.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_2_route.log flow/smc_lane/detail_route.tcl
 
 # ECO ON THE ROUTED LANE
@@ -43,7 +43,7 @@ $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco.tcl
 # Fill, the final database, DEF, netlist and SPEF, then the GDS from the DEF and the kit's cell layouts
 lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/finish.tcl
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/finish.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/6_1_finish.log flow/smc_lane/finish.tcl
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py

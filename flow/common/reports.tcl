@@ -72,3 +72,36 @@ proc report_cell_summary {report_file} {
   puts $out [format "utilization %.1f%%" [expr {100.0 * $area / $core_area}]]
   close $out
 }
+
+# Worst slack, total negative slack and failing endpoints of the paths that each clock captures, as a list of
+# {group worst total failing}, in ps. Paths under a set_max_delay (the crossings) and clock-gating checks
+# are counted apart. With scene empty, every corner loaded counts.
+proc slack_by_clock {delay {scene ""}} {
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  set figures [dict create]
+  foreach path_end [find_timing_paths {*}$scenes -path_delay $delay -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    if {[$path_end is_path_delay]} {
+      set group "max_delay"
+    } elseif {[$path_end is_gated_clock]} {
+      set group "gated_clock"
+    } else {
+      set group [get_name [$path_end target_clk]]
+    }
+    set slack [get_property $path_end slack]
+    if {![dict exists $figures $group]} {
+      dict set figures $group [list $slack 0.0 0]
+    }
+    lassign [dict get $figures $group] worst total failing
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    dict set figures $group [list [expr {min($worst, $slack)}] $total $failing]
+  }
+  set rows {}
+  foreach group [lsort [dict keys $figures]] {
+    lappend rows [list $group {*}[dict get $figures $group]]
+  }
+  return $rows
+}

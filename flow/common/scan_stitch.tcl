@@ -52,7 +52,11 @@ proc centre {inst dbu} {
 # CHAINS
 # The level sets scan_chains, a list of {clock_port scan_in_ports scan_out_ports}, and scan_report, which
 # receives each chain's flops from scan_in to scan_out. SDFH has only QN, so every flop inverts what it shifts.
+if {![info exists scan_by_leaf]} {
+  set scan_by_leaf 0
+}
 set report [open $scan_report w]
+set chain_index 0
 foreach chain_spec $scan_chains {
   lassign $chain_spec clock_port scan_ins scan_outs
   if {![dict exists $domains $clock_port]} {
@@ -93,14 +97,34 @@ foreach chain_spec $scan_chains {
     set out_box [[lindex [[$block findBTerm [lindex $scan_outs $chain]] getBPins] 0] getBBox]
     set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu}]
     set northward [expr {$out_y > ($low + $high) / 2}]
+    # Once the clock tree is built, the flops of one leaf net follow each other, ordered by x, and the leaves
+    # take the serpentine by their centres. A scan connection between two leaves then carries only the small
+    # skew between neighbouring leaves, and few need hold buffers.
+    set leaf_centre {}
+    if {$scan_by_leaf} {
+      set leaf_units {}
+      foreach unit $column {
+        dict lappend leaf_units [[[lindex $unit 2 0] findITerm CLK] getNet] $unit
+      }
+      dict for {leaf members} $leaf_units {
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $members { lindex $unit 0 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap unit $members { lindex $unit 1 }]] / [llength $members]}]
+        dict set leaf_centre $leaf [list $x $y]
+      }
+      set band_height [expr {sqrt(2.0 * $column_area / [dict size $leaf_centre])}]
+    }
     set ordered {}
     foreach unit $column {
-      set y [lindex $unit 1]
+      lassign $unit x y
+      if {$scan_by_leaf} {
+        lassign [dict get $leaf_centre [[[lindex $unit 2 0] findITerm CLK] getNet]] x y
+      }
       set band [expr {int(($northward ? $y - $low : $high - $y) / $band_height)}]
-      set along [expr {$band % 2 ? -[lindex $unit 0] : [lindex $unit 0]}]
-      lappend ordered [list $band $along [lindex $unit 2]]
+      set along [expr {$band % 2 ? -$x : $x}]
+      lappend ordered [list $band $along [lindex $unit 2] [lindex $unit 0]]
     }
-    # lsort is a merge sort, so the second sort keeps the order along each band
+    # lsort is a merge sort, so each later sort keeps the order of the one before among equal keys
+    set ordered [lsort -real -index 3 $ordered]
     set ordered [lsort -real -index 1 $ordered]
     set ordered [lsort -integer -index 0 $ordered]
 
@@ -131,7 +155,22 @@ foreach chain_spec $scan_chains {
         odb::dbInst_destroy $tie
       }
     }
-    $scan_out connect $net
+    # A buffer at the port, like every other output, drives the scan output from the chain's last flop.
+    # It is made in the database, since insert_buffer stops on this build with a crash in naming the
+    # instance; the next legalization moves it to a row.
+    set port_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+      scan_out_buffer_$chain_index]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr chain_index
 
     puts "Scan chain [lindex $scan_ins $chain] to [lindex $scan_outs $chain]: [llength $order] flops on $clock_port"
     puts $report "chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $clock_port [llength $order]"

@@ -19,9 +19,26 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 8 \
   -repair_clock_nets
 
-# LEGALIZATION
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF TRIM
+# The top balances its own registers against the middle of the lane's clk_core tree, so the lane's spread
+# adds to the skew across both levels. Ungated leaves arrive a clock gate's delay before the gated ones:
+# every leaf and clock gate whose registers arrive early of the latest unit gets delay buffers.
+source flow/common/clock_trim.tcl
+set latest 0.0
+set arrivals [register_arrivals clk_core slow]
+foreach unit [trim_units [ord::get_db_block] clk_core] {
+  lassign $unit inst input output
+  set mean [unit_mean $arrivals $output [string match ICG* [[$inst getMaster] getName]]]
+  if {$mean ne ""} {
+    set latest [expr {max($latest, $mean)}]
+  }
+}
+trim_leaves clk_core $latest slow 25.0 BUFx4_ASAP7_75t_L clk_core_trim
+
+# LEGALIZATION
 detailed_placement
 check_placement -verbose
 

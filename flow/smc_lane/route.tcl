@@ -20,9 +20,9 @@ report_stage $build_dir/reports/5_1_grt_before_repair.txt
 # Cells that the repair adds or moves are legalized and their nets routed again. Legalization moves some
 # clock buffers, and their rerouted nets shift the hold of scan connections between gated branches by up
 # to 8 ps, so a second round repairs what the first one's legalization undid. The scan connections get
-# 2 ps of hold margin here, against the change from global routes to extracted wires.
+# 3 ps of hold margin here, against the change from global routes to extracted wires.
 foreach round {1 2} {
-  repair_setup_and_hold 2
+  repair_setup_and_hold 3
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

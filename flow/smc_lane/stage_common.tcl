@@ -91,5 +91,11 @@ proc read_constraints_on_tree {parasitics} {
   estimate_parasitics $parasitics
   set ::clock_tree_built 1
   read_sdc constraints/smc_lane.func.sdc
+
+  # Shift-mode hold at the RX pins
+  # In the shift mode rx_data may change right at the mean clock arrival, where the functional mode has
+  # 832 ps after the clock at the pin. That minimum is added beside the functional one, so that the hold
+  # repair serves both modes; setup keeps the functional budget.
+  set_input_delay -min 0 {*}[at_mean_arrival rx_clk] -add_delay [get_ports rx_data*]
   estimate_parasitics $parasitics
 }

@@ -1,5 +1,7 @@
 source /opt/signoff/sdc.tcl
 source flow/common/netlist_query.tcl
+source flow/common/reports.tcl
+source flow/common/clock_trim.tcl
 
 # A lane's own clk_core tree in ps, {earliest latest}: the min_clock_tree_path and max_clock_tree_path
 # arcs (rise) of its Liberty view
@@ -75,28 +77,6 @@ proc lane_port_hold_exclusion {} {
   }
 }
 
-# The register clock pins that a clock net reaches through buffers and inverters, and through clock gates
-# unless through_gates is 0
-proc register_clock_pins {net {through_gates 1}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_flop $inst]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-    } elseif {[passes_signal $inst] && ($through_gates || ![string match ICG* [[$inst getMaster] getName]])} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[register_clock_pins [$output getNet] $through_gates]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # The mean clock arrival in ps at the registers below a net
 proc net_register_mean {net corner} {
   set total 0.0
@@ -164,37 +144,29 @@ proc report_stage_timing {report_file} {
   foreach corner {slow fast} {
     set_lane_latency $corner
     foreach delay {max min} {
-      set worst [dict create]
-      set total [dict create]
-      set failing [dict create]
-      foreach path_end [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[$path_end is_path_delay]} {
-          set group "max_delay"
-        } elseif {[$path_end is_gated_clock]} {
-          set group "gated_clock"
-        } else {
-          set group [get_name [$path_end target_clk]]
-        }
-        set slack [get_property $path_end slack]
-        if {![dict exists $worst $group]} {
-          dict set worst $group $slack
-          dict set total $group 0.0
-          dict set failing $group 0
-        }
-        if {$slack < [dict get $worst $group]} {
-          dict set worst $group $slack
-        }
-        if {$slack < 0} {
-          dict set total $group [expr {[dict get $total $group] + $slack}]
-          dict incr failing $group
-        }
-      }
-      foreach group [lsort [dict keys $worst]] {
+      foreach row [slack_by_clock $delay $corner] {
+        lassign $row group worst total failing
         puts $out [format "%-5s %-5s %-12s WNS %9.1f ps  TNS %11.1f ps  failing %d" $corner \
-          [expr {$delay eq "max" ? "setup" : "hold"}] $group [dict get $worst $group] [dict get $total $group] \
-          [dict get $failing $group]]
+          [expr {$delay eq "max" ? "setup" : "hold"}] $group $worst $total $failing]
       }
     }
   }
   close $out
+}
+
+# Hold at the fast corner with margin, keeping the setup margin given. The scan connections (QN to SI) are
+# repaired apart with a smaller margin: within one clock leaf their slack is a few ps, and the larger
+# margin would put a buffer on most of them.
+proc repair_hold {margin scan_margin setup_margin buffer_percent} {
+  set scan_flops [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to SI $scan_flops
+  if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
+        -max_buffer_percent $buffer_percent} message]} {
+    puts "Hold repair stopped: $message"
+  }
+  unset_disable_timing -from CLK -to SI $scan_flops
+  if {[catch {repair_timing -hold -hold_margin $scan_margin -setup_margin $setup_margin \
+        -max_buffer_percent $buffer_percent} message]} {
+    puts "Hold repair of the scan connections stopped: $message"
+  }
 }

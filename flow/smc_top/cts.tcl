@@ -6,32 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_net [[$block findBTerm clk_core] getNet]
 
-# The centre of a port's first pin or of an instance, in microns
+# The centre of a port's first pin, in microns
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# A clock buffer centred at x, y (microns) that takes input_net and drives a new net of its own name
-proc add_clock_buffer {name cell x y input_net} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $cell]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round(($x * $dbu) - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
-  $output_net setSigType CLOCK
-  [$inst findITerm Y] connect $output_net
-  return $output_net
 }
 
 # SRAM CLOCK PINS
@@ -185,96 +164,9 @@ for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
 }
 
 # LEAF TRIM
-# Within a section the tree builder leaves its leaves up to 100 ps apart, and a clock gate's registers come
-# one or two stages after ungated ones. Each ungated leaf buffer and each clock gate of clk_core is a unit.
-# A unit whose registers arrive early of the lanes' registers gets buffers in front of it. Late units are
-# left as they are: moving their inputs up the tree loaded the upper nets and made other leaves later.
-proc behind_clock_gate {net} {
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![passes_signal $driver]} {
-      return 0
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set net [[passed_input $driver] getNet]
-  }
-  return 0
-}
-
-proc trim_units {block} {
-  set units {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set input [$inst findITerm CLK]
-      set output [[$inst findITerm GCLK] getNet]
-    } elseif {[string match clkbuf_leaf* [$inst getName]]} {
-      set input [$inst findITerm A]
-      set output [[$inst findITerm Y] getNet]
-    } else {
-      continue
-    }
-    if {[clock_root [$input getNet]] ne "clk_core" || [behind_clock_gate [$input getNet]]} {
-      continue
-    }
-    lappend units [list $inst $input $output]
-  }
-  return $units
-}
-
-proc register_arrivals {corner} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    dict set arrivals [get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
-  }
-  return $arrivals
-}
-
-# A leaf buffer counts only the registers that it clocks itself, not those behind a clock gate on its net
-proc unit_mean {arrivals output_net through_gates} {
-  set total 0.0
-  set count 0
-  foreach pin [register_clock_pins $output_net $through_gates] {
-    set name [get_full_name [get_pins $pin]]
-    if {[dict exists $arrivals $name]} {
-      set total [expr {$total + [dict get $arrivals $name]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
-
+# Units of the top's tree whose registers arrive early of the lanes' registers get delay buffers
 set target [expr {[tcl::mathop::+ {*}[lmap lane $lanes { pin_arrival $lane/clk_core slow }]] / [llength $lanes] + $lane_tree}]
-set trim_count 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set arrivals [register_arrivals slow]
-  set delayed 0
-  foreach unit [trim_units $block] {
-    lassign $unit inst input output
-    set mean [unit_mean $arrivals $output [string match ICG* [[$inst getMaster] getName]]]
-    if {$mean eq ""} {
-      continue
-    }
-    set offset [expr {$target - $mean}]
-    if {$offset > $step_delay / 2} {
-      lassign [inst_centre $inst] x y
-      for {set k 0} {$k < int(round($offset / $step_delay))} {incr k} {
-        set net [add_clock_buffer clk_core_trim$trim_count BUFx4_ASAP7_75t_L $x $y [$input getNet]]
-        $input disconnect
-        $input connect $net
-        incr trim_count
-        incr delayed
-      }
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "Trim pass %d to %.1f ps: %d delay buffers" $pass $target $delayed]
-  if {$delayed == 0} {
-    break
-  }
-}
+trim_leaves clk_core $target slow $step_delay BUFx4_ASAP7_75t_L clk_core_trim [::clock_arrival::macros]
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the output of the nearest leaf buffer of clk_core's register tree that no
@@ -306,6 +198,14 @@ foreach iterm $sram_pins {
   $iterm connect [[$nearest findITerm Y] getNet]
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] $distance]
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains are stitched again, leaf by leaf, so that most scan connections join flops of one leaf net
+source flow/smc_top/scan_chains.tcl
+set scan_by_leaf 1
+set scan_report $::env(TOP_REPORTS)/scan_chains_by_leaf.txt
+source flow/common/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_clock_arrival $::env(TOP_REPORTS)/4_1_tree.txt $lanes $lane_tree_range
 puts [exec cat $::env(TOP_REPORTS)/4_1_tree.txt]
@@ -323,9 +223,7 @@ set_lane_latency slow
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set_lane_latency fast
 lane_port_hold_exclusion
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
-  puts "Hold repair stopped: $message"
-}
+repair_hold 5 2 10 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT

@@ -16,19 +16,21 @@ puts [exec cat $reports/5_1_grt_timing.txt]
 
 # REPAIR ON ROUTED WIRES
 # Setup at the slow corner and hold with margin at the fast one, on the global route's parasitics. The scan
-# enable and test mode are freed for the repair, as in placement.
+# enable and test mode are freed for the repair, as in placement. A second round repairs the setup that
+# the first round's hold buffers and legalization took, and the hold that its setup repair took.
 unset_case_analysis [get_ports {scan_en test_mode}]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-set_lane_latency slow
-repair_timing -setup -setup_margin 5 -repair_tns 100
-set_lane_latency fast
-lane_port_hold_exclusion
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
-  puts "Hold repair stopped: $message"
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  set_lane_latency slow
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  set_lane_latency fast
+  lane_port_hold_exclusion
+  repair_hold 5 2 10 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 estimate_parasitics -global_routing

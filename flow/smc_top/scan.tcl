@@ -2,15 +2,8 @@ read_db $::env(TOP_IN)
 set block [ord::get_db_block]
 
 # TOP CHAINS
-# The top's own flops form seven core-domain chains on scan bits 24 to 30 and one fabric-domain chain on
-# bit 31, stitched by location after global placement.
-set core_ins {}
-set core_outs {}
-for {set bit 24} {$bit <= 30} {incr bit} {
-  lappend core_ins scan_in\[$bit\]
-  lappend core_outs scan_out\[$bit\]
-}
-set scan_chains [list [list clk_core $core_ins $core_outs] [list clk_fab {scan_in[31]} {scan_out[31]}]]
+# Stitched by location after global placement, and again by clock leaf once the tree is built
+source flow/smc_top/scan_chains.tcl
 set scan_report $::env(TOP_REPORTS)/scan_chains.txt
 source flow/common/scan_stitch.tcl
 
