@@ -140,9 +140,43 @@ testbench); extra plusargs follow the name.
      - A sequenced frame that arrives behind the expected one makes a header
        owed (``smc_rx_frame_check`` flags the duplicate, ``smc_top_builder``
        owes the header).
-     - link model; planned, not yet in the bench: ``smc_top bench run
-       test=rx_replay`` with every header that carries the controller's last
-       ack corrupted on an idle link
+     - link model; ``smc_top bench run test=rx_replay`` (idle ack case:
+       every header that carries the controller's last ack corrupted until
+       the controller is quiet; the device's replays must stop)
+   * - D3
+     - After frames 0 to 36 and with the read of tag 5 still pending at the
+       device, ``rst_core_n`` alone was pulsed and every DOWN header was
+       lost. The device kept lock and saw only TRAIN headers, which also
+       follow a lane retrain, so it kept its state. It then took our new
+       frame 0 as a duplicate and sent old responses with old sequence
+       numbers (the bench failed on an unexpected NAK before any new
+       request returned).
+     - high
+     - Restart handshake: the device echoes a restart in header bit 27 while
+       the last good header it received said DOWN, after discarding every
+       old command, response and sequence number. The controller leaves DOWN
+       only after its 512-cycle hold and when the latest good device header
+       that arrived after the first 256 cycles of DOWN carries the echo, so
+       an echo from an earlier restart still in flight is ignored. A lane
+       retrain never involves it.
+     - ``smc_top bench run test=reset_core`` (frames 0 to 36 accepted, read
+       of tag 5 held, every DOWN header corrupted for 800 cycles, then new
+       tags 0 to 39 checked, one device restart)
+   * - D4
+     - Duplicate frames had a rule only in the RTL. If a duplicate raised
+       NAK, a replay of frames still in flight made new duplicates and new
+       NAKs, and one CRC error under steady traffic replayed without end. If
+       it was dropped silently, a device whose acks were all lost and whose
+       window was full replayed on every timeout while an idle controller
+       stayed silent.
+     - medium
+     - Written for both sides and kept by the device model: a duplicate with
+       a good CRC is dropped, does not raise NAK, and is answered by a
+       header with the current ack. The RTL already kept it.
+     - ``smc_top bench run test=rx_replay`` (steady replay case: one error
+       on a null frame each way, at most one replay each; burst case: a
+       burst on TX lane 3 with 200 reads due fills the device's 64-frame
+       window, every read returns; idle ack case, as M1)
 
 Checked and found sound: frame slot capacity (over 2 slots a core cycle
 against 1 needed); a 64-frame replay window holding 192 requests (240 ns of

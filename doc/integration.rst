@@ -174,7 +174,8 @@ What the integrator provides
   controller. The chains are split by clock domain, not balanced by length.
 * AHB-Lite master on ``clk_fab``, which must drive IDLE while ``ahb_hresetn``
   is low. Reads take one wait state.
-* The device on the far side of the lanes, which must keep the frame rules:
-  at most one even-tag and one odd-tag response in a frame, replay as
-  specified, and DOWN or TRAIN headers answered by restarting its sequence
-  numbers.
+* The device on the far side of the lanes, which must keep the device
+  obligations of the interface specification: at most one even-tag and one
+  odd-tag response in a frame, replay as specified with duplicates answered
+  by a header, and DOWN headers (never TRAIN headers) answered by a restart
+  and its echo in header bit 27.

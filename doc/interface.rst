@@ -6,7 +6,8 @@ This document gives what is seen at the ports and registers of ``smc_top`` and
 and the outcome wherever requests meet on one address or resource. A testbench
 can be written from it alone. The lane and frame formats that pass between the
 controller and the device are in the specification, sections Lane words and
-metaframes, Frame format and Replay.
+metaframes, Frame format and Replay. What the device must do is listed in
+section Device obligations below.
 
 Every port listed is a plain wire. Unless a row says otherwise, inputs are
 sampled and outputs change at the rising edge of the port's clock.
@@ -131,7 +132,8 @@ AHB-Lite slave (west edge):
      - 1
      - out
      - ``clk_fab``
-     - 0 during the one wait state of a read
+     - 0 during the one wait state of a read; driven from flops, with no
+       logic path from any input port
    * - ``ahb_hresp``
      - 1
      - out
@@ -504,7 +506,17 @@ requests meet on one address or one resource.
    * - link leaves UP (lane loss, realignment, lane reset)
      - Requests keep being accepted and queued until the table or the tags
        are full. When UP again both sides replay every unacknowledged frame
-       and nothing is lost or duplicated.
+       and nothing is lost or duplicated. Sequence numbers continue; the
+       device does not restart.
+   * - new tags after a core reset, old ones still pending at the device
+     - A request whose tag was in use before ``rst_core_n`` gets its own
+       result, never the old request's: the link leaves DOWN only after the
+       device has echoed the restart, so it has discarded every old command
+       and response, even when every DOWN header was lost for a while.
+   * - duplicate frame (a replay of frames the receiver already has)
+     - Dropped on either side without NAK and answered by a header with the
+       current ack. One CRC error starts one replay; replays stop once the
+       acks arrive, also on an idle link.
    * - two requesters
      - The requester field is only returned. Order between requesters is
        the acceptance order.
@@ -589,8 +601,9 @@ Resets
    * - reset
      - what the ports show
    * - ``rst_core_n``
-     - While low and until the link leaves DOWN (512 core cycles after
-       release), ``pe_req_ready`` = 0 and ``pe_rsp_valid`` = 0. Every request
+     - While low and until the link leaves DOWN (at least 512 core cycles
+       after release, and not before the device has echoed the restart),
+       ``pe_req_ready`` = 0 and ``pe_rsp_valid`` = 0. Every request
        accepted before the reset is dropped and gets no response. A request
        held on ``pe_req_*`` from the first cycle after release is accepted
        when ``pe_req_ready`` rises and is executed normally. Device memory
@@ -611,7 +624,9 @@ Resets
        without the link leaving UP or IRQ_STATUS[0] setting; the device then
        realigns and the NAK replay recovers every transaction.
    * - ``ahb_hresetn``
-     - ``ahb_hreadyout`` = 1 and no transfer is taken while low. IRQ_STATUS,
+     - ``ahb_hreadyout`` = 1 and no transfer is taken while low (it rises
+       through the reset synchronizer as ``ahb_hresetn`` falls; at power-up,
+       from the first ``clk_fab`` edge in reset). IRQ_STATUS,
        IRQ_MASK and ``ahb_irq`` return to 0. The core keeps its
        configuration, so CTRL and REPLAY_TIMEOUT read the values last
        written. A transfer whose address phase falls after release but
@@ -619,3 +634,25 @@ Resets
        completes normally. Packet-engine traffic does not notice.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Device obligations
+------------------
+
+The controller works only with a device that keeps these rules. The bench's
+device model keeps them.
+
+* Frames and lanes as in the specification, sections Lane words and
+  metaframes and Frame format. At most one even-tag and one odd-tag response
+  slot in a frame.
+* Replay as in the specification, section Replay, with a window of at most 64
+  frames. A duplicate (a sequenced frame 1 to 64 behind the expected one,
+  good CRC) is dropped without NAK and answered by a header with the current
+  ack.
+* Restart: on a good header with link state DOWN, discard every command,
+  response and sequence number (both sequence numbers return to 0), then set
+  the restart echo (header bit 27) in every header until a good header with
+  another link state arrives. Send a header at once when the echo changes, and
+  at least every 64 core cycles while it is set. A header with link state
+  TRAIN or UP (a lane retrain) never restarts the device; it keeps its
+  sequence numbers and replays its unacknowledged frames when UP again.
+* Memory keeps its contents across every reset of the controller.

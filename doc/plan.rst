@@ -138,6 +138,11 @@ written into all eight TX FIFOs in the same core cycle.
      - NAK
    * - 26:25
      - link state of the sender: 0 DOWN, 1 TRAIN, 2 UP
+   * - 27
+     - restart echo, sent by the device only (the controller sends 0): 1
+       while the last good header the device received from the controller
+       had link state DOWN, and only after the device has discarded every
+       old command, response and sequence number (section Link states)
    * - 30:28
      - slot valid bits, bit 28 for slot 0
    * - 191:64
@@ -328,8 +333,10 @@ Link states
 -----------
 
 * DOWN: the core domain is in reset or ``LINK_ENABLE`` is 0. The link stays
-  DOWN for 512 core cycles after either ends, so the peer can lock and see
-  DOWN headers. In-flight state is flushed while DOWN.
+  DOWN for at least 512 core cycles after either ends, so the peer can lock
+  and see DOWN headers, and leaves DOWN only when the device has echoed the
+  restart (below). In-flight state is flushed while DOWN, and received
+  frames are read only for the restart echo.
 * TRAIN: markers, tokens and null frames with link state TRAIN. No sequenced
   frame goes out, and the frame checker does not sequence-check received
   frames.
@@ -341,6 +348,38 @@ Any lane loss, a realignment, a peer header without UP, or a lane whose TX FIFO
 has returned no credit for eight cycles (its TX side is in reset) takes the
 link from UP to TRAIN. The first cycle of UP starts a replay of every
 unacknowledged frame.
+
+Restart handshake. A lane retrain and a core reset look alike to the device:
+in both it keeps lock and then sees null frames with link state TRAIN. After
+a lane retrain it must keep its sequence numbers and commands; after a core
+reset it must drop them, or it rejects our new frame 0 as a duplicate and
+returns old results to reused tags. The DOWN headers tell it which, so we make
+sure that it saw one:
+
+* Device: on a good header with link state DOWN it discards every command,
+  response and sequence number it holds (its next sequence number and the
+  expected one become 0), then sets the restart echo (header bit 27) in every
+  header it sends until it receives a good header with another link state.
+  When the echo changes it sends a header at once, and while the echo is set
+  it sends one at least every 64 core cycles.
+* Controller: DOWN ends when the hold of 512 cycles has passed and the latest
+  good device header that arrived after the first 256 cycles of DOWN carries
+  the echo. If every DOWN header is lost, the link stays DOWN and keeps
+  sending DOWN headers every 32 cycles until one arrives.
+* Lane retraining (UP to TRAIN) does not look at the echo, and the device
+  clears it on the first TRAIN or UP header, so a retrain never restarts.
+
+A stale echo cannot end a new DOWN early. A frame crosses each way in less than
+64 core cycles (*plan*: the TX path, 21 words of rated skew, the deskew FIFO and
+the frame check), so a header that arrives after 256 cycles of DOWN was sent
+after every frame we sent before DOWN had reached the device. If its echo is
+set, the device's last good header from us was a DOWN header. When that is
+the new DOWN, the device restarted for it. When it is the DOWN of an earlier
+restart, the device has received no good header since that restart, so it has
+accepted no command and holds no state at all. From then on only DOWN headers
+reach it until we leave DOWN. Either way the device holds nothing from before
+the new DOWN. Echoes that the device sent before the new DOWN arrive in the
+first 256 cycles and are ignored.
 
 Reset of each clock domain alone
 --------------------------------
@@ -360,9 +399,11 @@ cycle apart from the top's.
    * - ``rst_core_n``
      - Every transaction in flight is dropped and gets no response.
        ``pe_req_ready`` and ``pe_rsp_valid`` are 0. The link goes DOWN, then
-       TRAIN. Sequence numbers restart at 0 on both sides, since the device
-       sees our DOWN and TRAIN headers and restarts its numbering. Device
-       memory keeps its contents. The core copy of the configuration returns
+       TRAIN. Sequence numbers restart at 0 on both sides: the link leaves
+       DOWN only after the device has echoed the restart (section Link
+       states), so it has dropped every old command, response and sequence
+       number, even when DOWN headers were lost. Device memory keeps its
+       contents. The core copy of the configuration returns
        to reset values and the fabric side sends its registers again.
    * - ``sdN_rx_rst_n``
      - Lane N's receiver unlocks, the link leaves UP for TRAIN. When UP again
@@ -392,6 +433,14 @@ Rules, for each direction:
   one, sets NAK. A sequenced frame 1 to 64 behind is dropped without NAK. The
   expected frame is accepted, advances ack and clears NAK. NAK stays set in
   every header until the expected frame arrives.
+* Duplicates, on both sides: a sequenced frame 1 to 64 behind with a good CRC
+  is a duplicate. It is dropped, it neither sets nor clears NAK, and it is
+  always answered by a header that carries the current ack (in a null frame
+  if nothing else goes out). A NAK on a duplicate would make a replay of
+  frames still in flight produce new duplicates and new NAKs, so that one CRC
+  error under steady traffic replays without end. Without the header, a
+  sender whose acks were all lost replays its full window on every timeout
+  while the receiver, with nothing of its own outstanding, stays silent.
 * Header fields (ack, NAK, link state) are taken from every frame with a good
   CRC, sequenced or not, in order or not.
 * An ack is taken only when it lies between the oldest unacknowledged frame
@@ -468,8 +517,9 @@ What the models leave out:
   not 1 to 64 behind as ahead.
 * Frames lost alone while UP: in this design frames vanish only when the link
   retrains, and the retrain rule loses every frame in flight.
-* Core reset and the DOWN state, link-state fields, lanes and markers, RMW,
-  byte masks, the replay buffer's memory timing, and the output queue.
+* Core reset and the DOWN state with its restart handshake, link-state
+  fields, lanes and markers, RMW, byte masks, the replay buffer's memory
+  timing, and the output queue.
 * Timing: the replay timer and the periodic header may fire at any time, so
   the models show that the rules are safe and can always make progress, not
   how fast they recover.
@@ -527,9 +577,10 @@ Counterexamples found and the bench cases that repeat them:
        requests. The device replays responses 0 and 1 on every timeout, and
        the controller drops them as duplicates and stays silent. The link never
        drains.
-     - planned: ``smc_top bench run test=rx_replay``, corrupt every header
-       carrying the controller's last ack on an idle link and check that the
-       device's replays stop
+     - ``smc_top bench run test=rx_replay`` (idle ack case): every header
+       that carries the controller's last ack is corrupted until the
+       controller has gone quiet; the device's frames must all be
+       acknowledged within 1,500 cycles, with at most one further replay
 
 In-flight table and folding
 ---------------------------

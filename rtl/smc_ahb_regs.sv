@@ -63,10 +63,12 @@ module smc_ahb_regs (
   );
 
   // AHB ADDRESS PHASE
-  // These flops have no reset. AHB-Lite masters drive IDLE during ahb_hresetn, and HREADYOUT is
-  // forced high then, so the first edge in reset clears them. A transfer whose address phase falls
-  // after ahb_hresetn rises but before the synchronized reset ends is kept and waits in its data phase.
+  // These flops have no reset. AHB-Lite masters drive IDLE during ahb_hresetn, so the first edge in reset
+  // clears release_hold_q, HREADYOUT is high from then on, and the next edge clears the others. A transfer
+  // whose address phase falls after ahb_hresetn rises but before the synchronized reset ends is kept in
+  // release_hold_q and pending_q and waits in its data phase.
   logic       accept;
+  logic       release_hold_q;
   logic       pending_q;
   logic       write_q;
   logic       wait_q;
@@ -86,6 +88,10 @@ module smc_ahb_regs (
   assign byte_enable[1] = size_byte ? (ahb_haddr[1:0] == 2'd1) : (size_half ? !ahb_haddr[1] : 1'b1);
 
   always_ff @(posedge clk_fab) begin
+    release_hold_q <= accept & !fabric_rst_n;
+  end
+
+  always_ff @(posedge clk_fab) begin
     if (ahb_hready) begin
       pending_q <= accept;
       write_q <= ahb_hwrite;
@@ -100,12 +106,14 @@ module smc_ahb_regs (
   // A read takes one wait state, in which the read data register loads; a write takes none.
   // A read whose wait state is the last cycle of the synchronized reset loads the registers'
   // reset values, which are also their values in the first cycle after it, and completes then.
+  // HREADYOUT comes from flops only: the synchronized reset holds it high from the assertion of
+  // ahb_hresetn, and no input port reaches it through logic.
   logic write_commit;
   logic read_load;
 
   assign write_commit = pending_q & write_q & fabric_rst_n;
   assign read_load = pending_q & wait_q;
-  assign ahb_hreadyout = !ahb_hresetn | !pending_q | (fabric_rst_n & !wait_q);
+  assign ahb_hreadyout = (fabric_rst_n ? !wait_q : !release_hold_q) | !pending_q;
   assign ahb_hresp = 1'b0;
 
   // WRITE DECODE

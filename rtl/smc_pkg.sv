@@ -13,6 +13,7 @@ package smc_pkg;
   localparam int HDR_ACK_LSB = 16;
   localparam int HDR_NAK = 24;
   localparam int HDR_LINK_LSB = 25;
+  localparam int HDR_RESTART_ECHO = 27;
   localparam int HDR_SLOTS_LSB = 28;
   localparam int FRAME_CRC_LSB = 480;
 

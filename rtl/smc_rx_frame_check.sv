@@ -21,6 +21,8 @@ module smc_rx_frame_check (
   output logic         local_nak,
   output logic         frame_crc_error,
   output logic         duplicate_frame,
+  output logic         peer_header_good,  // a good frame arrived, also while the link is DOWN
+  output logic         peer_restart_echo, // its restart echo bit
 
   // REORDER-BUFFER WRITES
   output logic         even_write,
@@ -88,6 +90,8 @@ module smc_rx_frame_check (
   assign odd_tag_address = odd_hit[0] ? slot_address[0] : (odd_hit[1] ? slot_address[1] : slot_address[2]);
 
   logic        frame_q;
+  logic        any_frame_q;
+  logic        echo_q;
   logic [31:0] crc_calc_q;
   logic [31:0] crc_received_q;
   logic        sequenced_q;
@@ -107,8 +111,10 @@ module smc_rx_frame_check (
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       frame_q <= 1'b0;
+      any_frame_q <= 1'b0;
     end else begin
       frame_q <= row_frame & !core_flush;
+      any_frame_q <= row_frame;
     end
   end
 
@@ -120,6 +126,7 @@ module smc_rx_frame_check (
     ack_q <= row_data[HDR_ACK_LSB +: 8];
     nak_q <= row_data[HDR_NAK];
     link_q <= row_data[HDR_LINK_LSB +: 2];
+    echo_q <= row_data[HDR_RESTART_ECHO];
     even_found_q <= even_found;
     odd_found_q <= odd_found;
     conflict_q <= even_conflict | odd_conflict;
@@ -189,6 +196,18 @@ module smc_rx_frame_check (
       even_write <= accept & even_found_q;
       odd_write <= accept & odd_found_q;
     end
+  end
+
+  // The restart echo is read while DOWN too, when every other header field is ignored
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      peer_header_good <= 1'b0;
+    else
+      peer_header_good <= any_frame_q & crc_good;
+  end
+
+  always_ff @(posedge clk_core) begin
+    peer_restart_echo <= echo_q;
   end
 
   // Peer link state is forgotten whenever the receiver is not aligned

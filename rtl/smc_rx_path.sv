@@ -31,6 +31,8 @@ module smc_rx_path (
   output logic         link_train_req,
   output logic         frame_crc_error,
   output logic         duplicate_frame,
+  output logic         peer_header_good,
+  output logic         peer_restart_echo,
   output logic [8:0]   retire_ptr,
 
   // FROM THE TRANSMIT SIDE
@@ -87,6 +89,8 @@ module smc_rx_path (
     .local_nak(local_nak),
     .frame_crc_error(frame_crc_error),
     .duplicate_frame(duplicate_frame),
+    .peer_header_good(peer_header_good),
+    .peer_restart_echo(peer_restart_echo),
     .even_write(even_write),
     .even_address(even_address),
     .even_data(even_data),

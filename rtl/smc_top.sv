@@ -118,6 +118,8 @@ module smc_top (
   logic         link_train_req;
   logic         frame_crc_error;
   logic         duplicate_frame;
+  logic         peer_header_good;
+  logic         peer_restart_echo;
   logic [8:0]   retire_ptr;
 
   // TRANSMIT SIDE TO RECEIVE SIDE
@@ -158,6 +160,8 @@ module smc_top (
     .local_ack(local_ack),
     .local_nak(local_nak),
     .duplicate_frame(duplicate_frame),
+    .peer_header_good(peer_header_good),
+    .peer_restart_echo(peer_restart_echo),
     .link_train_req(link_train_req),
     .retire_ptr(retire_ptr),
     .cfg_link_enable(cfg_link_enable),
@@ -221,6 +225,8 @@ module smc_top (
     .link_train_req(link_train_req),
     .frame_crc_error(frame_crc_error),
     .duplicate_frame(duplicate_frame),
+    .peer_header_good(peer_header_good),
+    .peer_restart_echo(peer_restart_echo),
     .retire_ptr(retire_ptr),
     .link_state(link_state),
     .core_flush(core_flush),

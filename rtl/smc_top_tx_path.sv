@@ -18,6 +18,8 @@ module smc_top_tx_path (
   input  logic [7:0]   local_ack,
   input  logic         local_nak,
   input  logic         duplicate_frame,   // a frame already received came again
+  input  logic         peer_header_good,
+  input  logic         peer_restart_echo,
   input  logic         link_train_req,
   input  logic [8:0]   retire_ptr,
 
@@ -96,6 +98,8 @@ module smc_top_tx_path (
     .cfg_link_enable(cfg_link_enable),
     .rx_aligned(rx_aligned),
     .peer_up(peer_up),
+    .peer_header_good(peer_header_good),
+    .peer_restart_echo(peer_restart_echo),
     .link_train_req(link_train_req),
     .lane_stalled(lane_stalled),
     .link_state(link_state),

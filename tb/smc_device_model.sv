@@ -28,6 +28,7 @@ module smc_device_model (
   int send_corrupt_any_every = 0;        // every Nth frame of any kind
   bit send_corrupt_next_nak = 1'b0;      // the next frame that carries a NAK
   bit send_corrupt_last = 1'b0;          // the next sequenced frame that empties the response queue
+  bit send_corrupt_next_null = 1'b0;     // the next null frame sent while device frames are unacknowledged
   int send_marker_error_lane = -1;       // the next marker on this lane, three bits inverted
   int send_diag_error_lane = -1;         // the next diagnostic header on this lane, three bits inverted
   int near_error_every = 0;              // every Nth marker, diagnostic header or skip word, one or two bits
@@ -39,6 +40,12 @@ module smc_device_model (
   int receive_corrupt_tag = -1;          // the first frame that carries this tag
   int receive_drop_tag = -1;             // the first frame that carries this tag is lost without a trace
   bit receive_corrupt_next_nak = 1'b0;   // the next frame that carries a NAK
+  bit receive_corrupt_next_null = 1'b0;  // the next null frame
+  bit receive_corrupt_down = 1'b0;       // every frame with link state DOWN
+  bit receive_corrupt_final_ack = 1'b0;  // every frame whose ack covers all unacknowledged device frames
+  int receive_burst_lane = -1;           // data words on this lane get one inverted bit ...
+  longint receive_burst_until_ps = 0;    // ... until this time
+  int response_hold_tag = -1;            // the response to this tag is not sent while set
 
   // RESULTS FOR THE BENCH
   logic [63:0] memory [logic [35:0]];
@@ -52,6 +59,11 @@ module smc_device_model (
   int frames_corrupted = 0;              // sent with an injected error
   int frames_spoiled = 0;                // received and then treated as bad
   int frames_dropped = 0;
+  int down_corrupted = 0;
+  int final_ack_corrupted = 0;
+  int burst_words = 0;
+  int duplicates_received = 0;
+  int frames_resent = 0;
   int sequenced_received = 0;
   int replays_nak = 0;
   int replays_timer = 0;
@@ -65,6 +77,7 @@ module smc_device_model (
   bit receiver_aligned = 1'b0;
   bit link_up = 1'b0;
   logic [1:0] peer_state = LINK_DOWN;
+  bit restart_echo = 1'b0;               // header bit 27: the last good controller header said DOWN
 
   // FRAME LAYER STATE
   typedef struct packed {
@@ -101,6 +114,8 @@ module smc_device_model (
   logic [7:0]  last_sent_ack = 8'd0;
   bit          last_sent_nak = 1'b0;
   logic [1:0]  last_sent_state = LINK_DOWN;
+  bit          last_sent_echo = 1'b0;
+  bit          duplicate_owed = 1'b0;
   bit          was_up = 1'b0;
   int          sequenced_sent = 0;
 
@@ -295,6 +310,12 @@ module smc_device_model (
                 $sformatf("lane %0d: lane CRC %h, expected %h", lane, word[31:0], in_previous_crc[lane]));
       end
     end else if (!near(word, SKIP)) begin
+      if (lane == receive_burst_lane && now_ps() < receive_burst_until_ps) begin
+        word = word ^ (64'd1 << random_below(random_state, 64));
+        burst_words++;
+        receive_injected_ps = now_ps();
+        loss_pending = 1'b1;
+      end
       entry.marker = 1'b0;
       entry.after_marker = in_words_since_marker[lane] == 2;
       history = in_history[lane];
@@ -450,12 +471,21 @@ module smc_device_model (
       loss_pending = 1'b1;
       return;
     end
+    if (good && receive_corrupt_down && header[26:25] == LINK_DOWN)
+      down_corrupted++;
+    if (good && receive_corrupt_final_ack && unacked.size() != 0 && header[23:16] == next_seq)
+      final_ack_corrupted++;
     if (good && (receive_corrupt_any_every > 0 && frames_received % receive_corrupt_any_every == 0
                  || receive_corrupt_every > 0 && sequenced && (sequenced_received + 1) % receive_corrupt_every == 0
                  || receive_corrupt_tag >= 0 && sequenced && frame_has_tag(frame, receive_corrupt_tag)
-                 || receive_corrupt_next_nak && header[24])) begin
+                 || receive_corrupt_next_nak && header[24]
+                 || receive_corrupt_next_null && !sequenced
+                 || receive_corrupt_down && header[26:25] == LINK_DOWN
+                 || receive_corrupt_final_ack && unacked.size() != 0 && header[23:16] == next_seq)) begin
       if (sequenced && frame_has_tag(frame, receive_corrupt_tag))
         receive_corrupt_tag = -1;
+      if (!sequenced)
+        receive_corrupt_next_null = 1'b0;
       if (receive_corrupt_next_nak && header[24]) begin
         receive_corrupt_next_nak = 1'b0;
         nak_dropped = 1'b1;
@@ -484,14 +514,18 @@ module smc_device_model (
     ack = header[23:16];
 
     // A controller whose link is DOWN (core reset or link disabled) restarts its numbering, and so does the
-    // device; a DOWN header carries no acknowledgement
+    // device; a DOWN header carries no acknowledgement. The device echoes the restart (header bit 27) only
+    // after it has discarded every old command, response and sequence number, and only while the last good
+    // controller header said DOWN; lane retraining (TRAIN) never sets it.
     peer_state = header[26:25];
     if (peer_state == LINK_DOWN) begin
       check(!sequenced, "sequenced frame with link state DOWN");
       if (next_seq != 0 || expected_seq != 0 || unacked.size() != 0 || responses.size() != 0)
         restart();
+      restart_echo = 1'b1;
       return;
     end
+    restart_echo = 1'b0;
 
     // NAK held until the expected frame arrives
     if (nak_dropped) begin
@@ -540,6 +574,9 @@ module smc_device_model (
       nak_state = 1'b0;
       loss_pending = 1'b0;
     end else if (behind >= 1 && behind <= 64) begin
+      // A duplicate is dropped without NAK and answered with a header that carries the current ack
+      duplicates_received++;
+      duplicate_owed = 1'b1;
       if (seen_valid[seq])
         check(seen_slots[seq] == frame[447:64] && seen_slot_valid[seq] == header[30:28],
               $sformatf("replayed frame %0d differs from its first copy", seq));
@@ -597,6 +634,7 @@ module smc_device_model (
     nak_replayed = 1'b0;
     loss_pending = 1'b0;
     drop_seq = -1;
+    duplicate_owed = 1'b0;
     for (int seq = 0; seq < 256; seq++)
       seen_valid[seq] = 1'b0;
   endtask
@@ -660,6 +698,7 @@ module smc_device_model (
     frame[23:16] = expected_seq;
     frame[24] = nak_state;
     frame[26:25] = receiver_aligned ? LINK_UP : LINK_TRAIN;
+    frame[27] = restart_echo;
     frame[30:28] = slot_valid;
     frame[447:64] = slots;
     frame[511:480] = frame_crc(frame);
@@ -668,6 +707,10 @@ module smc_device_model (
       corrupt = 1'b1;
     if (send_corrupt_next_nak && nak_state) begin
       send_corrupt_next_nak = 1'b0;
+      corrupt = 1'b1;
+    end
+    if (send_corrupt_next_null && slot_valid == 0 && unacked.size() != 0) begin
+      send_corrupt_next_null = 1'b0;
       corrupt = 1'b1;
     end
     lane = random_below(random_state, 8);
@@ -685,12 +728,14 @@ module smc_device_model (
     last_sent_ack = expected_seq;
     last_sent_nak = nak_state;
     last_sent_state = frame[26:25];
+    last_sent_echo = restart_echo;
+    duplicate_owed = 1'b0;
     cycles_since_header = 0;
   endtask
 
   function automatic int ready_response(int parity, int skip_index);
     for (int index = 0; index < responses.size(); index++)
-      if (index != skip_index && responses[index].ready_ps <= now_ps()
+      if (index != skip_index && responses[index].ready_ps <= now_ps() && responses[index].tag != response_hold_tag
           && (parity < 0 || responses[index].tag[0] == parity[0]))
         return index;
     return -1;
@@ -794,6 +839,7 @@ module smc_device_model (
       unacked[replay_index].sent_ps = now_ps();
       sent = unacked[replay_index];
       replay_index++;
+      frames_resent++;
       send_frame(sent.seq, sent.slot_valid, sent.slots, 1'b0);
       return;
     end
@@ -805,6 +851,7 @@ module smc_device_model (
 
     header_owed = expected_seq != last_sent_ack || nak_state != last_sent_nak
                   || (receiver_aligned ? LINK_UP : LINK_TRAIN) != last_sent_state
+                  || restart_echo != last_sent_echo || duplicate_owed
                   || cycles_since_header >= 28 && (unacked.size() != 0 || nak_state
                                                    || now_ps() - last_sequenced_ps < 400 * CORE_PS)
                   || cycles_since_header >= 16 && !link_up;

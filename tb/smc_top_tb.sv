@@ -810,6 +810,13 @@ module smc_top_tb;
   // Replay of response frames: corrupted frames, the last frame before idle, a lost marker, a bad diagnostic word
   task automatic run_rx_replay();
     int drops;
+    logic [31:0] controller_replays;
+    logic [31:0] data;
+    int device_replays;
+    int duplicates;
+    int resent;
+    int executed;
+    int most_unacked;
     configure_lanes(1'b0, 4);
     bring_up(1'b0);
 
@@ -825,6 +832,95 @@ module smc_top_tb;
     wait_cycles(100);
     if (u_device.send_corrupt_last)
       fail("last response frame case: the injected error did not happen");
+
+    // DUPLICATE FRAMES
+    // One CRC error in each direction under steady traffic, on a null frame while the other side has
+    // frames in flight. The NAK replays those frames, which then arrive twice. Each error starts one
+    // replay, and the duplicates are dropped without NAK, so no further replay follows.
+    run_stream(300, 10);
+    u_ahb.read(REG_REPLAY_COUNT, controller_replays);
+    device_replays = u_device.replays_nak + u_device.replays_timer + u_device.replays_link;
+    duplicates = u_device.duplicates_received;
+    resent = u_device.frames_resent;
+    gap_percent = 10;
+    stream_on = 1'b1;
+    u_device.send_corrupt_next_null = 1'b1;
+    wait_cycles(400);
+    u_device.receive_corrupt_next_null = 1'b1;
+    wait_cycles(400);
+    stream_on = 1'b0;
+    gap_percent = 0;
+    drain();
+    wait_cycles(200);
+    if (u_device.send_corrupt_next_null || u_device.receive_corrupt_next_null)
+      fail("steady replay case: the injected errors did not happen");
+    u_ahb.read(REG_REPLAY_COUNT, data);
+    $display("steady replay case: controller replays %0d, device replays %0d, duplicates at the device %0d, device frames sent again %0d",
+             data - controller_replays, u_device.replays_nak + u_device.replays_timer + u_device.replays_link
+             - device_replays, u_device.duplicates_received - duplicates, u_device.frames_resent - resent);
+    if (u_device.duplicates_received == duplicates || u_device.frames_resent == resent)
+      fail("steady replay case: the replays carried no duplicate frames");
+    if (data - controller_replays > 1)
+      fail($sformatf("one corrupted controller frame started %0d controller replays", data - controller_replays));
+    if (u_device.replays_nak + u_device.replays_timer + u_device.replays_link - device_replays > 1)
+      fail($sformatf("one corrupted device frame started %0d device replays",
+                     u_device.replays_nak + u_device.replays_timer + u_device.replays_link - device_replays));
+
+    // A burst on one TX lane spoils every controller header while more than 64 frames of reads are due:
+    // the device's window fills, the device replays, and every read returns
+    u_device.response_cycles = 300;
+    executed = u_device.executed;
+    for (int index = 0; index < 200; index++)
+      push(OP_READ, address_base + 36'h7000 + index);
+    while (u_device.executed < executed + 200)
+      @(negedge clk_core);
+    wait_cycles(60);
+    device_replays = u_device.replays_nak + u_device.replays_timer + u_device.replays_link;
+    relax_checks(2500);
+    u_device.receive_burst_lane = 3;
+    u_device.receive_burst_until_ps = now_ps() + 700 * CORE_PS;
+    most_unacked = 0;
+    for (int count = 0; count < 700; count++) begin
+      @(negedge clk_core);
+      if (u_device.unacked.size() > most_unacked)
+        most_unacked = u_device.unacked.size();
+    end
+    u_device.response_cycles = 8;
+    drain();
+    $display("burst case: %0d words corrupted, device window reached %0d frames, device replays %0d",
+             u_device.burst_words, most_unacked, u_device.replays_nak + u_device.replays_timer
+             + u_device.replays_link - device_replays);
+    if (most_unacked < 64)
+      fail($sformatf("burst case: the device window reached only %0d frames", most_unacked));
+    if (u_device.replays_nak + u_device.replays_timer + u_device.replays_link == device_replays)
+      fail("burst case: the device did not replay");
+    wait_cycles(200);
+    resume_checks();
+
+    // Model counterexample M1: on an idle link every header that carries the controller's last ack is
+    // lost until the controller has gone quiet. The device replays, the controller answers the duplicates
+    // with a header, and the replays stop.
+    u_device.check_timers = 1'b0;
+    u_device.receive_corrupt_final_ack = 1'b1;
+    repeat (6)
+      push_random();
+    drain();
+    wait_cycles(400);
+    u_device.receive_corrupt_final_ack = 1'b0;
+    device_replays = u_device.replays_nak + u_device.replays_timer + u_device.replays_link;
+    wait_cycles(1500);
+    $display("idle ack case: %0d headers corrupted, device replays after it %0d, device frames unacknowledged %0d",
+             u_device.final_ack_corrupted, u_device.replays_nak + u_device.replays_timer + u_device.replays_link
+             - device_replays, u_device.unacked.size());
+    if (u_device.final_ack_corrupted == 0)
+      fail("idle ack case: no header was corrupted");
+    if (u_device.unacked.size() != 0)
+      fail($sformatf("idle ack case: %0d device frames still unacknowledged after 1,500 cycles",
+                     u_device.unacked.size()));
+    if (u_device.replays_nak + u_device.replays_timer + u_device.replays_link - device_replays > 1)
+      fail($sformatf("idle ack case: the device replayed %0d times after the errors stopped",
+                     u_device.replays_nak + u_device.replays_timer + u_device.replays_link - device_replays));
+    u_device.check_timers = 1'b1;
 
     // Markers, diagnostic headers and skip words within two bits of their pattern change nothing
     drops = u_device.link_drops;
@@ -872,10 +968,55 @@ module smc_top_tb;
     finish_test();
   endtask
 
-  // Core reset alone in mid-traffic; a request waits at the first edge after it
+  // Core reset alone, first while the device holds accepted frames and a pending read and every DOWN header
+  // is lost until the controller's hold time has passed, then in mid-traffic with a request waiting at the
+  // first edge after it
   task automatic run_reset_core();
+    logic [35:0] old_base;
+    logic [35:0] new_base;
     configure_lanes(1'b0, 4);
     bring_up(1'b0);
+
+    // Frames 0 to 36 with one request each (tags 0 to 36); the device holds the read with tag 5
+    old_base = address_base + 36'h5000;
+    new_base = address_base + 36'h6000;
+    u_device.response_hold_tag = 5;
+    for (int index = 0; index < 37; index++)
+      push((index % 4 == 1) ? OP_FAA : OP_READ, old_base + index, 64'(index + 1), 8'hFF, 12);
+    while (request_queue.size() != 0 || offering || expected.size() != 32)
+      @(negedge clk_core);
+    wait_cycles(50);
+    if (u_device.expected_seq != 8'd37 || u_device.responses.size() != 1 || expected.size() != 32)
+      fail($sformatf("core reset case: device expects frame %0d and holds %0d responses, %0d requests outstanding",
+                     u_device.expected_seq, u_device.responses.size(), expected.size()));
+
+    // The device keeps lock through a short core reset and must still learn of it
+    relax_checks(6000);
+    u_device.receive_corrupt_down = 1'b1;
+    #0.3;
+    rst_core_n = 1'b0;
+    wait_cycles(12);
+    rst_core_n = 1'b1;
+    wait_cycles(800);
+    u_device.receive_corrupt_down = 1'b0;
+    if (u_device.down_corrupted < 12)
+      fail($sformatf("core reset case: only %0d DOWN headers were corrupted", u_device.down_corrupted));
+    wait_link_up(6000, "after the core reset with its DOWN headers lost");
+    u_device.response_hold_tag = -1;
+    wait_cycles(100);
+    resume_checks();
+
+    // New tags 0 to 39 reuse the old ones; the new tag 5 reads another word than the old one
+    for (int index = 0; index < 40; index++)
+      push((index % 4 == 1) ? OP_FAA : OP_READ, new_base + index, 64'(index + 100), 8'hFF, index % 3);
+    drain();
+    if (u_device.restart_count != 1)
+      fail($sformatf("device restarted its numbering %0d times after the core reset with lost DOWN headers",
+                     u_device.restart_count));
+    $display("core reset with lost DOWN headers: %0d corrupted, device restarts %0d", u_device.down_corrupted,
+             u_device.restart_count);
+
+    // Core reset in mid-traffic
     stream_on = 1'b1;
     gap_percent = 0;
     wait_cycles(800);
@@ -892,8 +1033,8 @@ module smc_top_tb;
     wait_cycles(900);
     stream_on = 1'b0;
     drain();
-    if (u_device.restart_count != 1)
-      fail($sformatf("device restarted its numbering %0d times, expected once", u_device.restart_count));
+    if (u_device.restart_count != 2)
+      fail($sformatf("device restarted its numbering %0d times, expected once per core reset", u_device.restart_count));
     finish_test();
   endtask
 

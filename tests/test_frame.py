@@ -11,6 +11,13 @@ def test_header_field_positions():
     assert Header.unpack(header.pack()) == header
 
 
+def test_restart_echo_is_bit_27():
+    header = Header(ack=9, link_state=LINK_TRAIN, restart_echo=True)
+    assert header.pack() == (9 << 16) | (1 << 25) | (1 << 27)
+    assert Header.unpack(header.pack()) == header
+    assert header_is_well_formed(header.pack())
+
+
 def test_null_frame_is_not_sequenced():
     value = Frame(Header(seq=7, ack=3, link_state=LINK_TRAIN)).pack()
     assert value & 1 == 0

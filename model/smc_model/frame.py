@@ -23,6 +23,7 @@ class Header:
     ack: int = 0
     nak: bool = False
     link_state: int = LINK_DOWN
+    restart_echo: bool = False
     slot_valid: int = 0
 
     @property
@@ -35,6 +36,7 @@ class Header:
         value |= (self.ack & 0xFF) << 16
         value |= int(self.nak) << 24
         value |= (self.link_state & 0x3) << 25
+        value |= int(self.restart_echo) << 27
         value |= (self.slot_valid & 0x7) << 28
         return value
 
@@ -44,12 +46,13 @@ class Header:
                    ack=(value >> 16) & 0xFF,
                    nak=bool((value >> 24) & 1),
                    link_state=(value >> 25) & 0x3,
+                   restart_echo=bool((value >> 27) & 1),
                    slot_valid=(value >> 28) & 0x7)
 
 
 def header_is_well_formed(value):
     # Bit 0 must match the slot bits; every field not defined is zero
-    defined = 0x1 | (0xFF << 8) | (0xFF << 16) | (1 << 24) | (0x3 << 25) | (0x7 << 28)
+    defined = 0x1 | (0xFF << 8) | (0xFF << 16) | (1 << 24) | (0x3 << 25) | (1 << 27) | (0x7 << 28)
     if value & ~defined & WORD_MASK:
         return False
     sequenced = value & 1
