@@ -143,6 +143,24 @@ testbench); extra plusargs follow the name.
      - link model; planned, not yet in the bench: ``smc_top bench run
        test=rx_replay`` with every header that carries the controller's last
        ack corrupted on an idle link
+   * - D1
+     - Markers are identical and up to 64 core cycles apart. With lane 0
+       20 ns ahead of lane 7, alignment that starts after a marker passed
+       lane 0 and before it reached lane 7 pairs marker k+1 on lane 0 with
+       marker k on lane 7. On an idle link the deskew FIFOs hold only
+       markers and identical null frames, so every check passes and the link
+       goes UP. The first responses then fail their frame CRC, and each
+       realignment falls just after the leading lane's marker again.
+     - high
+     - The token and the diagnostic word carry a 4-bit metaframe count, and
+       the marker entry carries it into the deskew FIFO. Only a marker row
+       with equal counts sets alignment. A row whose counts differ by one
+       pops the lanes with the older count alone up to their next marker;
+       counts further apart realign.
+     - ``smc_top bench run test=skew_ppm +skew=20`` (lanes start seeking
+       between one marker's arrival on lanes 0 and 7, at the first alignment
+       and at a realignment on an idle link, then traffic with no further
+       realignment)
 
 Checked and found sound: frame slot capacity (over 2 slots a core cycle
 against 1 needed); a 64-frame replay window holding 192 requests (240 ns of

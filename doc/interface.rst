@@ -223,7 +223,9 @@ smc_lane ports
 --------------
 
 The lane has one parameter, ``DESKEW_DEPTH`` (default 24, range 8 to 24). The
-top uses the default and has no lane-specific logic.
+top uses the default and has no lane-specific logic. It drives each lane's
+``rxq_pop`` on its own: all eight together, except while lanes catch up to the
+newest metaframe count (see the specification, Deskew and alignment).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,8 @@ top uses the default and has no lane-specific logic.
      - 1
      - out
      - ``clk_core``
-     - that entry is a marker entry (``rxq_data`` is then 0)
+     - that entry is a marker entry (``rxq_data`` then holds the marker's
+       metaframe count in bits 4:1 and 0 in every other bit)
    * - ``rxq_data``
      - 64
      - out
@@ -318,7 +321,8 @@ top uses the default and has no lane-specific logic.
      - 64
      - in
      - ``clk_core``
-     - data word of the entry (ignored for a token)
+     - data word of the entry; for a token, bits 3:0 are the metaframe count
+       sent in its diagnostic word and the other bits are ignored
    * - ``txq_credit``
      - 4
      - out
@@ -376,8 +380,15 @@ Lane word interface rules:
   pointer synchronizer, so credit comes back some cycles after the lane read
   them. ``txq_credit`` is 0 while the TX domain is in reset or the TX FIFO
   flushes.
-* TX words: a token gives a marker and then the diagnostic word; a data entry
-  gives a scrambled data word; an empty FIFO gives a skip word.
+* TX words: a token gives a marker and then the diagnostic word
+  ``{28'hD1A6_C0D, count[3:0], lane_crc[31:0]}``, with the count from the
+  token's ``txq_data[3:0]``; a data entry gives a scrambled data word; an
+  empty FIFO gives a skip word.
+* RX entries: the marker entry enters the deskew FIFO when its diagnostic word
+  arrives, with the count from diagnostic word bits 35:32, whatever the header
+  bits hold. A diagnostic word within two bits of the header whose count bits
+  were hit on the line gives a marker entry with that wrong count and no lane
+  CRC error; the top's count checks then catch up or realign.
 
 Request and response words
 --------------------------

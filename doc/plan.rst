@@ -77,8 +77,8 @@ Each lane carries 64-bit words, bit 0 first in time.
    * - marker
      - ``64'h4B1E_D3A7_96C5_0F2D``, not scrambled
    * - diagnostic word
-     - ``{32'hD1A6_C0DE, lane_crc[31:0]}``, header in bits 63:32, not
-       scrambled
+     - ``{28'hD1A6_C0D, count[3:0], lane_crc[31:0]}``: fixed header in bits
+       63:36, metaframe count in bits 35:32, not scrambled
    * - skip
      - ``64'h1E0F_87C3_E1F0_783C``, not scrambled
    * - data
@@ -95,8 +95,13 @@ its diagnostic word, and receivers drop them.
   metaframe's unscrambled data words, each word taken as 8 bytes little-endian
   (as ``zlib.crc32``). An empty metaframe gives 0. A receiver checks the
   diagnostic word only when it received the whole previous metaframe while
-  locked. A diagnostic header more than two bits away from ``D1A6_C0DE``
-  counts as a lane CRC error.
+  locked. A diagnostic header (bits 63:36) more than two bits away from
+  ``D1A6_C0D`` counts as a lane CRC error. The count bits are not part of
+  this check, so a wrong count is no CRC error.
+* Metaframe count: 4 bits, carried by the token in its data bits 3:0 and sent
+  in the diagnostic word. The top's frame builder adds one per token, modulo
+  16, so all eight lanes send the same count for one token. The receiver
+  pairs markers by this count (see Deskew and alignment below).
 * Recognition: after lock, a word within two bits (Hamming distance) of the
   marker is a marker, and within two bits of the skip word is a skip. The word
   after a marker is its diagnostic word, whatever it looks like.
@@ -109,7 +114,9 @@ its diagnostic word, and receivers drop them.
 The top decides where metaframes start. It writes a metaframe-start token into
 all eight TX FIFOs in one core cycle, at least every 64 core cycles and also on
 an idle link (the builder makes a token due after 48 cycles and urgent after
-56). Each lane sends its marker and diagnostic word when it reads the token, so
+56). Tokens are at least 48 core cycles (60 ns) apart; the 8-entry TX FIFO can
+bring two markers at most 8 words closer on the line, so markers on one lane
+are at least about 50 ns apart. Each lane sends its marker and diagnostic word when it reads the token, so
 on every lane the same frame follows a marker. A lane sends a skip word
 whenever its TX FIFO is empty, at any position, so an idle link carries only
 markers, diagnostic words and skips.
@@ -272,10 +279,12 @@ Response path
    * - register, in order
      - work
    * - ``rxq_*`` outputs of each lane
-     - deskew FIFO heads, popped on all eight lanes together
+     - deskew FIFO heads, popped on all eight lanes together, or on one lane
+       alone while it catches up
    * - transport register (``smc_rx_align``)
-     - row alignment: a marker on one lane needs markers on all eight,
-       otherwise the top realigns
+     - the marker counts of lanes 1 to 7 compared with lane 0's on the way
+       in; row alignment: a marker on one lane needs markers on all eight
+       with equal counts, otherwise the top catches up or realigns
    * - frame check stage 1 (``smc_rx_frame_check``)
      - frame CRC-32, slot selection by tag parity
    * - frame check stage 2
@@ -311,15 +320,16 @@ Lane receive path:
        descrambler, output register
    * - ``rx_clk``
      - parser (``smc_lane_rx_parser``)
-     - drops markers, skips and diagnostic words, checks the lane CRC,
-       writes marker entries (data 0) and data entries
+     - drops skips, checks the lane CRC, writes a marker entry when the
+       diagnostic word arrives (metaframe count in data bits 4:1, restart
+       request in bit 0, other bits 0) and data entries
    * - ``rx_clk`` to core
      - elastic buffer (8 entries, Gray pointers)
      - read every cycle an entry is there; never held back
    * - core
      - deskew FIFO (``DESKEW_DEPTH`` entries)
      - seeks a marker after reset, lock, overflow and ``rxq_realign``, then
-       holds words until the top pops all eight lanes together
+       holds words until the top pops them
    * - core
      - ``rxq_*`` output registers
      - popped head entry and ``rxq_level``
@@ -725,6 +735,50 @@ Scan
   No chain ends on a synchronizer's first stage.
 * In RTL, ``scan_out`` is 0 and ``scan_in`` is unread.
 
+Deskew and alignment
+--------------------
+
+Each deskew FIFO keeps the first marker entry after it starts seeking. Markers
+are identical words, so when the lanes start seeking after a marker reached a
+leading lane and before the same token's marker reached a lagging lane, the
+leading lane keeps the next token's marker. On an idle link the FIFOs then
+hold only markers and identical null frames, every check passes, and the
+first responses fail. The metaframe count tells the two markers apart.
+``smc_rx_align`` works as follows.
+
+* Compare: on the way into the transport register, each lane's count
+  (``rxq_data[4:1]``) is compared with lane 0's: equal, one ahead, one behind.
+  The row checks then use these three registered bits a lane.
+* Aligned: a marker row with equal counts on all eight lanes is the only
+  thing that sets alignment.
+* Bound: the rated skew (26.88 ns) is well under the least marker spacing
+  (about 50 ns, see Lane words and metaframes), so a marker row holds markers
+  of one token or of two consecutive tokens, and its counts differ by one at
+  most. A row with counts further apart, or with lanes both ahead of and
+  behind lane 0, means a lost word: the top realigns.
+* Catch-up: a marker row whose counts differ by one clears alignment (the link
+  leaves UP if it was UP) and pops the lanes with the older count alone, on
+  their own ``rxq_pop``, up to and including their next marker, while the
+  other lanes wait. A popped word is seen two cycles after its pop, so a lane
+  may take only one lone pop more than the words it has returned since its
+  older marker (a 2-bit credit a lane); joint pops still in flight at the
+  start count as returned words. While the next marker's position is unknown
+  a lagging lane is popped once every three cycles. When every lane has
+  popped a marker with the newest count and owes no lone pop, joint pops
+  resume; the rows up to the next marker row are dropped, and that row, with
+  equal counts, sets alignment. A marker with another count, or a second
+  marker on a lane that has caught up, realigns.
+* Pop loop: joint pops keep the two-cycle loop from a push to its pop. The
+  count compare is registered, and the catch-up start adds one AND term of
+  registered bits to the pop decision.
+* Limit: the lagging lanes hold only a marker and a few words when the
+  mispairing arises, since it needs a metaframe that fits in the deskew FIFO
+  while the leading lane waits for its next marker. On a loaded link a
+  catch-up at one word every three cycles may not keep up; the FIFO then
+  overflows and the top realigns, as on any overflow.
+
+The device model's receiver pairs markers by the same rule.
+
 Deskew tolerance
 ----------------
 
@@ -760,6 +814,9 @@ pop).
   rating, not one: the design review's "rating plus one word must fail" is not
   met as written. The bench's ``test=skew_ppm +skew=24 +expect_no_align``
   shows the loss of alignment beyond the rating.
+* The sweep above was run before the metaframe count. The joint pop loop it
+  measures is unchanged, and both bench runs keep their outcomes with the
+  count; J stays 3.
 
 Latency
 -------

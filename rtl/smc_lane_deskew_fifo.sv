@@ -134,7 +134,7 @@ module smc_lane_deskew_fifo #(
   end
 
   // STORAGE
-  // One clock gate per entry; marker entries are stored with data 0
+  // One clock gate per entry; a marker entry keeps its metaframe count in data bits 4:1 and stores bit 0 as 0
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic [64:0] stored;
 

@@ -66,12 +66,14 @@ module smc_lane_rx_lock (
     .near(skip_near)
   );
 
+  // The check takes 32 bits; the four count bits are replaced by constant zeros, so a count never
+  // counts as a header error
   smc_lane_near_pattern #(
     .WIDTH(32),
-    .PATTERN(DIAG_HEADER)
+    .PATTERN({DIAG_HEADER, 4'h0})
   ) u_header_check (
     .clk(clk),
-    .word(aligned[63:32]),
+    .word({aligned[63:36], 4'h0}),
     .near(header_near)
   );
 

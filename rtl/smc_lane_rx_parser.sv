@@ -17,10 +17,8 @@ module smc_lane_rx_parser (
   import smc_pkg::*;
 
   localparam logic [1:0] KIND_DATA = 2'd0;
-  localparam logic [1:0] KIND_MARKER = 2'd1;
   localparam logic [1:0] KIND_DIAG = 2'd2;
 
-  logic        is_marker;
   logic        is_diag;
   logic        is_data;
   logic        resync;
@@ -31,21 +29,21 @@ module smc_lane_rx_parser (
   logic        crc_checkable;
   logic        crc_error;
 
-  assign is_marker = locked && word_kind == KIND_MARKER;
   assign is_diag = locked && word_kind == KIND_DIAG;
   assign is_data = locked && word_kind == KIND_DATA;
 
   // ELASTIC BUFFER ENTRIES
-  // Entry bit 64 marks a marker entry. A marker entry has data 0 except bit 0, which is set on the
-  // first marker after lock is gained, after a lost word or after the buffer was flushed: the
-  // deskew FIFO then restarts at that marker.
-  assign fifo_write = is_marker || (is_data && !resync);
+  // Entry bit 64 marks a marker entry, written when the marker's diagnostic word arrives. Its data
+  // bits 4:1 hold the metaframe count from diagnostic word bits 35:32, and the other bits are 0
+  // except bit 0, which is set on the first marker after lock is gained, after a lost word or after
+  // the buffer was flushed: the deskew FIFO then restarts at that marker.
+  assign fifo_write = is_diag || (is_data && !resync);
   assign lost = fifo_write && fifo_run && fifo_full;
-  assign marker_written = is_marker && fifo_run && !fifo_full;
+  assign marker_written = is_diag && fifo_run && !fifo_full;
 
   always_comb begin
-    if (is_marker)
-      fifo_entry = {1'b1, 63'd0, resync};
+    if (is_diag)
+      fifo_entry = {1'b1, 59'd0, word_data[35:32], resync};
     else
       fifo_entry = {1'b0, word_data};
   end

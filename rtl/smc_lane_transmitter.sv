@@ -12,6 +12,7 @@ module smc_lane_transmitter (
 
   logic        token;
   logic        diag_pending;
+  logic [3:0]  metaframe_count;
   logic [63:0] crc_data;
   logic        crc_data_valid;
   logic [31:0] crc;
@@ -31,6 +32,13 @@ module smc_lane_transmitter (
       diag_pending <= 1'b0;
     else
       diag_pending <= fifo_read && token;
+  end
+
+  // METAFRAME COUNT
+  // A token's data bits 3:0 carry the count that its diagnostic word sends
+  always_ff @(posedge clk) begin
+    if (fifo_read && token)
+      metaframe_count <= fifo_data[3:0];
   end
 
   // SCRAMBLER
@@ -86,7 +94,7 @@ module smc_lane_transmitter (
   // WORD SELECT
   always_ff @(posedge clk) begin
     if (diag_pending)
-      word <= {DIAG_HEADER, ~crc};
+      word <= {DIAG_HEADER, metaframe_count, ~crc};
     else if (fifo_read && token)
       word <= MARKER;
     else if (fifo_read)

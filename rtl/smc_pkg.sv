@@ -4,7 +4,8 @@ package smc_pkg;
   // LANE WORDS
   localparam logic [63:0] MARKER = 64'h4B1E_D3A7_96C5_0F2D;
   localparam logic [63:0] SKIP = 64'h1E0F_87C3_E1F0_783C;
-  localparam logic [31:0] DIAG_HEADER = 32'hD1A6_C0DE;
+  // Fixed bits 63:36 of the diagnostic word; bits 35:32 carry the metaframe count
+  localparam logic [27:0] DIAG_HEADER = 28'hD1A6_C0D;
   localparam logic [57:0] SCRAMBLER_SEED = {58{1'b1}};
 
   // FRAME HEADER FIELDS

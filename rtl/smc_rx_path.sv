@@ -5,7 +5,7 @@ module smc_rx_path (
   input  logic         scan_en,
 
   // LANES
-  output logic         rxq_pop,
+  output logic [7:0]   rxq_pop,
   output logic         rxq_realign,
   input  logic [7:0]   rxq_valid,
   input  logic [7:0]   rxq_marker,

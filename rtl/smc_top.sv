@@ -93,7 +93,7 @@ module smc_top (
   );
 
   // LANE BUSES (lane k at bit k, [64k+63:64k], [5k+4:5k], [4k+3:4k])
-  logic         rxq_pop;
+  logic [7:0]   rxq_pop;
   logic         rxq_realign;
   logic [7:0]   rxq_valid;
   logic [7:0]   rxq_marker;
@@ -271,7 +271,7 @@ module smc_top (
     .tx_data(sd0_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[0]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[0]),
     .rxq_marker(rxq_marker[0]),
@@ -299,7 +299,7 @@ module smc_top (
     .tx_data(sd1_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[1]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[1]),
     .rxq_marker(rxq_marker[1]),
@@ -327,7 +327,7 @@ module smc_top (
     .tx_data(sd2_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[2]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[2]),
     .rxq_marker(rxq_marker[2]),
@@ -355,7 +355,7 @@ module smc_top (
     .tx_data(sd3_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[3]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[3]),
     .rxq_marker(rxq_marker[3]),
@@ -383,7 +383,7 @@ module smc_top (
     .tx_data(sd4_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[4]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[4]),
     .rxq_marker(rxq_marker[4]),
@@ -411,7 +411,7 @@ module smc_top (
     .tx_data(sd5_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[5]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[5]),
     .rxq_marker(rxq_marker[5]),
@@ -439,7 +439,7 @@ module smc_top (
     .tx_data(sd6_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[6]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[6]),
     .rxq_marker(rxq_marker[6]),
@@ -467,7 +467,7 @@ module smc_top (
     .tx_data(sd7_tx_data),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .rxq_pop(rxq_pop),
+    .rxq_pop(rxq_pop[7]),
     .rxq_realign(rxq_realign),
     .rxq_valid(rxq_valid[7]),
     .rxq_marker(rxq_marker[7]),

@@ -69,6 +69,7 @@ module smc_top_builder (
   logic [4:0]   header_count;
   logic [6:0]   ack_hold_count;
   logic [5:0]   token_count;
+  logic [3:0]   metaframe_count;
   logic         window_ok;
 
   // DECISION
@@ -101,6 +102,7 @@ module smc_top_builder (
   logic         frame_valid_q;
   logic         frame_token_q;
   logic         frame_new_q;
+  logic [479:0] frame_next;
   logic [479:0] frame_data_q;
 
   // WINDOW
@@ -217,11 +219,20 @@ module smc_top_builder (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // A token's entry carries the metaframe count in bits 3:0 of every lane's word (frame bits 64k+3:64k)
+  always_comb begin
     if (replay_frame_valid)
-      frame_data_q <= {replay_body, replay_header};
+      frame_next = {replay_body, replay_header};
     else
-      frame_data_q <= built_frame;
+      frame_next = built_frame;
+    if (token_go) begin
+      for (int lane = 0; lane < 8; lane++)
+        frame_next[64 * lane +: 4] = metaframe_count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    frame_data_q <= frame_next;
   end
 
   assign frame_valid = frame_valid_q;
@@ -287,6 +298,14 @@ module smc_top_builder (
       token_count <= '0;
     else if (token_count != 6'd63)
       token_count <= token_count + 6'd1;
+  end
+
+  // The metaframe count goes up by one with every token, modulo 16
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      metaframe_count <= 4'd0;
+    else if (token_go)
+      metaframe_count <= metaframe_count + 4'd1;
   end
 
 endmodule

@@ -160,6 +160,7 @@ module smc_device_model (
   // ======================================================================
   typedef struct packed {
     logic        marker;
+    logic [3:0]  count;          // a marker's metaframe count, from its diagnostic word
     logic        after_marker;   // first word after a marker and diagnostic word
     logic [63:0] data;
     longint      launch_ps;
@@ -174,6 +175,7 @@ module smc_device_model (
   logic [31:0] in_previous_crc [8];
   int          in_words_since_marker [8];
   longint      in_last_marker_ps [8];
+  longint      in_marker_launch_ps [8];
   longint      in_edge_ps [8];
   bit          lanes_disturbed = 1'b0;
 
@@ -187,6 +189,7 @@ module smc_device_model (
       in_previous_crc[lane] = '0;
       in_words_since_marker[lane] = 0;
       in_last_marker_ps[lane] = 0;
+      in_marker_launch_ps[lane] = 0;
       in_edge_ps[lane] = 0;
     end
     for (int tag = 0; tag < 256; tag++) begin
@@ -278,24 +281,28 @@ module smc_device_model (
       in_history[lane] = '1;
       in_expect_diag[lane] = 1'b1;
       in_words_since_marker[lane] = 0;
-      entry.marker = 1'b1;
-      entry.after_marker = 1'b0;
-      entry.data = 64'd0;
-      entry.launch_ps = launch_ps;
-      in_queue[lane].push_back(entry);
+      in_marker_launch_ps[lane] = launch_ps;
     end else if (!in_locked[lane]) begin
       in_words_since_marker[lane] = 0;
     end else if (in_expect_diag[lane]) begin
       in_expect_diag[lane] = near(word, SKIP);
       check(!in_expect_diag[lane], $sformatf("lane %0d: TX underrun, skip word between marker and diagnostic word", lane));
       if (!in_expect_diag[lane]) begin
-        check($countones(word[63:32] ^ DIAG_HEADER) <= 2, $sformatf("lane %0d: bad diagnostic header %h", lane, word));
+        check($countones(word[63:36] ^ DIAG_HEADER) <= 2, $sformatf("lane %0d: bad diagnostic header %h", lane, word));
         if (in_previous_complete[lane])
           check(word[31:0] == in_previous_crc[lane],
                 $sformatf("lane %0d: lane CRC %h, expected %h", lane, word[31:0], in_previous_crc[lane]));
+        // The marker entry goes in with its diagnostic word, which carries the metaframe count
+        entry.marker = 1'b1;
+        entry.count = word[35:32];
+        entry.after_marker = 1'b0;
+        entry.data = 64'd0;
+        entry.launch_ps = in_marker_launch_ps[lane];
+        in_queue[lane].push_back(entry);
       end
     end else if (!near(word, SKIP)) begin
       entry.marker = 1'b0;
+      entry.count = 4'd0;
       entry.after_marker = in_words_since_marker[lane] == 2;
       history = in_history[lane];
       entry.data = descramble(word, history);
@@ -337,7 +344,11 @@ module smc_device_model (
   task automatic assemble();
     int markers;
     bit dropped;
-    int earliest;
+    bit ahead;
+    bit behind;
+    bit far;
+    logic [3:0] difference;
+    logic [3:0] newest;
     longint first_ps;
     longint last_ps;
     logic [511:0] frame;
@@ -352,22 +363,20 @@ module smc_device_model (
 
     while (all_lanes_waiting()) begin
       markers = 0;
-      earliest = 0;
       first_ps = in_queue[0][0].launch_ps;
       last_ps = first_ps;
       for (int lane = 0; lane < 8; lane++) begin
         if (in_queue[lane][0].marker)
           markers++;
-        if (in_queue[lane][0].launch_ps < first_ps) begin
+        if (in_queue[lane][0].launch_ps < first_ps)
           first_ps = in_queue[lane][0].launch_ps;
-          earliest = lane;
-        end
         if (in_queue[lane][0].launch_ps > last_ps)
           last_ps = in_queue[lane][0].launch_ps;
       end
 
       if (!marker_aligned) begin
-        // Realign: drop words up to a marker on every lane, then pair markers launched together
+        // Realign: drop words up to a marker on every lane, then pair markers of equal metaframe
+        // count. Lanes with a count one behind the newest drop that marker and seek the next one.
         dropped = 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
           if (!in_queue[lane][0].marker) begin
@@ -376,17 +385,39 @@ module smc_device_model (
           end
         end
         if (!dropped) begin
-          if (last_ps - first_ps > marker_spread_words * LANE_PS) begin
-            void'(in_queue[earliest].pop_front());
-          end else begin
+          ahead = 1'b0;
+          behind = 1'b0;
+          far = 1'b0;
+          for (int lane = 0; lane < 8; lane++) begin
+            difference = in_queue[lane][0].count - in_queue[0][0].count;
+            if (difference == 4'd1)
+              ahead = 1'b1;
+            else if (difference == 4'd15)
+              behind = 1'b1;
+            else if (difference != 4'd0)
+              far = 1'b1;
+          end
+          newest = in_queue[0][0].count + (ahead ? 4'd1 : 4'd0);
+          if (far || (ahead && behind)) begin
+            check(1'b0, "marker counts more than one apart");
+            for (int lane = 0; lane < 8; lane++)
+              void'(in_queue[lane].pop_front());
+          end else if (!ahead && !behind) begin
+            check(last_ps - first_ps <= marker_spread_words * LANE_PS, $sformatf("markers of count %0d launched %0d ps apart", newest, last_ps - first_ps));
             for (int lane = 0; lane < 8; lane++)
               void'(in_queue[lane].pop_front());
             marker_aligned = 1'b1;
             realigns++;
+          end else begin
+            for (int lane = 0; lane < 8; lane++)
+              if (in_queue[lane][0].count != newest)
+                void'(in_queue[lane].pop_front());
           end
         end
       end else if (markers == 8) begin
         check(last_ps - first_ps <= marker_spread_words * LANE_PS, $sformatf("markers of one token launched %0d ps apart", last_ps - first_ps));
+        for (int lane = 1; lane < 8; lane++)
+          check(in_queue[lane][0].count == in_queue[0][0].count, $sformatf("marker counts %0d on lane 0 and %0d on lane %0d", in_queue[0][0].count, in_queue[lane][0].count, lane));
         for (int lane = 0; lane < 8; lane++)
           void'(in_queue[lane].pop_front());
       end else if (markers == 0) begin
@@ -630,11 +661,14 @@ module smc_device_model (
     return 1'b1;
   endfunction
 
+  // A token's data bits 3:0 carry its metaframe count and bits 63:36 the diagnostic header's error bits
+  logic [3:0] token_count = 4'd0;
+
   task automatic write_token();
     out_entry_t entry;
     for (int lane = 0; lane < 8; lane++) begin
       entry.token = 1'b1;
-      entry.data = 64'd0;
+      entry.data = {60'd0, token_count};
       entry.error = 64'd0;
       if (send_marker_error_lane == lane) begin
         entry.error = 64'h0000_0100_0040_0001;
@@ -642,12 +676,13 @@ module smc_device_model (
         send_injected_ps = now_ps();
       end
       if (send_diag_error_lane == lane) begin
-        entry.data = 64'h0000_0007_0000_0000;
+        entry.data |= 64'h0000_0070_0000_0000;
         send_diag_error_lane = -1;
         send_injected_ps = now_ps();
       end
       out_queue[lane].push_back(entry);
     end
+    token_count++;
   endtask
 
   task automatic send_frame(logic [7:0] seq, logic [2:0] slot_valid, logic [383:0] slots, bit corrupt);
@@ -823,7 +858,8 @@ module smc_device_model (
   // ======================================================================
   int          out_control_words [8];
   bit          out_diag_pending [8];
-  logic [31:0] out_diag_error [8];
+  logic [27:0] out_diag_error [8];
+  logic [3:0]  out_diag_count [8];
   logic [57:0] out_history [8];
   logic [31:0] out_crc [8];
   logic [31:0] out_previous_crc [8];
@@ -832,6 +868,7 @@ module smc_device_model (
     for (int lane = 0; lane < 8; lane++) begin
       out_diag_pending[lane] = 1'b0;
       out_diag_error[lane] = '0;
+      out_diag_count[lane] = '0;
       out_history[lane] = '1;
       out_crc[lane] = '1;
       out_previous_crc[lane] = '0;
@@ -840,16 +877,16 @@ module smc_device_model (
   end
 
   function automatic bit entry_is_control(logic [63:0] word);
-    return word == MARKER || word == SKIP || word[63:32] == DIAG_HEADER;
+    return word == MARKER || word == SKIP || word[63:36] == DIAG_HEADER;
   endfunction
 
-  // One or two inverted bits, in the header half only for a diagnostic word
+  // One or two inverted bits, in the 28 header bits only for a diagnostic word
   function automatic logic [63:0] near_error(bit diagnostic);
     logic [63:0] error;
     int first;
     int second;
-    first = random_below(random_state, diagnostic ? 32 : 64) + (diagnostic ? 32 : 0);
-    second = random_below(random_state, diagnostic ? 32 : 64) + (diagnostic ? 32 : 0);
+    first = random_below(random_state, diagnostic ? 28 : 64) + (diagnostic ? 36 : 0);
+    second = random_below(random_state, diagnostic ? 28 : 64) + (diagnostic ? 36 : 0);
     error = 64'd1 << first;
     if (random_below(random_state, 4) != 0)
       error |= 64'd1 << second;
@@ -865,7 +902,7 @@ module smc_device_model (
       error = 64'd0;
       if (out_diag_pending[lane]) begin
         out_diag_pending[lane] = 1'b0;
-        word = {DIAG_HEADER ^ out_diag_error[lane], out_previous_crc[lane]};
+        word = {DIAG_HEADER ^ out_diag_error[lane], out_diag_count[lane], out_previous_crc[lane]};
       end else if (out_queue[lane].size() != 0) begin
         entry = out_queue[lane].pop_front();
         error = entry.error;
@@ -875,7 +912,8 @@ module smc_device_model (
           out_crc[lane] = '1;
           out_history[lane] = '1;
           out_diag_pending[lane] = 1'b1;
-          out_diag_error[lane] = entry.data[63:32];
+          out_diag_error[lane] = entry.data[63:36];
+          out_diag_count[lane] = entry.data[3:0];
         end else begin
           history = out_history[lane];
           word = scramble(entry.data, history);
@@ -888,7 +926,7 @@ module smc_device_model (
       if (near_error_every > 0 && error == 0 && entry_is_control(word)) begin
         out_control_words[lane]++;
         if (out_control_words[lane] % near_error_every == 0)
-          error = near_error(word[63:32] == DIAG_HEADER);
+          error = near_error(word[63:36] == DIAG_HEADER);
       end
       out_word[lane] <= word;
       out_error[lane] <= error;

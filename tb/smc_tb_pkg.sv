@@ -6,7 +6,7 @@ package smc_tb_pkg;
   // LANE WORDS
   localparam logic [63:0] MARKER = 64'h4B1E_D3A7_96C5_0F2D;
   localparam logic [63:0] SKIP = 64'h1E0F_87C3_E1F0_783C;
-  localparam logic [31:0] DIAG_HEADER = 32'hD1A6_C0DE;
+  localparam logic [27:0] DIAG_HEADER = 28'hD1A6_C0D;   // diagnostic word bits 63:36; 35:32 hold the count
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
 
   // LINK STATES

@@ -853,11 +853,93 @@ module smc_top_tb;
     finish_test();
   endtask
 
-  // Opposing 100 ppm offsets and lane skew at the rated tolerance
+  // MARKER PAIRING ACROSS METAFRAMES
+  // Markers are identical, so a receiver that starts seeking after a marker reached lane 0 and before
+  // the same token's marker reaches lane 7 takes a newer marker on lane 0 than on lane 7. A realignment
+  // of the controller's receiver takes its link out of UP, which the device sees in the next header.
+
+  // Lane 0 gets the least skew and lane 7 the second largest, about 20 ns behind lane 0 at +skew=20
+  task automatic order_lanes_for_pairing(int max_skew);
+    int rank [8] = '{0, 1, 2, 3, 4, 5, 7, 6};
+    for (int lane = 0; lane < 8; lane++)
+      lane_skew[lane] = (rank[lane] * max_skew + 3) / 7;
+    $display("lanes: skew words %0d %0d %0d %0d %0d %0d %0d %0d", lane_skew[0], lane_skew[1], lane_skew[2],
+             lane_skew[3], lane_skew[4], lane_skew[5], lane_skew[6], lane_skew[7]);
+  endtask
+
+  // Returns 10 ns after a marker reached lane 0's RX pins, with the time of that arrival. The lane's
+  // pipeline ahead of its lock stage takes about five words, so the marker has then left it.
+  task automatic wait_after_lane0_marker(output longint marker_ps);
+    do begin
+      @(negedge rx_clk[0]);
+      #0.01;
+    end while (g_serdes[0].u_serdes.previous_word != MARKER);
+    marker_ps = now_ps();
+    #10;
+  endtask
+
+  // The same token's marker must still be on its way to lane 7 when the lanes start seeking
+  task automatic check_lane7_marker_after(longint lane0_ps, longint start_ps);
+    longint lane7_ps;
+    do begin
+      @(negedge rx_clk[7]);
+      #0.01;
+    end while (g_serdes[7].u_serdes.previous_word != MARKER);
+    lane7_ps = now_ps();
+    $display("marker pairing: marker at lane 0 %0d ps, lanes seek from %0d ps, same marker at lane 7 %0d ps",
+             lane0_ps, start_ps, lane7_ps);
+    if (lane7_ps <= start_ps || lane7_ps - lane0_ps > 40000)
+      fail("marker pairing: the lanes did not start seeking between the marker's arrival on lanes 0 and 7");
+  endtask
+
+  // Idle link: the RX lanes leave reset between the arrivals of one marker on lanes 0 and 7
+  task automatic bring_up_between_markers();
+    longint lane0_ps;
+    longint start_ps;
+    u_device.steady_from_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    serdes_start = 1'b1;
+    #20;
+    tx_rst_n = 8'hFF;
+    ahb_hresetn = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_cycles(800);
+    wait_after_lane0_marker(lane0_ps);
+    rx_rst_n = 8'hFF;
+    start_ps = now_ps();
+    check_lane7_marker_after(lane0_ps, start_ps);
+    wait_link_up(4000, "after the RX lanes left reset between the marker arrivals on lanes 0 and 7");
+    wait_cycles(100);
+    u_device.steady_from_ps = now_ps();
+    u_device.link_drops = 0;
+    $display("link up at cycle %0d", cycle);
+  endtask
+
+  // Idle link: every RX lane resets between the arrivals of one marker on lanes 0 and 7
+  task automatic realign_between_markers();
+    longint lane0_ps;
+    longint start_ps;
+    relax_checks(6000);
+    wait_after_lane0_marker(lane0_ps);
+    rx_rst_n = 8'h00;
+    #3;
+    rx_rst_n = 8'hFF;
+    start_ps = now_ps();
+    check_lane7_marker_after(lane0_ps, start_ps);
+    wait_cycles(200);
+    wait_link_up(6000, "after the RX lanes reset between the marker arrivals on lanes 0 and 7");
+    wait_cycles(100);
+    resume_checks();
+    u_device.link_drops = 0;
+  endtask
+
+  // Opposing 100 ppm offsets and lane skew at the rated tolerance. Without +expect_no_align, the lanes
+  // also start seeking between the arrivals of one marker on lanes 0 and 7, at the first alignment and
+  // at a realignment on an idle link; the link must then carry traffic and stay up.
   task automatic run_skew_ppm();
     configure_lanes(1'b1, skew_words);
-    bring_up(1'b0);
     if (expect_no_align) begin
+      bring_up(1'b0);
       u_device.steady_from_ps = 64'h7FFF_FFFF_FFFF_FFFF;
       run_stream(1500, 10);
       if (u_device.link_drops == 0)
@@ -867,8 +949,22 @@ module smc_top_tb;
       $display("BENCH PASS");
       $finish;
     end
+    order_lanes_for_pairing(skew_words);
+    bring_up_between_markers();
+    run_stream(1200, 10);
+    drain();
+    if (u_device.link_drops != 0)
+      fail($sformatf("marker pairing: the link left UP %0d times after its first UP", u_device.link_drops));
+    else
+      $display("marker pairing: %0d responses after the first alignment, the link stayed up", responses_total);
+    realign_between_markers();
     stable_link = 1'b1;
-    run_stream(2500, 10);
+    run_stream(1300, 10);
+    drain();
+    if (u_device.link_drops != 0)
+      fail($sformatf("marker pairing: the link left UP %0d times after the realignment", u_device.link_drops));
+    else
+      $display("marker pairing: %0d responses in all, the link stayed up after the realignment", responses_total);
     finish_test();
   endtask
 

@@ -33,10 +33,10 @@ def scrambler_vectors(generator):
 def rx_stream(generator):
     entries = []
     for frame in range(METAFRAMES):
-        entries.append((TOKEN, 0))
+        entries.append((TOKEN, frame % 16))
         for index in range(generator.randrange(3, 11)):
             entries.append((DATA, (frame << 56) | (index << 48) | generator.getrandbits(48)))
-    entries.append((TOKEN, 0))
+    entries.append((TOKEN, METAFRAMES % 16))
     skips = {position: generator.choice([0, 0, 0, 1, 2]) for position in range(len(entries) - 1)}
     words = transmit(entries, skips)
 
@@ -44,7 +44,7 @@ def rx_stream(generator):
     markers = [position for position, word in enumerate(words) if word == MARKER]
     skip_positions = [position for position, word in enumerate(words) if word == SKIP]
     words[markers[6]] ^= (1 << 2) | (1 << 50)
-    words[markers[7] + 1] ^= (1 << 35) | (1 << 61)
+    words[markers[7] + 1] ^= (1 << 37) | (1 << 61)
     late_skips = [position for position in skip_positions if position > markers[6]]
     words[late_skips[0]] ^= (1 << 9) | (1 << 31)
     data_positions = [position for position in range(markers[8] + 2, markers[9]) if words[position] != SKIP]

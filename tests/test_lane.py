@@ -1,26 +1,50 @@
 import random
 
 from smc_model.crc import lane_crc
-from smc_model.lane import (DATA, DIAG_HEADER, MARKER, MARKER_ENTRY, SKIP, TOKEN, align,
-                            delay_bits, diag_word, hamming, is_marker, is_skip, receive, transmit)
+from smc_model.lane import (DATA, DIAG_HEADER, MARKER, SKIP, TOKEN, align, delay_bits, diag_word,
+                            hamming, is_marker, is_skip, marker_entry, receive, transmit)
 
 
-def metaframes(generator, count, length=5):
+def metaframes(generator, count, length=5, first_count=0):
     entries = []
-    for _ in range(count):
-        entries.append((TOKEN, 0))
+    for index in range(count):
+        entries.append((TOKEN, (first_count + index) % 16))
         entries.extend((DATA, generator.getrandbits(64)) for _ in range(length))
     return entries
 
 
 def expected_entries(entries):
-    return [(MARKER_ENTRY, 0) if kind == TOKEN else (kind, value) for kind, value in entries]
+    return [marker_entry(value) if kind == TOKEN else (kind, value) for kind, value in entries]
 
 
 def test_published_words():
     assert MARKER == 0x4B1E_D3A7_96C5_0F2D
     assert SKIP == 0x1E0F_87C3_E1F0_783C
-    assert diag_word(0x12345678) == 0xD1A6_C0DE_1234_5678
+    assert diag_word(0x12345678) == 0xD1A6_C0D0_1234_5678
+    assert diag_word(0x12345678, 9) == 0xD1A6_C0D9_1234_5678
+
+
+def test_diag_word_carries_token_count():
+    generator = random.Random(28)
+    entries = metaframes(generator, 4, length=2, first_count=14)
+    words = transmit(entries)
+    counts = [(words[position + 1] >> 32) & 0xF for position, word in enumerate(words) if word == MARKER]
+    assert counts == [14, 15, 0, 1]
+    received, errors = receive(words)
+    assert [value for kind, value in received if kind == "marker"] == [28, 30, 0, 2]
+    assert errors == 0
+
+
+def test_count_bit_error_is_not_a_header_error():
+    # The header check covers the 28 fixed bits only; a wrong count reaches the deskew FIFO as it is
+    generator = random.Random(29)
+    entries = metaframes(generator, 3, length=2, first_count=4)
+    words = transmit(entries)
+    assert words[4] == MARKER
+    words[5] ^= 1 << 33
+    received, errors = receive(words)
+    assert errors == 0
+    assert received[3] == marker_entry(7)
 
 
 def test_patterns_are_far_apart():
@@ -44,8 +68,8 @@ def test_metaframe_layout_and_lane_crc():
     assert words[0] == MARKER
     assert words[7] == MARKER
     first = [value for kind, value in entries[1:6]]
-    assert words[8] == diag_word(lane_crc(first))
-    assert words[1] >> 32 == DIAG_HEADER
+    assert words[8] == diag_word(lane_crc(first), 1)
+    assert words[1] >> 36 == DIAG_HEADER
 
 
 def test_empty_metaframe_diag_is_zero():
@@ -86,7 +110,7 @@ def test_two_bit_errors_on_fixed_words_are_harmless():
     assert words[5] == SKIP and words[8] == MARKER
     words[8] ^= (1 << 0) | (1 << 40)
     words[5] ^= (1 << 3) | (1 << 60)
-    words[9] ^= (1 << 33) | (1 << 62)
+    words[9] ^= (1 << 37) | (1 << 62)
     received, errors = receive(words)
     assert received == expected_entries(entries)
     assert errors == 0

@@ -2,12 +2,15 @@ from .crc import MASK32, crc32_update
 
 MARKER = 0x4B1ED3A796C50F2D
 SKIP = 0x1E0F87C3E1F0783C
-DIAG_HEADER = 0xD1A6C0DE
+# Diagnostic word: fixed header in bits 63:36, metaframe count in 35:32, lane CRC in 31:0
+DIAG_HEADER = 0xD1A6C0D
+COUNT_MASK = 0xF
 WORD_MASK = (1 << 64) - 1
 STATE_MASK = (1 << 58) - 1
 TOLERANCE_BITS = 2
 
-# Entry kinds at the TX FIFO and out of the deskew FIFO
+# Entry kinds at the TX FIFO and out of the deskew FIFO. A token's value is its metaframe count; a
+# marker entry's value is its data word, which holds the count in bits 4:1.
 TOKEN = "token"
 MARKER_ENTRY = "marker"
 DATA = "data"
@@ -29,8 +32,16 @@ def is_diag_header(header):
     return hamming(header, DIAG_HEADER) <= TOLERANCE_BITS
 
 
-def diag_word(crc):
-    return (DIAG_HEADER << 32) | (crc & MASK32)
+def diag_word(crc, count=0):
+    return (DIAG_HEADER << 36) | ((count & COUNT_MASK) << 32) | (crc & MASK32)
+
+
+def diag_count(word):
+    return (word >> 32) & COUNT_MASK
+
+
+def marker_entry(count):
+    return (MARKER_ENTRY, (count & COUNT_MASK) << 1)
 
 
 class Scrambler:
@@ -68,6 +79,7 @@ class LaneTransmitter:
         self.scrambler = Scrambler()
         self.crc = MASK32
         self.crc_of_last = 0
+        self.count = 0
         self.diag_pending = False
 
     def busy(self):
@@ -76,11 +88,12 @@ class LaneTransmitter:
     def step(self, entry):
         if self.diag_pending:
             self.diag_pending = False
-            return diag_word(self.crc_of_last)
+            return diag_word(self.crc_of_last, self.count)
         if entry is None:
             return SKIP
         kind, value = entry
         if kind == TOKEN:
+            self.count = value & COUNT_MASK
             self.crc_of_last = self.crc ^ MASK32
             self.crc = MASK32
             self.scrambler.reset()
@@ -104,7 +117,8 @@ def transmit(entries, skips_after=None):
 
 
 class LaneParser:
-    # Receive side after word alignment: drops marker, diag and skip words
+    # Receive side after word alignment: drops skip words and gives a marker entry, with the count
+    # from the diagnostic word, when the diagnostic word arrives
     def __init__(self):
         self.descrambler = Scrambler()
         self.crc = MASK32
@@ -117,21 +131,21 @@ class LaneParser:
     def step(self, word):
         if self.expect_diag:
             self.expect_diag = False
-            header = word >> 32
+            header = word >> 36
             if self.whole_metaframe:
                 good_header = is_diag_header(header)
                 good_crc = (word & MASK32) == self.crc_of_last
                 if not (good_header and good_crc):
                     self.crc_errors += 1
             self.whole_metaframe = True
-            return None
+            return marker_entry(diag_count(word))
         if is_marker(word):
             self.crc_of_last = self.crc ^ MASK32
             self.crc = MASK32
             self.descrambler.reset()
             self.expect_diag = True
             self.seen_marker = True
-            return (MARKER_ENTRY, 0)
+            return None
         if is_skip(word):
             return None
         data = self.descrambler.descramble(word)

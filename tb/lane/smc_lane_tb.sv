@@ -4,7 +4,7 @@ module smc_lane_tb;
   // LANE FORMAT
   localparam logic [63:0] MARKER = 64'h4B1E_D3A7_96C5_0F2D;
   localparam logic [63:0] SKIP = 64'h1E0F_87C3_E1F0_783C;
-  localparam logic [31:0] DIAG_HEADER = 32'hD1A6_C0DE;
+  localparam logic [27:0] DIAG_HEADER = 28'hD1A6_C0D;      // diagnostic word bits 63:36; 35:32 hold the count
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
   localparam logic [57:0] SCRAMBLER_SEED = {58{1'b1}};
   localparam int LOCK_TIMEOUT_WORDS = 160;
@@ -17,7 +17,7 @@ module smc_lane_tb;
   localparam int HISTORY_MASK = HISTORY - 1;
 
   // WORD KINDS AT THE FAR-END TRANSMITTER
-  // An error aimed at KIND_DIAG hits the header, one aimed at KIND_DIAG_CRC the CRC field of a diag word.
+  // An error aimed at KIND_DIAG hits the 28 header bits, one aimed at KIND_DIAG_CRC the CRC field of a diag word.
   localparam int KIND_NONE = 0;
   localparam int KIND_MARKER = 1;
   localparam int KIND_DIAG = 2;
@@ -255,6 +255,7 @@ module smc_lane_tb;
   int unsigned rx_serial;
   logic [31:0] rx_crc;
   logic [31:0] rx_crc_last;
+  logic [3:0]  rx_count;
   logic [57:0] rx_scrambler;
   logic [63:0] rx_previous;
   int          rx_words_since_marker;
@@ -281,12 +282,13 @@ module smc_lane_tb;
     logic [121:0] descrambled;
     if (reference_expect_diag) begin
       reference_expect_diag = 1'b0;
-      if (ones({32'h0, word[63:32] ^ DIAG_HEADER}) > 2 || word[31:0] != reference_crc_last)
+      if (ones({36'h0, word[63:36] ^ DIAG_HEADER}) > 2 || word[31:0] != reference_crc_last)
         rx_expected_crc_errors++;
-    end else if (ones(word ^ MARKER) <= 2) begin
+      // The marker entry goes in with the diagnostic word, whose bits 35:32 are its count
       rx_expected_marker[reference_entries & HISTORY_MASK] = 1'b1;
-      rx_expected_data[reference_entries & HISTORY_MASK] = '0;
+      rx_expected_data[reference_entries & HISTORY_MASK] = {59'd0, word[35:32], 1'b0};
       reference_entries++;
+    end else if (ones(word ^ MARKER) <= 2) begin
       reference_crc_last = ~reference_crc;
       reference_crc = '1;
       reference_descrambler = SCRAMBLER_SEED;
@@ -334,7 +336,8 @@ module smc_lane_tb;
       flips = '0;
       data = '0;
       if (rx_send_diag) begin
-        word = {DIAG_HEADER, rx_crc_last};
+        word = {DIAG_HEADER, rx_count, rx_crc_last};
+        rx_count++;
         kind = KIND_DIAG;
         rx_send_diag = 1'b0;
       end else if (below(rx_random, 100) < rx_skip_percent) begin
@@ -366,7 +369,7 @@ module smc_lane_tb;
       if (hit && rx_error_mask != 0)
         flips = rx_error_mask;
       else if (hit && rx_error_kind == KIND_DIAG)
-        flips = error_bits(rx_random, rx_error_count, 32, 32);
+        flips = error_bits(rx_random, rx_error_count, 36, 28);
       else if (hit && rx_error_kind == KIND_DIAG_CRC)
         flips = error_bits(rx_random, rx_error_count, 0, 32);
       else if (hit)
@@ -462,8 +465,8 @@ module smc_lane_tb;
   task automatic check_rx_entry(input logic marker, input logic [63:0] data);
     int unsigned entry;
     rx_popped++;
-    if (marker && data != 0)
-      fail($sformatf("marker entry carries data %h", data));
+    if (marker && (data[63:5] != 0 || data[0]))
+      fail($sformatf("marker entry carries data %h besides its count", data));
     if (rx_use_vectors) begin
       check_vector_entry(marker, data);
     end else if (rx_check_state == CHECK_IGNORE) begin
@@ -492,7 +495,7 @@ module smc_lane_tb;
       if (rx_expected_marker[rx_check_next & HISTORY_MASK] != marker)
         fail($sformatf("entry %0d: marker flag %b, expected %b", rx_check_next, marker,
                        rx_expected_marker[rx_check_next & HISTORY_MASK]));
-      else if (!marker && rx_expected_data[rx_check_next & HISTORY_MASK] != data)
+      else if (rx_expected_data[rx_check_next & HISTORY_MASK] != data)
         fail($sformatf("entry %0d: data %h, expected %h", rx_check_next, data,
                        rx_expected_data[rx_check_next & HISTORY_MASK]));
       rx_check_last = rx_check_next;
@@ -596,6 +599,7 @@ module smc_lane_tb;
   always @(posedge clk_core) begin : transmit_writer
     logic write;
     logic token;
+    logic [63:0] token_data;
     int returned;
     tx_random = next_random(tx_random);
 
@@ -637,9 +641,11 @@ module smc_lane_tb;
     write = write && !(tx_flush_pending && tx_flush_seen);
     write = write && (tx_first_write_due || below(tx_random, 100) < tx_write_percent);
     token = tx_first_write_due || (!tx_token_hold && tx_cycles_since_token >= tx_token_gap);
+    token_data = next_random(tx_random);
     if (write) begin
+      // A token's data bits 3:0 are its metaframe count; the other bits are random and ignored
       tx_expected_token[tx_written & HISTORY_MASK] = token;
-      tx_expected_data[tx_written & HISTORY_MASK] = token ? 64'h0 : tx_payload(tx_written);
+      tx_expected_data[tx_written & HISTORY_MASK] = token ? {60'd0, token_data[3:0]} : tx_payload(tx_written);
       if (tx_first_write_due) begin
         tx_floor = tx_written;
         tx_first_writes++;
@@ -647,7 +653,7 @@ module smc_lane_tb;
       tx_first_write_due = 1'b0;
       txq_valid <= 1'b1;
       txq_token <= token;
-      txq_data <= token ? next_random(tx_random) : tx_payload(tx_written);
+      txq_data <= token ? token_data : tx_payload(tx_written);
       tx_written++;
       if (token) begin
         tx_cycles_since_token = 0;
@@ -664,6 +670,7 @@ module smc_lane_tb;
   // TRANSMIT CHECKER STATE
   int unsigned tx_read;
   logic        tx_expect_diag;
+  logic [3:0]  tx_expected_count;
   logic        tx_seen_marker;
   logic        tx_after_tx_reset;
   int          tx_ignore_words;
@@ -690,8 +697,10 @@ module smc_lane_tb;
     end else if (checks_enabled) begin
       if (tx_expect_diag) begin
         tx_expect_diag = 1'b0;
-        if (tx_data[63:32] != DIAG_HEADER)
+        if (tx_data[63:36] != DIAG_HEADER)
           fail($sformatf("diag word %h has a bad header", tx_data));
+        else if (tx_data[35:32] != tx_expected_count)
+          fail($sformatf("diag word %h, expected metaframe count %h", tx_data, tx_expected_count));
         else if (tx_crc_known && tx_data[31:0] != tx_crc_expected)
           fail($sformatf("diag word %h, expected lane CRC %h", tx_data, tx_crc_expected));
       end else if (tx_data == MARKER) begin
@@ -701,6 +710,7 @@ module smc_lane_tb;
           fail("marker with no token written");
         else if (!tx_expected_token[tx_read & HISTORY_MASK])
           fail($sformatf("marker where data entry %0d was expected", tx_read));
+        tx_expected_count = tx_expected_data[tx_read & HISTORY_MASK][3:0];
         tx_read++;
         tx_observed++;
         tx_markers_seen++;
@@ -1007,7 +1017,7 @@ module smc_lane_tb;
       while (rx_markers_sent == markers)
         @(posedge rx_clk);
     end
-    inject(KIND_DIAG, 32, 150);
+    inject(KIND_DIAG, 28, 150);
   endtask
 
   task automatic test_lock();
@@ -1301,6 +1311,7 @@ module smc_lane_tb;
     rx_serial = 0;
     rx_crc = '1;
     rx_crc_last = '0;
+    rx_count = '0;
     rx_scrambler = SCRAMBLER_SEED;
     rx_previous = '0;
     rx_words_since_marker = 0;
@@ -1364,6 +1375,7 @@ module smc_lane_tb;
     tx_valid_previous = 1'b0;
     tx_read = 0;
     tx_expect_diag = 1'b0;
+    tx_expected_count = '0;
     tx_seen_marker = 1'b0;
     tx_after_tx_reset = 1'b1;
     tx_ignore_words = 6;
