@@ -2,7 +2,7 @@
 # Included by the root Makefile after flow/lane.mk, whose LANE_BUILD and LANE_SDC it uses.
 
 LANE_BACKEND_THREADS ?= 8
-LANE_BACKEND_COMMON := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/common/settings.tcl \
+LANE_BACKEND_COMMON := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/common/settings.tcl flow/common/clock_trim.tcl \
                        flow/common/reports.tcl
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := slow typical fast
