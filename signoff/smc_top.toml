@@ -30,6 +30,52 @@ gds = "build/smc_lane/6_final.gds"
 lib = { slow = "build/smc_lane/views/smc_lane_slow.lib", fast = "build/smc_lane/views/smc_lane_fast.lib", typical = "build/smc_lane/views/smc_lane_typical.lib" }
 
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in[24]", "scan_in[25]", "scan_in[26]", "scan_in[27]", "scan_in[28]", "scan_in[29]", "scan_in[30]", "scan_in[31]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]"]
+stage = "layout"
+reason = "the top's own chains are stitched after placement, with a buffer at each scan output; the RTL ties these scan outputs low and leaves these scan inputs unread. Bits 0 to 23 reach the lanes' chains in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.config_request_q", "u_ahb_regs.status_request_q", "u_ahb_regs.u_config_core.config_ack", "u_ahb_regs.u_status_core.status_ack"]
+reason = "four-phase request and acknowledge levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.rst_out_n", "u_core_reset_sync.stage1"]
+reason = "asynchronous assertion, synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_ahb_regs.u_fabric_reset.rst_out_n", "u_ahb_regs.u_fabric_reset.stage1"]
+reason = "asynchronous assertion, synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_out_n"]
+reason = "the core domain's reset level enters the fabric domain through a two-flop synchronizer, so that the fabric side drops its request while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "sd*_rx_rst_n", "sd*_tx_rst_n"]
+to = ["u_lane*.rst_core_n", "u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
+reason = "raw resets into the lanes, which synchronize each one in its own domain (asynchronous assertion, synchronized release); the lane's own crossings check proves those synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_*"]
+to = ["u_ahb_regs.u_config_core.cfg_*"]
+reason = "configuration held in the fabric domain, loaded by the core under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status_core.held_*"]
+to = ["u_ahb_regs.copy_*", "u_ahb_regs.irq_status_q"]
+reason = "status held in the core domain, copied by the fabric side under the synchronized acknowledge"
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 40]
