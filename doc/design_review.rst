@@ -116,11 +116,12 @@ testbench); extra plusargs follow the name.
        of staging, 10,000 to 17,000 cells. With the reorder buffer banked by
        tag bit 7, consecutive tags shared one macro.
      - high
-     - Both tables are banked by tag bit 0. A response frame carries at most
-       one even-tag and one odd-tag response. No staging and no response
-       credit.
-     - ``smc_top bench run test=workload`` (densest legal response frames,
-       ``FIGURE rsp_per_kcycle``); assertion in the frame checker
+     - Both tables are banked by tag bit 0. No response credit. The first
+       fix also limited a response frame to one even-tag and one odd-tag
+       response; D2 withdrew that limit and added an 8-entry arrival queue
+       per bank.
+     - ``smc_top bench run test=workload`` (response frames of up to three
+       responses of any parity, ``FIGURE rsp_per_kcycle``)
    * - R10
      - An AHB reset alone rewrote the core configuration: the fabric toggle
        returned to 0, the core saw a change and loaded held data that the
@@ -143,6 +144,29 @@ testbench); extra plusargs follow the name.
      - link model; planned, not yet in the bench: ``smc_top bench run
        test=rx_replay`` with every header that carries the controller's last
        ack corrupted on an idle link
+   * - D2
+     - The plan obliged the device to send at most one even-tag and one
+       odd-tag response a frame, which the requirements do not: they allow
+       three response slots. With reads 4, 6 and 8 outstanding, a device
+       that returns all three in one valid frame sends them to the even
+       bank's single write port, and two results were lost. The frame
+       passed its CRC and was acknowledged, so it was never replayed, and
+       in-order retirement stopped for good at the first missing tag. The
+       bench's device model kept the plan's rule, so no run showed it.
+     - high
+     - A frame may carry three responses of any parity. Accepted responses
+       wait in an arrival queue of 8 entries per bank, whose entry 0 is
+       written into the bank every cycle. Frame check stage 2 checks room
+       from registered queue state before it accepts the expected frame; a
+       frame that does not fit is rejected whole with NAK, as a frame with a
+       bad CRC, and is replayed. A tag is complete only when its bank write
+       happens.
+     - ``smc_top bench run test=rx_replay`` (12 reads, then 48 reads, whose
+       even tags return three to a frame back to back: the first fits, the
+       second fills the even queue and must see a NAK replay; every response
+       once, in order, with its data); the device model packs up to three
+       ready responses of any parity in every run (``test=workload``,
+       ``FIGURE rsp_per_kcycle``)
 
 Checked and found sound: frame slot capacity (over 2 slots a core cycle
 against 1 needed); a 64-frame replay window holding 192 requests (240 ns of

@@ -175,6 +175,6 @@ What the integrator provides
 * AHB-Lite master on ``clk_fab``, which must drive IDLE while ``ahb_hresetn``
   is low. Reads take one wait state.
 * The device on the far side of the lanes, which must keep the frame rules:
-  at most one even-tag and one odd-tag response in a frame, replay as
-  specified, and DOWN or TRAIN headers answered by restarting its sequence
-  numbers.
+  up to three response slots in a frame, replay as specified (including a
+  frame that the controller rejected for lack of room in an arrival queue),
+  and DOWN or TRAIN headers answered by restarting its sequence numbers.

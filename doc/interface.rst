@@ -6,7 +6,14 @@ This document gives what is seen at the ports and registers of ``smc_top`` and
 and the outcome wherever requests meet on one address or resource. A testbench
 can be written from it alone. The lane and frame formats that pass between the
 controller and the device are in the specification, sections Lane words and
-metaframes, Frame format and Replay.
+metaframes, Frame format, Slots and operations, Arrival queues and Replay.
+
+The device may send up to three response slots in a frame, of any tag parity.
+The controller accepts the expected frame only when its responses fit the
+arrival queue of each reorder-buffer bank (8 entries a bank, one written a core
+cycle); otherwise it rejects the whole frame with NAK, as after a CRC error,
+and the device replays it. Frames with at most one response to each bank always
+fit.
 
 Every port listed is a plain wire. Unless a row says otherwise, inputs are
 sampled and outputs change at the rising edge of the port's clock.
@@ -501,6 +508,13 @@ requests meet on one address or one resource.
    * - replay (CRC error, lost frame, NAK, timeout)
      - Not visible at the ports except in timing and in REPLAY_COUNT and
        IRQ_STATUS. No request is executed twice and none is lost.
+   * - responses that meet in one reorder-buffer bank (tags of one parity in
+       one frame or in frames back to back)
+     - Every response is delivered once, in request order, with its result.
+       A frame that does not fit the bank's arrival queue is rejected with
+       NAK and replayed by the device; this is visible only in timing. It is
+       not a frame CRC error: FRAME_CRC_ERRORS and IRQ_STATUS[2] do not
+       count it, and REPLAY_COUNT counts only the controller's own replays.
    * - link leaves UP (lane loss, realignment, lane reset)
      - Requests keep being accepted and queued until the table or the tags
        are full. When UP again both sides replay every unacknowledged frame

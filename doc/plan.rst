@@ -58,8 +58,11 @@ toggles with held data for status and configuration.
 One request and one response can pass each core cycle (800 M transactions/s).
 A frame carries up to three slots, and the eight lanes carry one frame every
 1.28 ns, so the link offers about 2.8 slots a core cycle after markers and
-diagnostic words, against the one needed. The credit loop of the TX FIFO (8 entries) was planned at about 10 core
-cycles, 0.8 frames a core cycle. As built it is about 14 cycles: a replay of
+diagnostic words, against the one needed. The two reorder-buffer banks take
+two responses a cycle, so a long run of full response frames is held back by
+NAK (section Arrival queues); the sustained rate needs one. The credit loop of
+the TX FIFO (8 entries) was planned at about 10 core cycles, 0.8 frames a core
+cycle. As built it is about 14 cycles: a replay of
 the full window leaves at 2,133 to 2,173 ps a frame, 0.58 frames a core cycle
 or 1.7 slots, still well above the one slot needed (top bench, atomics run).
 
@@ -194,9 +197,10 @@ Slots and operations
      - sent to the device as READ; the response carries the request's own
        opcode
 
-The device sends at most one even-tag and one odd-tag response slot in a frame,
-so each bank of the reorder buffer takes at most one write a frame. The frame
-checker asserts this rule.
+A response frame carries up to three response slots, in any slot positions and
+of any tag parity: three responses to one reorder-buffer bank in one frame are
+legal. The controller accepts such a frame when its responses fit the arrival
+queues, and otherwise rejects it with NAK (section Arrival queues).
 
 Request path
 ------------
@@ -277,17 +281,59 @@ Response path
      - row alignment: a marker on one lane needs markers on all eight,
        otherwise the top realigns
    * - frame check stage 1 (``smc_rx_frame_check``)
-     - frame CRC-32, slot selection by tag parity
+     - frame CRC-32, the three slots' tags and results, the number of
+       responses for each bank
    * - frame check stage 2
-     - sequence check, ack and NAK state, peer header fields, reorder-buffer
-       write enables
-   * - reorder-buffer write
-     - by tag, bank by tag bit 0, no staging
+     - sequence check, room check, ack and NAK state, peer header fields,
+       pushes into the arrival queues
+   * - arrival queues (``smc_ret_arrival_queue``, 8 entries a bank)
+     - entry 0 is written into its reorder-buffer bank, by tag, in every
+       cycle it is valid
    * - retirement (``smc_ret_issue``, ``smc_ret_result``)
      - issue in tag order, macro read, registered macro outputs, bank select
        and head value, sum for a folded request
    * - output queue (6 entries)
      - ``pe_rsp_*``; a tag is free again only when its response has left
+
+Arrival queues
+~~~~~~~~~~~~~~
+
+Each reorder-buffer bank (tag bit 0) is one register file with one write port,
+and a frame may bring it three responses. Accepted responses therefore wait in
+an arrival queue of 8 entries per bank, which shifts toward its bank: entry 0
+drives the macro's write pins from a flop and is written in every cycle it is
+valid.
+
+* Depth: frames reach the frame checker at most one a core cycle and a bank
+  drains one a cycle, so a frame of three to one bank adds two. With 8
+  entries a bank takes three such frames back to back and the fourth is
+  rejected; frames of three of mixed parity (two and one) fill it only at
+  the fifteenth frame back to back, after 42 responses. The sustained rate
+  is one response a cycle, half a bank's drain, so the queues fill only when
+  the device sends a backlog in full frames: after a replay, a stall or an
+  outage. A deeper queue would only move the point at which a backlog is
+  held back. The two queues add 1,152 flops and about 4,000 cells in all,
+  less about 300 that the frame checker no longer needs (*plan*, counted from
+  the RTL's structure, not synthesized).
+* Room: frame check stage 2 accepts the expected frame only when every bank
+  has room for all of the frame's responses to it, after the write of this
+  cycle. The check reads registered state only: the stage-1 counts and the
+  queues' valid flags (room for two while entry 7 is free, for three while
+  entry 6 is free; one always fits).
+* A frame without room is rejected whole, before any of its responses is
+  taken. It sets NAK exactly as a frame with a bad CRC does, does not advance
+  ack, and the device replays it (section Replay). Its header fields are
+  taken, because its CRC is good. It is not a CRC error: FRAME_CRC_ERRORS and
+  IRQ_STATUS do not count it.
+* A rejected frame always fits when it is replayed: the queues empty within
+  8 cycles, well inside the NAK round trip, and one frame needs at most three
+  entries. So each replay makes progress.
+* Completion: a tag counts as arrived in the cycle its entry is written into
+  the bank, as before: the head lookup of ``smc_ret_issue`` sees the write
+  in that cycle, and the retirement read of the tag follows at a later edge,
+  so it reads the written data. A response still in a queue is not complete.
+* The responses of one frame enter a queue in slot order. Order between
+  responses does not matter: the reorder buffer is addressed by tag.
 
 Lane receive path:
 
@@ -388,12 +434,15 @@ Replay
 
 Rules, for each direction:
 
-* Receiver: a frame with a bad CRC, or a sequenced frame ahead of the expected
-  one, sets NAK. A sequenced frame 1 to 64 behind is dropped without NAK. The
-  expected frame is accepted, advances ack and clears NAK. NAK stays set in
-  every header until the expected frame arrives.
+* Receiver: a frame with a bad CRC, a sequenced frame ahead of the expected
+  one, or the expected frame when an arrival queue lacks room for its
+  responses, sets NAK. A sequenced frame 1 to 64 behind is dropped without
+  NAK. The expected frame, when its responses fit, is accepted, advances ack
+  and clears NAK. NAK stays set in every header until the expected frame is
+  accepted.
 * Header fields (ack, NAK, link state) are taken from every frame with a good
-  CRC, sequenced or not, in order or not.
+  CRC, sequenced or not, in order or not, and also from an expected frame
+  rejected for lack of room.
 * An ack is taken only when it lies between the oldest unacknowledged frame
   and the next sequence number. The model shows that no other ack occurs.
 * Sender: at most 64 frames unacknowledged (replay buffer index seq[5:0]).
@@ -591,8 +640,8 @@ Memories and wrappers
    * - reorder buffer
      - ``fakeregfile_128x64`` (``smc_regfile_128x64``)
      - 2
-     - 256 tags x 64 bits of result; bank by tag bit 0; write at arrival, read
-       at retirement
+     - 256 tags x 64 bits of result; bank by tag bit 0; written from the
+       bank's arrival queue, read at retirement
 
 Both ports of the register files run on ``clk_core``. The access time is about
 220 ps, so every macro output is registered before further logic. Clock gates

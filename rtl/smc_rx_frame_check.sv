@@ -1,4 +1,4 @@
-// Received frame check: CRC-32, sequence number, acknowledgement state and reorder-buffer write selection.
+// Received frame check: CRC-32, sequence number, acknowledgement state, arrival-queue room and response pushes.
 module smc_rx_frame_check (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -22,13 +22,15 @@ module smc_rx_frame_check (
   output logic         frame_crc_error,
   output logic         duplicate_frame,
 
-  // REORDER-BUFFER WRITES
-  output logic         even_write,
-  output logic [6:0]   even_address,
-  output logic [63:0]  even_data,
-  output logic         odd_write,
-  output logic [6:0]   odd_address,
-  output logic [63:0]  odd_data
+  // ARRIVAL QUEUES
+  input  logic         even_room_two,
+  input  logic         even_room_three,
+  input  logic         odd_room_two,
+  input  logic         odd_room_three,
+  output logic [2:0]   even_push,
+  output logic [2:0]   odd_push,
+  output logic [2:0][6:0]  slot_address,
+  output logic [2:0][63:0] slot_data
 );
 
   import smc_pkg::*;
@@ -36,22 +38,12 @@ module smc_rx_frame_check (
   localparam int SLOT_BASE = 64;
   localparam int SLOT_BITS = 128;
 
-  // STAGE 1: CRC AND SLOT SELECTION
+  // STAGE 1: CRC AND SLOT BANKS
   logic [31:0] crc_update;
   logic [2:0]  slot_valid;
   logic [2:0]  slot_odd;
   logic [2:0]  even_hit;
   logic [2:0]  odd_hit;
-  logic        even_found;
-  logic        odd_found;
-  logic        even_conflict;
-  logic        odd_conflict;
-  logic [63:0] slot_result [3];
-  logic [6:0]  slot_address [3];
-  logic [63:0] even_result;
-  logic [63:0] odd_result;
-  logic [6:0]  even_tag_address;
-  logic [6:0]  odd_tag_address;
 
   logic [31:0] crc_register;
 
@@ -69,23 +61,11 @@ module smc_rx_frame_check (
     for (int slot = 0; slot < 3; slot++) begin
       slot_valid[slot] = row_data[HDR_SLOTS_LSB + slot];
       slot_odd[slot] = row_data[SLOT_BASE + SLOT_BITS * slot + ID_LSB];
-      slot_address[slot] = row_data[SLOT_BASE + SLOT_BITS * slot + ID_LSB + 1 +: 7];
-      slot_result[slot] = row_data[SLOT_BASE + SLOT_BITS * slot +: 64];
     end
   end
 
   assign even_hit = slot_valid & ~slot_odd;
   assign odd_hit = slot_valid & slot_odd;
-  assign even_found = |even_hit;
-  assign odd_found = |odd_hit;
-
-  // Lowest valid slot of each tag parity; a second one breaks the device's rule
-  assign even_conflict = (even_hit[0] & even_hit[1]) | (even_hit[0] & even_hit[2]) | (even_hit[1] & even_hit[2]);
-  assign odd_conflict = (odd_hit[0] & odd_hit[1]) | (odd_hit[0] & odd_hit[2]) | (odd_hit[1] & odd_hit[2]);
-  assign even_result = even_hit[0] ? slot_result[0] : (even_hit[1] ? slot_result[1] : slot_result[2]);
-  assign odd_result = odd_hit[0] ? slot_result[0] : (odd_hit[1] ? slot_result[1] : slot_result[2]);
-  assign even_tag_address = even_hit[0] ? slot_address[0] : (even_hit[1] ? slot_address[1] : slot_address[2]);
-  assign odd_tag_address = odd_hit[0] ? slot_address[0] : (odd_hit[1] ? slot_address[1] : slot_address[2]);
 
   logic        frame_q;
   logic [31:0] crc_calc_q;
@@ -95,14 +75,12 @@ module smc_rx_frame_check (
   logic [7:0]  ack_q;
   logic        nak_q;
   logic [1:0]  link_q;
-  logic        even_found_q;
-  logic        odd_found_q;
-  logic        conflict_q;
-  logic        slot_parity_error;
-  logic [6:0]  even_address_q;
-  logic [6:0]  odd_address_q;
-  logic [63:0] even_data_q;
-  logic [63:0] odd_data_q;
+  logic [2:0]  even_hit_q;
+  logic [2:0]  odd_hit_q;
+  logic        even_two_q;
+  logic        even_three_q;
+  logic        odd_two_q;
+  logic        odd_three_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -120,13 +98,20 @@ module smc_rx_frame_check (
     ack_q <= row_data[HDR_ACK_LSB +: 8];
     nak_q <= row_data[HDR_NAK];
     link_q <= row_data[HDR_LINK_LSB +: 2];
-    even_found_q <= even_found;
-    odd_found_q <= odd_found;
-    conflict_q <= even_conflict | odd_conflict;
-    even_address_q <= even_tag_address;
-    odd_address_q <= odd_tag_address;
-    even_data_q <= even_result;
-    odd_data_q <= odd_result;
+    even_hit_q <= even_hit;
+    odd_hit_q <= odd_hit;
+    even_two_q <= (even_hit == 3'b011) | (even_hit == 3'b101) | (even_hit == 3'b110);
+    even_three_q <= (even_hit == 3'b111);
+    odd_two_q <= (odd_hit == 3'b011) | (odd_hit == 3'b101) | (odd_hit == 3'b110);
+    odd_three_q <= (odd_hit == 3'b111);
+  end
+
+  // Slot fields go straight to the arrival queues, which load them at the next edge
+  always_ff @(posedge clk_core) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_address[slot] <= row_data[SLOT_BASE + SLOT_BITS * slot + ID_LSB + 1 +: 7];
+      slot_data[slot] <= row_data[SLOT_BASE + SLOT_BITS * slot +: 64];
+    end
   end
 
   // STAGE 2: CHECK AND STATE UPDATE
@@ -140,7 +125,11 @@ module smc_rx_frame_check (
   logic [7:0] distance;
   logic       seq_expected;
   logic       seq_behind;
+  logic       even_room;
+  logic       odd_room;
+  logic       room;
   logic       accept;
+  logic       reject;
   logic       seq_ahead;
 
   assign crc_good = (crc_calc_q == crc_received_q);
@@ -153,7 +142,14 @@ module smc_rx_frame_check (
   assign distance = expected_q - seq_q;
   assign seq_expected = (distance == 8'd0);
   assign seq_behind = (distance != 8'd0) & (distance <= 8'd64);
-  assign accept = sequenced & seq_expected;
+
+  // Room is decided from registered queue state before any slot of the frame is taken. A frame
+  // without room for all its responses is rejected whole, with NAK, as a frame with a bad CRC.
+  assign even_room = (!even_two_q | even_room_two) & (!even_three_q | even_room_three);
+  assign odd_room = (!odd_two_q | odd_room_two) & (!odd_three_q | odd_room_three);
+  assign room = even_room & odd_room;
+  assign accept = sequenced & seq_expected & room;
+  assign reject = sequenced & seq_expected & !room;
   assign seq_ahead = sequenced & !seq_expected & !seq_behind;
 
   always_ff @(posedge clk_core) begin
@@ -165,16 +161,13 @@ module smc_rx_frame_check (
       peer_nak <= 1'b0;
       frame_crc_error <= 1'b0;
       duplicate_frame <= 1'b0;
-      slot_parity_error <= 1'b0;
-      even_write <= 1'b0;
-      odd_write <= 1'b0;
     end else begin
       if (accept)
         expected_q <= expected_q + 8'd1;
 
       if (accept)
         local_nak_q <= 1'b0;
-      else if (frame_bad | seq_ahead)
+      else if (frame_bad | seq_ahead | reject)
         local_nak_q <= 1'b1;
 
       peer_hdr_valid <= frame_good;
@@ -185,9 +178,6 @@ module smc_rx_frame_check (
 
       frame_crc_error <= frame_bad;
       duplicate_frame <= sequenced & seq_behind;
-      slot_parity_error <= accept & conflict_q;
-      even_write <= accept & even_found_q;
-      odd_write <= accept & odd_found_q;
     end
   end
 
@@ -199,21 +189,10 @@ module smc_rx_frame_check (
       peer_up <= (link_q == LINK_UP);
   end
 
-  always_ff @(posedge clk_core) begin
-    even_address <= even_address_q;
-    odd_address <= odd_address_q;
-    even_data <= even_data_q;
-    odd_data <= odd_data_q;
-  end
-
   // OUTPUTS
   assign local_ack = expected_q;
   assign local_nak = local_nak_q;
-
-  // The device sends at most one even-tag and one odd-tag response a frame
-  always_ff @(posedge clk_core) begin
-    if (rst_core_n)
-      slot_parity_rule : assert (!slot_parity_error);
-  end
+  assign even_push = {3{accept}} & even_hit_q;
+  assign odd_push = {3{accept}} & odd_hit_q;
 
 endmodule

@@ -1,4 +1,4 @@
-// Receive path: lane pop and alignment, frame check, reorder buffer and in-order retirement.
+// Receive path: lane pop and alignment, frame check, arrival queues, reorder buffer and in-order retirement.
 module smc_rx_path (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -64,12 +64,14 @@ module smc_rx_path (
   );
 
   // FRAME CHECK
-  logic        even_write;
-  logic [6:0]  even_address;
-  logic [63:0] even_data;
-  logic        odd_write;
-  logic [6:0]  odd_address;
-  logic [63:0] odd_data;
+  logic            even_room_two;
+  logic            even_room_three;
+  logic            odd_room_two;
+  logic            odd_room_three;
+  logic [2:0]      even_push;
+  logic [2:0]      odd_push;
+  logic [2:0][6:0]  slot_address;
+  logic [2:0][63:0] slot_data;
 
   smc_rx_frame_check u_frame_check (
     .clk_core(clk_core),
@@ -87,12 +89,59 @@ module smc_rx_path (
     .local_nak(local_nak),
     .frame_crc_error(frame_crc_error),
     .duplicate_frame(duplicate_frame),
-    .even_write(even_write),
-    .even_address(even_address),
-    .even_data(even_data),
-    .odd_write(odd_write),
-    .odd_address(odd_address),
-    .odd_data(odd_data)
+    .even_room_two(even_room_two),
+    .even_room_three(even_room_three),
+    .odd_room_two(odd_room_two),
+    .odd_room_three(odd_room_three),
+    .even_push(even_push),
+    .odd_push(odd_push),
+    .slot_address(slot_address),
+    .slot_data(slot_data)
+  );
+
+  // ARRIVAL QUEUES
+  // A frame may bring three responses to one bank, whose macro takes one write a cycle
+  localparam int ARRIVAL_DEPTH = 8;
+
+  logic        even_write;
+  logic [6:0]  even_address;
+  logic [63:0] even_data;
+  logic        odd_write;
+  logic [6:0]  odd_address;
+  logic [63:0] odd_data;
+
+  smc_ret_arrival_queue #(
+    .DEPTH(ARRIVAL_DEPTH)
+  ) u_even_queue (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .core_flush(core_flush),
+    .scan_en(scan_en),
+    .push(even_push),
+    .slot_address(slot_address),
+    .slot_data(slot_data),
+    .room_two(even_room_two),
+    .room_three(even_room_three),
+    .write(even_write),
+    .write_address(even_address),
+    .write_data(even_data)
+  );
+
+  smc_ret_arrival_queue #(
+    .DEPTH(ARRIVAL_DEPTH)
+  ) u_odd_queue (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .core_flush(core_flush),
+    .scan_en(scan_en),
+    .push(odd_push),
+    .slot_address(slot_address),
+    .slot_data(slot_data),
+    .room_two(odd_room_two),
+    .room_three(odd_room_three),
+    .write(odd_write),
+    .write_address(odd_address),
+    .write_data(odd_data)
   );
 
   // RETIREMENT ISSUE

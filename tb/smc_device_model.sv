@@ -15,6 +15,9 @@ module smc_device_model (
   int token_period = 60;                 // device cycles between metaframe-start tokens
   int response_cycles = 8;               // memory access time
   int response_jitter = 4;               // extra random cycles, so that responses return out of order
+  int response_odd_cycles = 0;           // extra cycles for odd tags, so that even tags return together
+  bit hold_responses = 1'b0;             // send no new response frame
+  int controller_queue_depth = 8;        // entries of the controller's arrival queue for each reorder-buffer bank
   int replay_timeout = 256;              // device cycles without acknowledgement progress
   int queue_limit = 2;                   // lane queue depth below which a frame may be written
   bit hold_receive = 1'b0;               // leave received frames unprocessed
@@ -54,6 +57,8 @@ module smc_device_model (
   int frames_dropped = 0;
   int sequenced_received = 0;
   int replays_nak = 0;
+  int one_parity_frames = 0;             // sequenced frames of three responses of one tag parity
+  int one_parity_run_longest = 0;        // most of them back to back with the same parity
   int replays_timer = 0;
   int replays_link = 0;
   int realigns = 0;
@@ -103,6 +108,11 @@ module smc_device_model (
   logic [1:0]  last_sent_state = LINK_DOWN;
   bit          was_up = 1'b0;
   int          sequenced_sent = 0;
+  int          one_parity_run = 0;
+  logic        one_parity_last = 1'b0;
+  int          bank_fill [2] = '{0, 0};
+  longint      bank_fill_ps = 0;
+  longint      room_short_ps = -1000000000;
 
   logic [7:0]   expected_seq = 8'd0;
   bit           nak_state = 1'b0;
@@ -502,8 +512,8 @@ module smc_device_model (
       end
     end
 
-    check(!header[24] || now_ps() - send_injected_ps < 1000 * CORE_PS,
-          "the controller sent a NAK although no device frame was corrupted");
+    check(!header[24] || now_ps() - send_injected_ps < 1000 * CORE_PS || now_ps() - room_short_ps < 1000 * CORE_PS,
+          "the controller sent a NAK although no device frame was corrupted or short of room");
     receive_ack(ack);
     if (header[24] && !nak_replayed) begin
       nak_replayed = 1'b1;
@@ -579,7 +589,8 @@ module smc_device_model (
     response.tag = tag;
     response.opcode = opcode;
     response.result = old;
-    response.ready_ps = now_ps() + CORE_PS * (response_cycles + random_below(random_state, response_jitter + 1));
+    response.ready_ps = now_ps() + CORE_PS * (response_cycles + random_below(random_state, response_jitter + 1)
+                                              + (tag[0] ? response_odd_cycles : 0));
     responses.push_back(response);
   endtask
 
@@ -650,10 +661,32 @@ module smc_device_model (
     end
   endtask
 
+  // The controller writes one response a core cycle into each bank and rejects a frame whose responses do not
+  // fit its bank's arrival queue. Frames reach the controller about as far apart as they leave here, give or take
+  // the lane timing, so a fill within two of the depth may already be short of room there.
+  task automatic note_bank_fill(logic [2:0] slot_valid, logic [383:0] slots);
+    int drained;
+    int count [2];
+    drained = int'((now_ps() - bank_fill_ps) / CORE_PS);
+    bank_fill_ps = now_ps();
+    count[0] = 0;
+    count[1] = 0;
+    for (int slot = 0; slot < 3; slot++)
+      if (slot_valid[slot])
+        count[slots[128*slot + 108]]++;
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_fill[bank] = (bank_fill[bank] > drained) ? bank_fill[bank] - drained : 0;
+      bank_fill[bank] += count[bank];
+    end
+    if (bank_fill[0] > controller_queue_depth - 2 || bank_fill[1] > controller_queue_depth - 2)
+      room_short_ps = now_ps();
+  endtask
+
   task automatic send_frame(logic [7:0] seq, logic [2:0] slot_valid, logic [383:0] slots, bit corrupt);
     logic [511:0] frame;
     out_entry_t entry;
     int lane;
+    note_bank_fill(slot_valid, slots);
     frame = '0;
     frame[0] = slot_valid != 0;
     frame[15:8] = seq;
@@ -688,49 +721,76 @@ module smc_device_model (
     cycles_since_header = 0;
   endtask
 
-  function automatic int ready_response(int parity, int skip_index);
+  function automatic bit response_ready();
     for (int index = 0; index < responses.size(); index++)
-      if (index != skip_index && responses[index].ready_ps <= now_ps()
-          && (parity < 0 || responses[index].tag[0] == parity[0]))
-        return index;
-    return -1;
+      if (responses[index].ready_ps <= now_ps())
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Ready responses in arrival order, up to three, whatever their tag parity
+  function automatic int pick_responses(output int picked [3]);
+    int count;
+    count = 0;
+    for (int index = 0; index < responses.size() && count < 3; index++) begin
+      if (responses[index].ready_ps <= now_ps()) begin
+        picked[count] = index;
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   task automatic build_frame();
     sent_frame_t sent;
-    int first;
-    int second;
-    int slot_a;
-    int slot_b;
-    logic [127:0] slot_word [2];
+    int picked [3];
+    int count;
+    int slot_order [3];
+    int other;
+    int swap;
+    int even_count;
     bit corrupt;
 
-    first = ready_response(-1, -1);
-    second = ready_response(first >= 0 ? int'(!responses[first].tag[0]) : -1, first);
+    count = pick_responses(picked);
     sent.seq = next_seq;
     sent.slot_valid = '0;
     sent.slots = '0;
     sent.sent_ps = now_ps();
 
-    // Densest legal frame: one even and one odd tag, in varying slots
-    slot_a = random_below(random_state, 3);
-    slot_b = (slot_a + 1 + random_below(random_state, 2)) % 3;
-    slot_word[0] = {8'd0, responses[first].opcode, responses[first].tag, 44'd0, responses[first].result};
-    sent.slots[128*slot_a +: 128] = slot_word[0];
-    sent.slot_valid[slot_a] = 1'b1;
-    if (second >= 0) begin
-      slot_word[1] = {8'd0, responses[second].opcode, responses[second].tag, 44'd0, responses[second].result};
-      sent.slots[128*slot_b +: 128] = slot_word[1];
-      sent.slot_valid[slot_b] = 1'b1;
-      responses.delete(first > second ? first : second);
-      responses.delete(first > second ? second : first);
+    // Responses in varying slots
+    for (int slot = 0; slot < 3; slot++)
+      slot_order[slot] = slot;
+    for (int slot = 2; slot > 0; slot--) begin
+      other = random_below(random_state, slot + 1);
+      swap = slot_order[slot];
+      slot_order[slot] = slot_order[other];
+      slot_order[other] = swap;
+    end
+    even_count = 0;
+    for (int index = 0; index < count; index++) begin
+      sent.slots[128*slot_order[index] +: 128] = {8'd0, responses[picked[index]].opcode, responses[picked[index]].tag,
+                                                  44'd0, responses[picked[index]].result};
+      sent.slot_valid[slot_order[index]] = 1'b1;
+      if (!responses[picked[index]].tag[0])
+        even_count++;
+    end
+    for (int index = count - 1; index >= 0; index--)
+      responses.delete(picked[index]);
+
+    // Frames of three responses of one tag parity, and the longest run of them back to back
+    if (count == 3 && (even_count == 0 || even_count == 3)) begin
+      one_parity_frames++;
+      one_parity_run = (one_parity_run > 0 && one_parity_last == (even_count == 0)) ? one_parity_run + 1 : 1;
+      one_parity_last = even_count == 0;
+      if (one_parity_run > one_parity_run_longest)
+        one_parity_run_longest = one_parity_run;
     end else begin
-      responses.delete(first);
+      one_parity_run = 0;
     end
 
     sequenced_sent++;
     corrupt = send_corrupt_every > 0 && sequenced_sent % send_corrupt_every == 0;
-    if (send_corrupt_last && ready_response(-1, -1) < 0 && responses.size() == 0) begin
+    if (send_corrupt_last && responses.size() == 0) begin
       send_corrupt_last = 1'b0;
       corrupt = 1'b1;
     end
@@ -798,7 +858,7 @@ module smc_device_model (
       return;
     end
 
-    if (link_up && unacked.size() < 64 && ready_response(-1, -1) >= 0) begin
+    if (link_up && unacked.size() < 64 && !hold_responses && response_ready()) begin
       build_frame();
       return;
     end

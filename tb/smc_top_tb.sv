@@ -604,8 +604,10 @@ module smc_top_tb;
     $display("latency: %0d samples, worst %0d lane cycles; %0d met a marker, worst %0d", latency_samples,
              latency_worst, latency_marker_samples, latency_marker_worst);
 
+    // The window opens once the response latency has settled: the device model's lane queues fill slowly, and
+    // the outstanding count still rises by one or two during the first 800 cycles of the stream
     stream_on = 1'b1;
-    wait_cycles(300);
+    wait_cycles(800);
     window_start = cycle;
     window_end = cycle + 4000;
     wait_cycles(4000);
@@ -614,6 +616,7 @@ module smc_top_tb;
     $display("FIGURE req_per_kcycle %0d", (window_requests + 2) / 4);
     $display("FIGURE rsp_per_kcycle %0d", (window_responses + 2) / 4);
     $display("FIGURE tx_latency_cycles %0d", latency_worst);
+    $display("requests %0d and responses %0d in the 4,000-cycle window", window_requests, window_responses);
     $display("cycles with pe_req_valid high and pe_req_ready low in the window: %0d", window_stalls);
     if (window_requests < 3980 || window_responses < 3980)
       fail($sformatf("%0d requests and %0d responses in 4,000 cycles, below one a cycle", window_requests,
@@ -807,7 +810,48 @@ module smc_top_tb;
     finish_test();
   endtask
 
-  // Replay of response frames: corrupted frames, the last frame before idle, a lost marker, a bad diagnostic word
+  // Reads whose even tags the device answers three to a frame, back to back, while the odd tags wait. More than
+  // three such frames back to back overfill the even bank's arrival queue: the controller rejects the frame with
+  // NAK and the device replays it. Every response must still arrive once, in order, with its data.
+  task automatic one_parity_frames(int reads, bit expect_nak);
+    int frames_before;
+    int responses_before;
+    int naks_before;
+    int executed_before;
+    frames_before = u_device.one_parity_frames;
+    responses_before = responses_total;
+    naks_before = u_device.replays_nak;
+    executed_before = u_device.executed;
+    u_device.response_jitter = 0;
+    u_device.response_odd_cycles = 100;
+    u_device.one_parity_run_longest = 0;
+    u_device.hold_responses = 1'b1;
+    for (int index = 0; index < reads; index++)
+      push(OP_READ, address_base + 36'h5000 + index);
+    for (int count = 0; count < 1000 && u_device.executed < executed_before + reads; count++)
+      @(negedge clk_core);
+    wait_cycles(10);
+    u_device.hold_responses = 1'b0;
+    for (int count = 0; count < 2000 && expected.size() != 0; count++)
+      @(negedge clk_core);
+    $display("one-parity frames: %0d reads, %0d frames of three responses of one tag parity, %0d back to back, %0d responses arrived, %0d NAK replays",
+             reads, u_device.one_parity_frames - frames_before, u_device.one_parity_run_longest,
+             responses_total - responses_before, u_device.replays_nak - naks_before);
+    if (expected.size() != 0)
+      fail($sformatf("one-parity frames: %0d of %0d responses arrived in 2,000 cycles", responses_total - responses_before,
+                     reads));
+    if (u_device.one_parity_frames - frames_before < reads / 6 || u_device.one_parity_run_longest < reads / 6)
+      fail("one-parity frames: the device did not send frames of three even-tag responses back to back");
+    if (expect_nak && u_device.replays_nak == naks_before)
+      fail("one-parity frames: no frame was rejected for lack of room");
+    if (!expect_nak && u_device.replays_nak != naks_before)
+      fail("one-parity frames: a frame was rejected although its responses fit");
+    u_device.response_jitter = 4;
+    u_device.response_odd_cycles = 0;
+  endtask
+
+  // Replay of response frames: corrupted frames, the last frame before idle, a lost marker, a bad diagnostic word,
+  // frames of three responses of one tag parity
   task automatic run_rx_replay();
     int drops;
     configure_lanes(1'b0, 4);
@@ -825,6 +869,9 @@ module smc_top_tb;
     wait_cycles(100);
     if (u_device.send_corrupt_last)
       fail("last response frame case: the injected error did not happen");
+
+    one_parity_frames(12, 1'b0);
+    one_parity_frames(48, 1'b1);
 
     // Markers, diagnostic headers and skip words within two bits of their pattern change nothing
     drops = u_device.link_drops;
