@@ -175,7 +175,8 @@ What the integrator provides
 * AHB-Lite master on ``clk_fab``, which must drive IDLE while ``ahb_hresetn``
   is low. Reads take one wait state.
 * The device on the far side of the lanes, which must keep the device
-  obligations of the interface specification: at most one even-tag and one
-  odd-tag response in a frame, replay as specified with duplicates answered
-  by a header, and DOWN headers (never TRAIN headers) answered by a restart
-  and its echo in header bit 27.
+  obligations of the interface specification: up to three response slots in
+  a frame, of any tag parity; replay as specified, with duplicates answered by
+  a header and a frame that the controller rejected for lack of room in an
+  arrival queue sent again; and DOWN headers (never TRAIN headers) answered
+  by a restart and its echo in header bit 27.

@@ -6,8 +6,15 @@ This document gives what is seen at the ports and registers of ``smc_top`` and
 and the outcome wherever requests meet on one address or resource. A testbench
 can be written from it alone. The lane and frame formats that pass between the
 controller and the device are in the specification, sections Lane words and
-metaframes, Frame format and Replay. What the device must do is listed in
-section Device obligations below.
+metaframes, Frame format, Slots and operations, Arrival queues and Replay.
+What the device must do is listed in section Device obligations below.
+
+The device may send up to three response slots in a frame, of any tag parity.
+The controller accepts the expected frame only when its responses fit the
+arrival queue of each reorder-buffer bank (8 entries a bank, one written a core
+cycle); otherwise it rejects the whole frame with NAK, as after a CRC error,
+and the device replays it. Frames with at most one response to each bank always
+fit.
 
 Every port listed is a plain wire. Unless a row says otherwise, inputs are
 sampled and outputs change at the rising edge of the port's clock.
@@ -514,6 +521,13 @@ requests meet on one address or one resource.
    * - replay (CRC error, lost frame, NAK, timeout)
      - Not visible at the ports except in timing and in REPLAY_COUNT and
        IRQ_STATUS. No request is executed twice and none is lost.
+   * - responses that meet in one reorder-buffer bank (tags of one parity in
+       one frame or in frames back to back)
+     - Every response is delivered once, in request order, with its result.
+       A frame that does not fit the bank's arrival queue is rejected with
+       NAK and replayed by the device; this is visible only in timing. It is
+       not a frame CRC error: FRAME_CRC_ERRORS and IRQ_STATUS[2] do not
+       count it, and REPLAY_COUNT counts only the controller's own replays.
    * - link leaves UP (lane loss, realignment, lane reset)
      - Requests keep being accepted and queued until the table or the tags
        are full. When UP again both sides replay every unacknowledged frame
@@ -653,10 +667,11 @@ The controller works only with a device that keeps these rules. The bench's
 device model keeps them.
 
 * Frames and lanes as in the specification, sections Lane words and
-  metaframes and Frame format. At most one even-tag and one odd-tag response
-  slot in a frame.
+  metaframes and Frame format. Up to three response slots in a frame, of any
+  tag parity.
 * Replay as in the specification, section Replay, with a window of at most 64
-  frames. A duplicate (a sequenced frame 1 to 64 behind the expected one,
+  frames. A frame that the controller rejected with NAK for lack of room in an
+  arrival queue is replayed like any other. A duplicate (a sequenced frame 1 to 64 behind the expected one,
   good CRC) is dropped without NAK and answered by a header with the current
   ack.
 * Restart: on a good header with link state DOWN, discard every command,
