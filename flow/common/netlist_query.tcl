@@ -111,3 +111,17 @@ proc bus_bits {name width} {
   }
   return $bits
 }
+
+# A net that bears an instance's name makes the SPEF reader take the net's inner nodes (NET:N) for pins of
+# that instance, and drop their parasitics. Such nets get a _net suffix before the final netlist and SPEF.
+proc rename_nets_named_as_instances {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr count
+    }
+  }
+  puts "Nets renamed apart from instances of the same name: $count"
+}

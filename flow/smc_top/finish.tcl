@@ -12,6 +12,10 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# NET NAMES
+source flow/common/netlist_query.tcl
+rename_nets_named_as_instances
+
 # FINAL DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches
 write_db $::env(TOP_OUT)
