@@ -18,8 +18,8 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 function:
-	$(SIGNOFF) run signoff/smc_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_smc_lane
-	$(SIGNOFF) run signoff/smc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_smc_top
+	$(SIGNOFF) run signoff/smc_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_smc_lane
+	$(SIGNOFF) run signoff/smc_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_smc_top
 
 # PROTOCOL MODELS
 model:

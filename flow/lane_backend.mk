@@ -30,20 +30,19 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/smc_lane/detail_route.
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_2_route.log flow/smc_lane/detail_route.tcl
 
 # ECO ON THE ROUTED LANE
-# Hold at the fast corner on extracted wires, the shift mode's hold at the RX pins and the scan output
-# buffers, with the changed nets routed again. Not yet part of the chain to the final layout: its
-# detailed routing stops on nets whose pins the repair moved.
+# Scan connections whose hold slack on the extracted wires is under 2 ps at the fast corner: the
+# launching flop becomes its RVT twin, with no change to placement or wires.
 .PHONY: lane-eco
 lane-eco: $(LANE_BUILD)/5_3_eco.odb
 
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco.tcl
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco.tcl flow/smc_lane/rvt_flops.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_3_eco.log flow/smc_lane/eco.tcl
 
 # FINAL LAYOUT
 # Fill, the final database, DEF, netlist and SPEF, then the GDS from the DEF and the kit's cell layouts
 lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/6_final.png
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/finish.tcl $(LANE_BACKEND_COMMON)
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/smc_lane/finish.tcl flow/smc_lane/rvt_flops.tcl $(LANE_BACKEND_COMMON)
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/6_1_finish.log flow/smc_lane/finish.tcl
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/stream.py
@@ -59,7 +58,7 @@ lane-views: $(LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_V
             $(LANE_VIEWS)/smc_lane.gds $(LANE_VIEWS)/smc_lane.v $(LANE_VIEWS)/smc_lane.spef \
             $(LANE_VIEWS)/smc_lane.func.sdc $(LANE_VIEWS)/smc_lane.shift.sdc
 
-$(LANE_VIEWS)/smc_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_SDC) flow/smc_lane/views.tcl
+$(LANE_VIEWS)/smc_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_SDC) flow/smc_lane/views.tcl flow/smc_lane/rvt_flops.tcl
 	mkdir -p $(LANE_VIEWS)
 	VIEW_CORNER=$* $(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/7_views_$*.log flow/smc_lane/views.tcl
 

@@ -49,7 +49,7 @@ reason = "test_mode is part of the partition's fixed port list; the lane's scan 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_buffer.read_gray", "u_elastic_buffer.u_read_handshake.acknowledge", "u_elastic_buffer.u_read_handshake.request", "u_elastic_buffer.u_write_handshake.acknowledge", "u_elastic_buffer.u_write_handshake.request", "u_elastic_buffer.write_gray", "u_rx_lock.locked", "u_rx_parser.crc_error_toggle", "u_rx_parser.overflow_toggle", "u_tx_fifo.read_gray", "u_tx_fifo.read_pointer[3]", "u_tx_fifo.u_read_handshake.acknowledge", "u_tx_fifo.u_read_handshake.request", "u_tx_fifo.u_write_handshake.acknowledge", "u_tx_fifo.u_write_handshake.request", "u_tx_fifo.write_gray"]
+from = ["u_elastic_buffer.read_gray", "u_elastic_buffer.u_read_handshake.acknowledge", "u_elastic_buffer.u_read_handshake.request", "u_elastic_buffer.u_write_handshake.acknowledge", "u_elastic_buffer.u_write_handshake.request", "u_elastic_buffer.write_gray", "u_rx_lock.locked", "u_rx_parser.crc_error_toggle", "u_rx_parser.overflow_toggle", "u_tx_fifo.read_gray", "u_tx_fifo.u_read_handshake.acknowledge", "u_tx_fifo.u_read_handshake.request", "u_tx_fifo.u_write_handshake.acknowledge", "u_tx_fifo.u_write_handshake.request", "u_tx_fifo.write_gray"]
 reason = "Gray pointers, handshake levels and toggles through two-flop synchronizers"
 
 [[crossing]]
@@ -73,7 +73,7 @@ reason = "asynchronous assertion, synchronized release"
 [[crossing]]
 scheme = "qualified"
 from = ["u_tx_fifo.g_entry[*].stored"]
-to = ["u_transmitter.crc_data", "u_transmitter.crc_data_valid", "u_transmitter.diag_pending", "u_transmitter.scrambler_state", "u_transmitter.word"]
+to = ["u_transmitter.crc_data", "u_transmitter.crc_data_valid", "u_transmitter.diag_pending", "u_transmitter.metaframe_count", "u_transmitter.scrambler_state", "u_transmitter.word"]
 reason = "FIFO entries read under the synchronized pointer"
 
 [[crossing]]

@@ -17,7 +17,7 @@ design = arguments.design
 def_file = arguments.def_file
 gds_file = arguments.gds_file
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-vt_suffixes = ["L", "SL"]
+vt_suffixes = ["L", "SL", "R"]
 macros = arguments.macro
 blocks = {name: (lef, gds) for name, lef, gds in arguments.block}
 

@@ -1,8 +1,13 @@
 source flow/smc_lane/corners.tcl
 source flow/smc_lane/stage_common.tcl
-source flow/common/netlist_query.tcl
 
+# RVT CELLS
+# The ECO swaps flops to their RVT twins, which have the same footprint and pins and a slower clock to
+# output, so no cell moves and no wire changes.
 read_db $build_dir/5_route.odb
+read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+source flow/smc_lane/rvt_flops.tcl
+
 apply_design_settings
 
 # PARASITICS OF THE ROUTED WIRES
@@ -13,63 +18,40 @@ read_spef -corner slow $build_dir/5_3_eco_input.spef
 read_spef -corner fast $build_dir/5_3_eco_input.spef
 set ::clock_tree_built 1
 read_sdc constraints/smc_lane.func.sdc
+set_input_delay -min 0 {*}[at_mean_arrival rx_clk] -add_delay [get_ports rx_data*]
 report_stage $build_dir/reports/5_3_eco_input.txt
 
-# SHIFT-MODE HOLD AT THE RX PINS
-# In the shift mode the tester drives rx_data with no delay after the mean clock arrival, where the
-# functional mode has 832 ps after the clock at the pin. Only the hold of those 64 inputs differs between
-# the modes, so their shift-mode minimum is added here and repaired with the rest.
-set_input_delay -min 0 {*}[at_mean_arrival rx_clk] [get_ports rx_data*]
-
-# REPAIR ON THE ROUTED LANE
-# Only the new and resized cells move: every other cell is locked through the legalization.
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-}
-global_route -start_incremental
-
-# Scan outputs get a buffer at the port like the other outputs, where the chain's last flop drives them.
-# They are made in the database, since insert_buffer stops on this build with a crash in naming the
-# instance. The old net's wire is removed, so that its new pin is routed.
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach bit {0 1 2} {
-  set port [$block findBTerm "scan_out\[$bit\]"]
-  set chain_net [$port getNet]
-  if {![is_flop [net_driver $chain_net]]} {
+# HOLD ON SCAN CONNECTIONS
+# A scan connection runs from one flop's QN straight to the next one's SI. Where its hold slack at the fast
+# corner on the extracted wires is under the margin, the launching flop becomes its RVT twin.
+set hold_margin 2.0
+set swapped {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  set end_pin [get_property $path_end endpoint]
+  if {[get_property $end_pin lib_pin_name] ne "SI"} {
     continue
   }
-  set port_box [[lindex [$port getBPins] 0] getBBox]
-  if {[$chain_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$chain_net getWire]
+  set points [get_property $path_end points]
+  set launch_pin [get_property [lindex $points 0] pin]
+  set launch [sta::sta_to_db_inst [get_cells -of_objects $launch_pin]]
+  set master [[$launch getMaster] getName]
+  if {![regexp {^(SDFH.*_ASAP7_75t)_(L|SL)$} $master -> base]} {
+    continue
   }
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$bit]
-  set port_net [odb::dbNet_create $block scan_out_port_$bit]
-  $port disconnect
-  $port connect $port_net
-  [$buffer findITerm A] connect $chain_net
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - 2000}]
-  $buffer setPlacementStatus PLACED
+  set twin [[ord::get_db] findMaster ${base}_R]
+  if {$twin eq "NULL"} {
+    error "no RVT twin of $master"
+  }
+  puts [format "%8.2f ps  %s -> %s: %s to %s" [get_property $path_end slack] \
+    [get_full_name $launch_pin] [get_full_name $end_pin] $master ${base}_R]
+  lappend swapped [list $launch $twin]
 }
-repair_setup_and_hold 0
-
-detailed_placement
-global_route -end_incremental
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
+foreach pair $swapped {
+  lassign $pair launch twin
+  $launch swapMaster $twin
 }
-global_connect
+puts "Flops swapped to RVT: [llength $swapped]"
 
-detailed_route \
-  -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "the lane has unrouted nets after the repair"
-}
-
+report_stage $build_dir/reports/5_3_eco.txt
 write_db $build_dir/5_3_eco.odb

@@ -1,13 +1,15 @@
 source flow/smc_lane/corners.tcl
 source flow/smc_lane/stage_common.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
+source flow/smc_lane/rvt_flops.tcl
 apply_design_settings
 
 # FILL
 # Plain fillers only: the kit's decap cells, placed after routing, can break spacing to the wires. Each
 # threshold voltage has its own, so that a gap next to an SLVT cell continues its implant.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

@@ -9,6 +9,7 @@ if {[info exists ::env(LANE_BUILD)]} {
 set view_dir $build_dir/views
 file mkdir $view_dir
 read_db $build_dir/6_final.odb
+source flow/smc_lane/rvt_flops.tcl
 apply_design_settings
 read_spef $build_dir/6_final.spef
 
