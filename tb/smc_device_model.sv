@@ -31,6 +31,7 @@ module smc_device_model (
   int send_corrupt_any_every = 0;        // every Nth frame of any kind
   bit send_corrupt_next_nak = 1'b0;      // the next frame that carries a NAK
   bit send_corrupt_last = 1'b0;          // the next sequenced frame that empties the response queue
+  int send_corrupt_lane = -1;            // lane of the word that an injected error hits; -1 a random lane
   bit send_corrupt_next_null = 1'b0;     // the next null frame sent while device frames are unacknowledged
   int send_marker_error_lane = -1;       // the next marker on this lane, three bits inverted
   int send_diag_error_lane = -1;         // the next diagnostic header on this lane, three bits inverted
@@ -782,6 +783,8 @@ module smc_device_model (
       corrupt = 1'b1;
     end
     lane = random_below(random_state, 8);
+    if (send_corrupt_lane >= 0)
+      lane = send_corrupt_lane;
     for (int index = 0; index < 8; index++) begin
       entry.token = 1'b0;
       entry.data = frame[64*index +: 64];

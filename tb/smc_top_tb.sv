@@ -1243,6 +1243,8 @@ module smc_top_tb;
     int tag;
     int lane;
     logic [31:0] data;
+    logic [31:0] lane_errors [8];
+    logic [31:0] frame_errors;
     configure_lanes(1'b0, 4);
     bring_up(1'b0);
 
@@ -1328,6 +1330,30 @@ module smc_top_tb;
       fail("ahb_irq low after its cause was unmasked");
     u_ahb.write(REG_IRQ_STATUS, 32'hF);
 
+    // One lane CRC error on each lane in turn: that lane's count and the frame count move by one, no other
+    for (int index = 0; index < 8; index++)
+      u_ahb.read(REG_LANE_CRC_ERRORS + 12'(4 * index), lane_errors[index]);
+    u_ahb.read(REG_FRAME_CRC_ERRORS, frame_errors);
+    for (int round = 0; round < 8; round++) begin
+      lane = (3 * round + 1) % 8;
+      u_device.send_corrupt_lane = lane;
+      u_device.send_corrupt_last = 1'b1;
+      repeat (6)
+        push_random();
+      drain();
+      wait_cycles(300);
+      if (u_device.send_corrupt_last || u_device.last_corrupt_lane != lane)
+        fail($sformatf("lane CRC case: the injected error on lane %0d did not happen", lane));
+      lane_errors[lane]++;
+      frame_errors++;
+      u_ahb.expect_read(REG_IRQ_STATUS, 32'h6, 32'h6);
+      for (int index = 0; index < 8; index++)
+        u_ahb.expect_read(REG_LANE_CRC_ERRORS + 12'(4 * index), lane_errors[index], 32'hFFFF);
+      u_ahb.expect_read(REG_FRAME_CRC_ERRORS, frame_errors, 32'hFFFF);
+      u_ahb.write(REG_IRQ_STATUS, 32'hF);
+    end
+    u_device.send_corrupt_lane = -1;
+
     // A shorter replay timeout
     u_ahb.write(REG_REPLAY_TIMEOUT, 32'd100);
     data = 0;
@@ -1392,6 +1418,31 @@ module smc_top_tb;
     finish_test();
   endtask
 
+  // The device holds the response of one tag of the given parity until every later tag of the full tag
+  // space has its response, then answers the requests that take the freed tags 400 cycles late. Retirement
+  // must wait at the first new tag although the old tag of that number was the last written to its bank.
+  task automatic hold_head_response(bit odd);
+    int position;
+    int count;
+    position = (upcoming_tag(0) % 2 == int'(odd)) ? 0 : 1;
+    u_device.response_hold_tag = upcoming_tag(position);
+    for (int index = 0; index < 300; index++)
+      push(OP_READ, address_base + 36'h9000 + 36'(512 * int'(odd) + index));
+    count = 0;
+    while (count < 3000 && !(expected.size() >= 256 && u_device.responses.size() == 1)) begin
+      @(negedge clk_core);
+      count++;
+    end
+    if (count == 3000)
+      fail($sformatf("held response case: %0d requests outstanding and %0d responses waiting at the device",
+                     expected.size(), u_device.responses.size()));
+    wait_cycles(100);
+    u_device.response_cycles = 400;
+    u_device.response_hold_tag = -1;
+    drain();
+    u_device.response_cycles = 8;
+  endtask
+
   // Response backpressure and request gaps, including a stall long enough to use every tag
   task automatic run_backpressure();
     stable_link = 1'b1;
@@ -1412,6 +1463,8 @@ module smc_top_tb;
     run_stream(800, 50);
     ready_percent = 100;
     drain();
+    hold_head_response(1'b0);
+    hold_head_response(1'b1);
     finish_test();
   endtask
 
