@@ -46,9 +46,11 @@ if {$channel > 10.0} {
 # Above the row stand the replay macros on a transport strip, which holds the registers that meet the
 # lanes' north pins, with a 6.48 um strip above them for the clock entry from the north edge. The tag
 # store and reorder buffer stand beside the replay macros, flush with the north core edge. The region's
-# height is set by the top's own cells: their area once every flop is a scan flop, at half of the rows
-# left beside the macros and their halos. The transport strip takes whatever that adds to the minimum of
-# 10.8 um.
+# height is set by the top's own cells: their area once every flop is a scan flop, at 30% of the rows
+# left beside the macros and their halos. The horizontal layers bind, not the rows: the lanes' words and
+# the frame buses run along the region, and at half of the rows (a 64 um region) global routing overflowed
+# on M2, M4 and M6 around the frame builder. The transport strip takes whatever that adds to the minimum
+# of 10.8 um.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -72,7 +74,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-set top_utilization 0.5
+set top_utilization 0.3
 set replay_height 46.8
 set north_strip 6.48
 set transport_strip_minimum 10.8

@@ -7,8 +7,11 @@ set out_dir [file dirname $::env(TOP_OUT)]
 
 # GLOBAL ROUTE
 # Signals route on M2 to M7 (M1 holds the cells' pins) and clocks on M4 to M7; M8 and M9 carry only the
-# supply mesh. A quarter of each layer's tracks is held back for the detailed router.
-set_global_routing_layer_adjustment M2-M7 0.25
+# supply mesh. A quarter of the tracks on M2 and M3, where the cells' pins are reached, is held back for
+# the detailed router, and a tenth above: with a quarter on every layer the horizontal layers overflowed
+# around the frame builder.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $reports/5_1_grt_timing.txt
