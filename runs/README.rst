@@ -109,3 +109,33 @@ that the run did not measure the figure.
      - -
      - -
      - ``long_run.rst``
+   * - review cases D1 to D4, before and after
+     - smc_top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``review_cases.rst``
+   * - lane to sign-off pass, RTL of d20cdb1
+     - smc_lane
+     - GDS, SIGNOFF PASS
+     - +158.1
+     - 0
+     - +0.6 (FF, after the RVT-swap ECO)
+     - 0
+     - 0 routing, DRC pass
+     - 2,787 cells, 4,199 core
+     - ``lane_signoff_pass.rst``
+   * - top second pass, RTL of d20cdb1
+     - smc_top
+     - global route
+     - +33.9 (clk_core)
+     - 0
+     - +2.0 (fast)
+     - 0 (5,323 on the old floorplan)
+     - -
+     - 49,721 cells
+     - ``top_second_pass.rst``
