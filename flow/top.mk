@@ -94,8 +94,16 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TO
 
 # FILL, GDS AND PICTURE
 # The lanes enter the GDS as their own layout where it exists, else they stay abstracts.
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_TIMING)
-	$(call top_stage,finish.tcl,$<,$@,6_final)
+$(TOP_DIR)/6_1_final.odb: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl $(TOP_TIMING)
+	$(call top_stage,finish.tcl,$<,$@,6_1_final)
+
+# HOLD ECO
+# Cells on the paths that miss hold on the extracted wires become their RVT twins, with no change to
+# placement or wires, so the final stage's parasitics and abstract still hold.
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_1_final.odb $(TOP_FLOW)/eco.tcl $(TOP_TIMING)
+	$(call top_stage,eco.tcl,$<,$@,6_2_eco)
+	cp $(TOP_DIR)/6_1_final.spef $(TOP_DIR)/6_final.spef
+	cp $(TOP_DIR)/6_1_final.lef $(TOP_DIR)/6_final.lef
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/common/stream.py
 	python3 flow/common/stream.py smc_top $(TOP_DIR)/6_final.def $@ \

@@ -36,6 +36,16 @@ ports = ["scan_in[24]", "scan_in[25]", "scan_in[26]", "scan_in[27]", "scan_in[28
 stage = "layout"
 reason = "the top's own chains are stitched after placement, with a buffer at each scan output; the RTL ties these scan outputs low and leaves these scan inputs unread. Bits 0 to 23 reach the lanes' chains in the RTL"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "pe_rsp_data[100]", "pe_rsp_data[101]", "pe_rsp_data[102]", "pe_rsp_data[103]", "pe_rsp_data[104]", "pe_rsp_data[105]", "pe_rsp_data[106]", "pe_rsp_data[107]", "pe_rsp_data[120]", "pe_rsp_data[121]", "pe_rsp_data[122]", "pe_rsp_data[123]", "pe_rsp_data[124]", "pe_rsp_data[125]", "pe_rsp_data[126]", "pe_rsp_data[127]"]
+reason = "the interface specification fixes them at 0: every AHB transfer is OKAY, and a response carries no address or byte mask, so bits 107:100 and 127:120 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "pe_req_data[120]", "pe_req_data[121]", "pe_req_data[122]", "pe_req_data[123]", "pe_req_data[124]", "pe_req_data[125]", "pe_req_data[126]", "pe_req_data[127]"]
+reason = "the interface specification ignores them: NONSEQ and SEQ are told from IDLE and BUSY by HTRANS[1] alone, no register has writable bits above 15, and request bits 127:120 are reserved"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.config_request_q", "u_ahb_regs.status_request_q", "u_ahb_regs.u_config_core.config_ack", "u_ahb_regs.u_status_core.status_ack"]
