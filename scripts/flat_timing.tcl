@@ -21,9 +21,10 @@ set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set lane_netlist [setting FLAT_LANE_NETLIST build/signoff/smc_lane/layout/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST build/signoff/smc_top/layout/final.v]
-# A parasitics path may name the corner as {corner}
-set lane_spef [string map [list "{corner}" $corner] [setting FLAT_LANE_SPEF build/signoff/smc_lane/parasitics/$corner.spef]]
-set top_spef [string map [list "{corner}" $corner] [setting FLAT_TOP_SPEF build/signoff/smc_top/parasitics/$corner.spef]]
+# A parasitics path may name the corner as {corner} (slow, fast) or as {tag} (SS, FF), as sign-off does
+set tag [dict get {slow SS fast FF} $corner]
+set lane_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting FLAT_LANE_SPEF build/signoff/smc_lane/parasitics/$tag.spef]]
+set top_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting FLAT_TOP_SPEF build/signoff/smc_top/parasitics/$tag.spef]]
 set sdc_file [setting FLAT_SDC constraints/smc_top.$mode.sdc]
 set lane_cell smc_lane
 set lane_count 8

@@ -23,8 +23,8 @@ FLAT_LANE_VIEW ?= build/smc_lane/views/smc_lane_slow.lib
 ifeq ($(FLAT_SOURCE),signoff)
 FLAT_LANE_NETLIST ?= $(FLAT_SIGNOFF_LANE)/layout/final.v
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
-FLAT_LANE_SPEF ?= $(FLAT_SIGNOFF_LANE)/parasitics/{corner}.spef
-FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_TOP)/parasitics/{corner}.spef
+FLAT_LANE_SPEF ?= $(FLAT_SIGNOFF_LANE)/parasitics/{tag}.spef
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_TOP)/parasitics/{tag}.spef
 FLAT_NOTE ?= final netlists and extracted parasitics from sign-off
 else
 FLAT_LANE_NETLIST ?= $(FLAT_DIR)/estimated/smc_lane.v
