@@ -35,7 +35,11 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/smc_lane/detail_route.
 .PHONY: lane-eco
 lane-eco: $(LANE_BUILD)/5_3_eco.odb
 
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco.tcl flow/smc_lane/rvt_flops.tcl $(LANE_BACKEND_COMMON)
+$(LANE_BUILD)/reports/5_3_eco_swaps.txt: $(LANE_BUILD)/5_route.odb flow/smc_lane/eco_find.tcl flow/smc_lane/rvt_flops.tcl \
+                                         $(LANE_BACKEND_COMMON)
+	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_3_eco_find.log flow/smc_lane/eco_find.tcl
+
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/reports/5_3_eco_swaps.txt flow/smc_lane/eco.tcl
 	$(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/5_3_eco.log flow/smc_lane/eco.tcl
 
 # FINAL LAYOUT
