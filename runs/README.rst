@@ -139,3 +139,13 @@ that the run did not measure the figure.
      - -
      - 49,721 cells
      - ``top_second_pass.rst``
+   * - top detailed route, hold ECO, GDS and sign-off run
+     - smc_top
+     - GDS, SIGNOFF FAIL (5 checks open or failed)
+     - +25.4 (clk_core, sign-off)
+     - 0
+     - -10.6 (func, FF); -83.4 (shift, rx_data)
+     - 0
+     - 0 routing, DRC pass
+     - 49,705 cells, 8,208 um2 of cells
+     - ``top_second_pass.rst``

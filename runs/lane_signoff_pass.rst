@@ -3,7 +3,8 @@ Lane to sign-off pass
 
 Run: ``make lane-views`` from synthesis on the merged RTL (commit d20cdb1,
 metaframe count in the lane), then ``signoff run signoff/smc_lane.toml
---record`` (commit 21659f4). Verdict: **SIGNOFF PASS smc_lane: 26 passed**
+--record`` (recorded in commit 21659f4; the two-session ECO that built it is
+committed in c0e72d2). Verdict: **SIGNOFF PASS smc_lane: 26 passed**
 (lines in ``runs/excerpts/smc_lane_signoff.txt``).
 
 The first whole run of the lane (previous record, ``lane_route_signoff.rst``)

@@ -12,3 +12,20 @@ smc_lane,setup_slack_ns,0.158086
 smc_lane,synth_cells,15566
 smc_lane,timed_endpoints,15524
 smc_lane,wire_length_um,79673.2
+smc_top,bench_cycles,11670
+smc_top,bench_req_per_kcycle,1000
+smc_top,bench_rsp_per_kcycle,1000
+smc_top,bench_tx_latency_cycles,9
+smc_top,cell_area_um2,8207.65
+smc_top,core_area_um2,70130.8
+smc_top,die_area_um2,72586.6
+smc_top,excepted_endpoints,1072
+smc_top,exceptions,16
+smc_top,hold_slack_ns,-0.083377
+smc_top,max_delays_ns,0.6
+smc_top,period_ns,1.25
+smc_top,power_mw,141.147
+smc_top,setup_slack_ns,0.025406
+smc_top,synth_cells,43266
+smc_top,timed_endpoints,47156
+smc_top,wire_length_um,528227

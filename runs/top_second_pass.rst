@@ -92,3 +92,78 @@ figures and was dropped.
 The reset path from ``ahb_hresetn`` to ``ahb_hreadyout`` now meets its bound
 (max_delay group +217.2 ps at global route), after the RTL change that drives
 HREADYOUT from flops.
+
+Detailed route, final stage and hold ECO
+----------------------------------------
+
+Detailed routing (10 threads) went from 16,681 violations after the first
+pass to 1,599 after the third and to 0. The final stage (fill, extraction)
+then read, on the extracted wires::
+
+   slow  setup clk_core     WNS      46.2 ps
+   slow  hold  clk_core     WNS      -4.0 ps   failing 1
+   fast  hold  clk_core     WNS     -15.4 ps   failing 18
+   clk_core slow, top and lanes: insertion 421.2 ps, skew 87.8 ps
+
+Of the 18 hold misses, three run from ``scan_in[28..30]`` through two hold
+buffers into the first flop of their chains (clocked about 40 ps after the
+mean arrival that the scan inputs' budget refers to), one from ``scan_in[15]``
+straight into lane 5's pin, and the rest are scan connections and short
+register paths that the final wires moved by a few ps. The hold ECO
+(``flow/smc_top/eco.tcl``) swapped 85 cells to their RVT twins in two rounds
+and left::
+
+   slow  setup clk_core     WNS      27.0 ps
+   slow  hold  clk_core     WNS      10.1 ps
+   fast  hold  clk_core     WNS      -9.4 ps   failing 4
+
+The four left have no cell to swap: the two buffers of each scan-input path
+are RVT already, and ``scan_in[15]`` meets the lane's pin directly. They need
+a delay cell, so a routing change.
+
+The first version of the final stage stopped at its last line
+(``report_cell_usage`` took no redirection); the database had been written,
+and the stage was run again after the fix.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/smc_top.toml --record -j 12`` on commit de472b5 (about
+31 minutes). Verdict ``SIGNOFF FAIL smc_top: 24 passed; failed: ir, clocks;
+open: mutants, slack, electrical`` (lines in
+``runs/excerpts/smc_top_signoff.txt``, worst paths by clock and mode in
+``runs/excerpts/worst_paths.txt``). Passed: drc, lvs, routing (no router
+violation), crossings, equiv, rtl, gatesim, structure, placement, macros,
+grid, power (141.15 mW), corners, parasitics, sdc, constrained, exceptions,
+levels (the lane's passing run), goals, coverage, bench, design, size, lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - cause
+   * - slack
+     - setup +25.4 ps; hold at FF -10.6 ps on 5 paths (func), -83.4 ps on
+       512 paths (shift)
+     - scan inputs into late first flops; the shift budget of
+       ``sd*_rx_data`` refers to the ideal RX clock edge, since the top has
+       no register on it
+   * - electrical
+     - 1,082 ports without a buffer; 24 to 28 pins over the 320 ps slew limit
+     - no port-buffer stage at the top; one BUFx10 driving 62 loads
+   * - clocks
+     - 25 clock pins with up to 193 ps of slew (limit 60 ps)
+     - one long leaf of the top's tree (``clkbuf_leaf_30``, tag-store write
+       data)
+   * - ir
+     - 2.63% VDD, 2.68% VSS (limit 2%)
+     - the region above the lanes, grown to 80.5 um, fed only from its own
+       M8/M9 straps
+   * - mutants
+     - 25 of 30 (bar 26)
+     - five survivors with no effect at the ports
+
+Each stands in ``signoff/pending`` with its fix. The IR-drop and clock-slew
+rows were written after this run, so it printed FAIL rather than OPEN; it was
+not run again.

@@ -5,72 +5,85 @@ Kiens-SMC is an eight-lane serial memory controller for a network processor, imp
 low-latency DRAM over eight 50 Gb/s SerDes lanes and receives the responses on eight more. Eight hardened
 lane partitions (`smc_lane`: word lock, scrambling, lane CRC, elastic buffer, deskew FIFO, TX FIFO) sit in a
 row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay, 256 tags in four register
-files, in-order retirement through a two-macro reorder buffer, a 16-entry in-flight table that folds
-same-address fetch-and-adds, and AHB-Lite control registers).
+files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
+in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top after global route](runs/smc_top_grt.png)
+![smc_top after detailed routing](runs/smc_top_final.png)
 
-**Status: not signed off.** The lane partition is routed, streamed to GDS and has had a whole sign-off run
-(`signoff run signoff/smc_lane.toml --record`): 24 checks pass, and slack and electrical are open on three
-listed items (scan-output port buffers, a shift-mode hold miss of 24 ps on `rx_data`, one scan hold miss of
-7e-06 ns). That run's verdict was FAIL only because the open-items list still held a row for the record
-check, which the run itself satisfied; the row was removed after it, and no run has been made since. The top level is globally routed with no overflow; its detailed routing,
-GDS and sign-off run are not done. Figures come from commit a982aa6 (lane sign-off run) and commit 16cdcbb (top clock tree and global route) and the runs named in the table; `runs/README.rst`
-lists every run that decided something.
+**Status: not signed off.** The lane partition `smc_lane` is signed off: `signoff run signoff/smc_lane.toml
+--record` printed SIGNOFF PASS (26 checks pass, 8 not applicable), recorded in commit 21659f4 from the flow as
+committed in c0e72d2. The top level `smc_top` is
+routed with no violation, has a GDS with the eight lanes' layouts inside, and has had a whole sign-off run in
+both modes (`signoff run signoff/smc_top.toml --record` on commit de472b5): SIGNOFF FAIL, with 24 checks passing (drc, lvs,
+routing, crossings, equiv, rtl, gatesim, power, sdc and levels among them). Its IR-drop and clock-slew failures
+had no open-items row when it ran; they were written afterwards from its findings. Slack, electrical and mutants
+are open on listed rows. The RTL is frozen at commit d20cdb1 (see below). Figures come from the runs named in the
+table, on the commits given there; `runs/README.rst` lists every run that decided something.
 
 ## Targets and measured results
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.25 ns at SS 0.63 V 100 C, 5% OCV | lane routed: setup WNS +219 ps, hold +13 ps (SS) / -0.0 ps (FF); top at global route: setup -74.3 ps on 4 endpoints, hold -5.6 ps on 14 (FF) | lane sign-off run; top global route | lane met; top open |
-| Lane clocks | 1.279872 / 1.28 ns | lane routed: rx_clk +495 ps, tx_clk +199 ps | lane sign-off run | met at the lane |
-| SerDes ports | RX in 832 ps, TX out 832 ps, against the pin | included in the lane's slack above | lane sign-off run | met (func); shift-mode hold on `rx_data` open |
-| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | placed top: `pe_*` paths +144 ps; `ahb_hresetn` to `ahb_hreadyout` -495 ps | top placement | open (RTL drives HREADYOUT from the reset pin) |
-| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 391.0 ps, 95.4 ps after the top's clock tree; 431.1 ps, 102.2 ps at global route (SS, lanes from their routed timing views) | top clock tree; top global route | skew 2 ps over at global route |
-| Lane clock insertion and skew | 350 ps, 80 ps | rx_clk 149 / 42 ps, tx_clk 94 / 7 ps (lane alone, routed, SS); 174 / 45 ps flat from the top pins (lane after its tree, top placed, estimated parasitics) | lane sign-off run; `make flat-timing` | met |
-| Gray pointers | 600 ps, bits within 150 ps | worst 119.4 ps, spread 24.5 ps (flat, SS, lane after its tree, estimated parasitics) | `make flat-timing` | met (estimate) |
-| SLVT share | 25% of cells | lane 11.5% (routed), top 3.4% (placed), whole design 11.2% (placed) | sign-off run; `make vt-share` | met |
-| Partition utilization | 58% | 58.0% at the floorplan, 60.0% placed, 65.2% routed with 892 hold buffers | `make check-floorplan-lane`; sign-off run | met at the floorplan |
+| Core clock, functional mode | 1.25 ns at SS 0.63 V 100 C, 5% OCV; hold at FF | lane: setup +158.1 ps, hold +0.6 ps (FF); top: setup +25.4 ps, hold -10.6 ps at FF on 5 paths from the scan inputs into their chains' first flops | lane and top sign-off runs | lane met; top hold open |
+| Lane clocks | 1.279872 / 1.28 ns | lane: rx_clk and tx_clk setup and hold met in the sign-off run (worst slack above is over all clocks) | lane sign-off run | met |
+| Scan shift mode | 10 ns, both levels | lane: met (setup +158.1 ps, hold +0.6 ps); top: `sd*_rx_data` into the lanes miss hold by up to 83 ps | lane and top sign-off runs | lane met; top open |
+| SerDes ports | RX in 832 ps, TX out 832 ps, against the pin | lane: met in both modes; top: RX and TX clocks' paths met in func (setup +349.2 / +177.2 ps, SS) | lane and top sign-off runs | met in func; top shift-mode RX hold open |
+| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | met at the top's final stage (clk_core and clk_fab groups); the reset path to `ahb_hreadyout` now +268.5 ps | top final stage | met |
+| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 421.2 ps, 87.8 ps (SS, the top's registers on its extracted wires, the lanes from their routed timing views); flat on the sign-off netlists and parasitics: 508.1 ps, 139.9 ps (SS) and 317.3 ps, 91.8 ps (FF) | top final stage; `make flat-timing` | open: the two measurements disagree, and the flat one fails at SS |
+| Lane clock insertion and skew | 350 ps, 80 ps | rx_clk 148.8 / 11.2 ps, tx_clk 92.2 / 5.1 ps (lane alone, routed, SS) | lane final stage | met |
+| Gray pointers | 600 ps, bits within 150 ps | worst 154.3 ps, spread 56.1 ps (SS); 75.2 ps, 24.8 ps (FF); all 32 pointers, both modes, sign-off netlists and parasitics | `make flat-timing` | met |
+| SLVT share | 25% of cells | lane 8.24%, top 3.89%, all eight lanes and the top 7.10% of 190,833 cells | `make vt-share` on the final databases | met |
+| Partition utilization | 58% | 58% at the floorplan, 59.5% placed, 66.9% routed | `make check-floorplan-lane`; lane sign-off run | met at the floorplan |
 | Top channels | 10 um | 7.884 um | `make check-floorplan-top` | met |
-| Routing layers | lane M1-M6, top M1-M7, M8/M9 power | lane: signals up to M6, supply pins on M6; top: M7 straps, M8/M9 mesh | floorplan checks; lane sign-off run | met |
-| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.25% (sign-off); top 1.71% VDD, 1.45% VSS (flow's estimate at placement, 10% toggle rate) | lane sign-off run; top placement | lane met; top estimate |
+| Routing layers | lane M1-M6, top M1-M7, M8/M9 power | lane signals up to M6, supply pins on M6; top signals up to M7, M8/M9 supply mesh | floorplan checks; sign-off runs (routing) | met |
+| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.26%; top 2.63% VDD, 2.68% VSS (limit 2%) | sign-off runs | top open |
 | Throughput | 800 M transactions/s (995 per 1,000 cycles) | 1000 requests, 1000 responses per 1,000 cycles | top bench `test=workload` | met |
 | Request port to TX pins | 13 cycles | 9 lane cycles | top bench `test=workload` | met |
 | Deskew FIFO | 8 to 24 words | 24 words; rated skew tolerance (24 - 3) x 1.28 ns = 26.88 ns | trial synthesis; plan, section Deskew tolerance | chosen |
-| 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,297 transactions, 12,993 atomics, TXN LOG PASS | `make long-run` | met |
-| Mutants | 26 of 30 overall, 14 of 20 in control logic | lane 29 of 30 and 17 of 20; top 24 of 30 and 17 of 20 | lane sign-off run; `signoff run --only mutants` on the top | top open |
-| Size | about 187,000 instances | 161,078 cells at synthesis (8 x 15,680 + 35,638); 180,704 after the lanes' routing and the top's global route (8 x 16,820 + 46,144) | trial synthesis; lane sign-off run; top global route | top over its 38,000-cell plan by its hold buffers |
+| 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,299 transactions, 12,990 atomics, TXN LOG PASS | `make long-run` on commit d20cdb1 | met |
+| Coverage | 90% lines and branches | lane 100% / 100%; top 99.6% / 98.3% | sign-off runs (coverage) | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top 25 of 30 (83.3%) and control passing | sign-off runs | top open |
+| Size | about 187,000 instances | 8 x 15,566 + 43,282 = 167,810 cells at synthesis; 8 x 17,641 + 49,705 = 190,833 placed and routed | synthesis; `make vt-share` | met |
 
 ## What is closed and what is open
 
 Closed:
-- RTL of both levels, full size, with the lane bench (12 runs) and the top bench (10 runs) passing, 100% line
-  and branch coverage at the lane and coverage passing at the top.
-- The Murphi models of the link and of the in-flight table pass (`make model`); the link model's
-  counterexample (a duplicate frame owed no header) was fixed in the RTL.
-- Reference model and its tests; the 40,000-cycle run checked by it.
-- Lane: synthesis, floorplan, placement, clock trees, routing, GDS, views, and a whole sign-off run with 24
-  checks passing (drc, lvs, equiv, rtl, crossings, clocks, routing, ir, power among them).
-- Top: synthesis, floorplan, placement, all 32 scan chains, clock tree, global route with no overflow.
+- RTL of both levels at full size, frozen at commit d20cdb1: the lane bench (12 runs) and the top bench (10 runs)
+  pass, with coverage above 90% of lines and branches at both levels (lane 100% and 100%, top 99.6% and 98.3%).
+  Later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
+- The four cases of the second review of the plan (design review rows D1 to D4): a metaframe count so that
+  deskew never pairs different metaframes, arrival queues so that a response frame may carry three responses
+  of any tag parity, a restart handshake after a core reset, and the duplicate-frame rule for both sides.
+  Each has a bench case that failed or was run on the old RTL (`runs/review_cases.rst`).
+- The Murphi models of the link and of the in-flight table (`make model`); the reference model and its
+  tests; the 40,000-cycle run.
+- `smc_lane`: synthesis to GDS and views, a hold ECO by RVT swap, and SIGNOFF PASS.
+- `smc_top`: synthesis, floorplan, placement, 32 scan chains (the top's own ordered by clock leaf), clock tree,
+  global and detailed routing with no violation, a hold ECO by RVT swap, GDS with the lanes' layouts, and a
+  whole sign-off run in both modes.
+- The `ahb_hresetn` to `ahb_hreadyout` path: HREADYOUT now comes from flops (+268.5 ps on its bound).
 
-Open (each stands in `signoff/pending` or below with its cause):
-- Lane: scan outputs without port buffers, 64 `rx_data` hold misses of up to 24 ps in shift mode, one scan hold
-  miss of 7e-06 ns. The ECO that fixes them crashed in incremental routing.
-- Top: detailed routing, GDS and the sign-off run. At global route clk_core misses setup by 74 ps on 4
-  endpoints and hold by 5.6 ps on 14, the core clock skew is 102.2 ps (limit 100), and 7,294 hold buffers on
-  scan connections take the top to 46,144 cells. The `ahb_hresetn` to `ahb_hreadyout` path, which the RTL
-  makes combinational from the reset pin, cannot meet the 600 ps reset bound less the 1.0 ns output budget.
-- The top's layout (placement, clock tree, global route) was built from the top netlist synthesised at 18:23,
-  before the RTL change that owes a header on a duplicate frame (commit 2bf3ac5). The next top synthesis
-  takes it in; the top's figures above do not include it.
-- Top mutants: 24 of 30 caught, against 26; the six survivors change nothing at the ports.
-- The design review's "rating plus one word must fail to align" is not met as written: the link still aligned
-  one and two words beyond the rated skew on most seeds.
+Open (each stands in `signoff/pending` with its cause):
+- Top, from its whole sign-off run (rows in `signoff/pending`): 25 register clock pins on one long clock leaf
+  see up to 193 ps of clock slew (limit 60 ps); 1,082 ports without a port buffer (the top's flow
+  has no port-buffer stage); 24 to 28 pins over the 320 ps slew limit on one long net; hold at FF on the three
+  scan inputs into their chains' first flops (-10.6 ps after the hold ECO) and on `scan_in[15]` into lane 5
+  (-1.5 ps); shift-mode hold on the 512 `sd*_rx_data` inputs into the lanes (up to -83 ps), because the top has
+  no register on the RX clocks and its shift budget falls back to the ideal clock edge; static IR drop 2.63%
+  (VDD) and 2.68% (VSS) against the top's 2%. Each needs the top placed and routed again (port buffers, delay
+  cells, a denser M8/M9 mesh), or the lane's RX hold repaired against its pin.
+- Flat timing across both levels (`make flat-timing`): Gray pointers and lane clocks pass, but core clock skew
+  reads 139.9 ps at SS against 87.8 ps from the top's own report, a gap not yet explained, and its slack rows
+  fail because the flat run reads none of the lanes' crossing exceptions.
+- The scan shift of the top's own chains through the routed top (`make scan-flush`) was still running at this
+  commit; the lane's three chains pass it.
+- Top mutants: 25 of 30 caught, against 26; the five survivors change nothing seen at the ports.
+- The design review's "rated skew plus one word must fail to align" is not met as written: the link still
+  aligned one and two words beyond the rated skew on most seeds.
 - A TX reset shorter than 8 core cycles flushes a lane without the link leaving UP (the interface states the
   minimum pulse).
-- Flat timing on routed parasitics of both levels and the scan shift of the top's own chains wait for the
-  routed top.
-- RTL freeze is not declared.
+- The catch-up of the metaframe-count alignment is not told apart from a realignment by any bench run, and no
+  run puts a stale restart echo in flight (`runs/review_cases.rst`).
 
 ## Building and testing
 
@@ -78,7 +91,7 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` on both levels,
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 synthesis and placement of `smc_lane`, synthesis of `smc_top`, `signoff run --early` on both, the
 floorplan and scan check of the placed lane and the four-state reset check.
 
@@ -87,16 +100,16 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make lane-synth lane-place` | lane synthesis and placement stages (`flow/lane.mk`) |
-| `make lane-cts lane-route lane-final lane-views` | lane clock tree, routing, GDS and hand-off views (`flow/lane_backend.mk`) |
+| `make lane-cts lane-route lane-eco lane-final lane-views` | lane clock tree, routing, hold ECO, GDS and hand-off views (`flow/lane_backend.mk`) |
 | `make top-synth` | top synthesis with the lanes and SRAMs as black boxes |
 | `make top-floorplan top-pdn top-place` | top floorplan, power grid and placement (`flow/top.mk`) |
-| `make top-cts top-route top-final` | top clock tree, routing and GDS |
+| `make top-cts top-route top-final` | top clock tree, routing, final stage, hold ECO and GDS |
 | `make long-run` | the 40,000-cycle run, checked by the reference model |
 | `make model` | the Murphi models of the link and the in-flight table (needs the Debian package `rumur`) |
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 
-Every stage writes its database under `build/` and is redone only when its inputs change.
+Every stage writes its database under `build/`, and make redoes it when one of its input files is newer (make compares dates, not contents).
 
 ## Tools
 
