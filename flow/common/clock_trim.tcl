@@ -106,6 +106,22 @@ proc unit_mean {arrivals output_net through_gates} {
   return [expr {$count ? $total / $count : ""}]
 }
 
+# A chain of count delay buffers centred at x, y in front of an input pin. Their names take the first free
+# numbers from number on after the prefix; returns the next number.
+proc delay_pin {pin count x y buffer_cell prefix number} {
+  set block [ord::get_db_block]
+  for {set k 0} {$k < $count} {incr k} {
+    while {[$block findInst ${prefix}$number] ne "NULL"} {
+      incr number
+    }
+    set net [add_clock_buffer ${prefix}$number $buffer_cell $x $y [$pin getNet]]
+    $pin disconnect
+    $pin connect $net
+    incr number
+  }
+  return $number
+}
+
 # Each unit of the clock whose registers arrive more than half a step early of target (ps, at the corner)
 # gets as many delay buffers in front of it as the steps it is early by. Late units are left as they are:
 # moving their inputs up the tree loads the upper nets and makes other leaves later. Returns the number of
@@ -125,16 +141,9 @@ proc trim_leaves {clock target corner step_delay buffer_cell prefix {skip {}}} {
       set offset [expr {$target - $mean}]
       if {$offset > $step_delay / 2} {
         lassign [inst_centre $inst] x y
-        for {set k 0} {$k < int(round($offset / $step_delay))} {incr k} {
-          while {[$block findInst ${prefix}$trim_count] ne "NULL"} {
-            incr trim_count
-          }
-          set net [add_clock_buffer ${prefix}$trim_count $buffer_cell $x $y [$input getNet]]
-          $input disconnect
-          $input connect $net
-          incr trim_count
-          incr delayed
-        }
+        set count [expr {int(round($offset / $step_delay))}]
+        set trim_count [delay_pin $input $count $x $y $buffer_cell $prefix $trim_count]
+        incr delayed $count
       }
     }
 
@@ -153,16 +162,9 @@ proc trim_leaves {clock target corner step_delay buffer_cell prefix {skip {}}} {
         continue
       }
       lassign [inst_centre $inst] x y
-      for {set k 0} {$k < int(round($offset / $step_delay))} {incr k} {
-        while {[$block findInst ${prefix}$trim_count] ne "NULL"} {
-          incr trim_count
-        }
-        set net [add_clock_buffer ${prefix}$trim_count $buffer_cell $x $y [$clock_pin getNet]]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        incr trim_count
-        incr delayed
-      }
+      set count [expr {int(round($offset / $step_delay))}]
+      set trim_count [delay_pin $clock_pin $count $x $y $buffer_cell $prefix $trim_count]
+      incr delayed $count
     }
     estimate_parasitics -placement
     puts [format "Trim pass %d of %s to %.1f ps: %d delay buffers" $pass $clock $target $delayed]
