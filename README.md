@@ -62,9 +62,11 @@ Closed:
   global and detailed routing with no violation, a hold ECO by RVT swap, GDS with the lanes' layouts, and a
   whole sign-off run in both modes.
 - The `ahb_hresetn` to `ahb_hreadyout` path: HREADYOUT now comes from flops (+268.5 ps on its bound).
+- Scan shift through all 32 chains of the routed top with the lanes inside, and the lane's three alone
+  (`make scan-flush`, `runs/excerpts/scan_flush.txt`).
 
 Open (each stands in `signoff/pending` with its cause):
-- Top, from its whole sign-off run (rows in `signoff/pending`): 25 register clock pins on one long clock leaf
+- Top, from its whole sign-off run: 25 register clock pins on one long clock leaf
   see up to 193 ps of clock slew (limit 60 ps); 1,082 ports without a port buffer (the top's flow
   has no port-buffer stage); 24 to 28 pins over the 320 ps slew limit on one long net; hold at FF on the three
   scan inputs into their chains' first flops (-10.6 ps after the hold ECO) and on `scan_in[15]` into lane 5
@@ -73,10 +75,10 @@ Open (each stands in `signoff/pending` with its cause):
   (VDD) and 2.68% (VSS) against the top's 2%. Each needs the top placed and routed again (port buffers, delay
   cells, a denser M8/M9 mesh), or the lane's RX hold repaired against its pin.
 - Flat timing across both levels (`make flat-timing`): Gray pointers and lane clocks pass, but core clock skew
-  reads 139.9 ps at SS against 87.8 ps from the top's own report, a gap not yet explained, and its slack rows
-  fail because the flat run reads none of the lanes' crossing exceptions.
-- The scan shift of the top's own chains through the routed top (`make scan-flush`) was still running at this
-  commit; the lane's three chains pass it.
+  reads 139.9 ps at SS against 87.8 ps from the top's own report, and its slack rows
+  fail because the flat run reads none of the lanes' crossing exceptions. The flat run takes the late arrival
+  where the top's report takes the mean of early and late, and the latest registers sit on the slow clock leaf
+  above; at FF the flat skew is 91.8 ps and passes.
 - Top mutants: 25 of 30 caught, against 26; the five survivors change nothing seen at the ports.
 - The design review's "rated skew plus one word must fail to align" is not met as written: the link still
   aligned one and two words beyond the rated skew on most seeds.
