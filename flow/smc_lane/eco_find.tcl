@@ -17,9 +17,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_input.spef
 read_spef -corner slow $build_dir/5_3_eco_input.spef
 read_spef -corner fast $build_dir/5_3_eco_input.spef
-set ::clock_tree_built 1
-read_sdc constraints/smc_lane.func.sdc
-set_input_delay -min 0 {*}[at_mean_arrival rx_clk] -add_delay [get_ports rx_data*]
+read_repair_constraints
 report_stage $build_dir/reports/5_3_eco_input.txt
 
 # HOLD ON SCAN CONNECTIONS
