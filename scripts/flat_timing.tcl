@@ -125,6 +125,19 @@ foreach lane $lanes {
 
 # CONSTRAINTS
 read_sdc $sdc_file
+
+# LANE CROSSINGS
+# The top's constraints see each lane as a block, so they hold no exception for the crossings inside it.
+# Flat, each lane's own ones apply: between its RX and TX clocks and clk_core, the 600 ps bound with no
+# hold check, as the lane's constraints set them in both modes.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  foreach lane_clock [list sd${lane}_rx_clk sd${lane}_tx_clk] {
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks clk_core]
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $lane_clock]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $lane_clock]
+  }
+}
 set_propagated_clock [all_clocks]
 
 # The partition's own constraints bound the crossings between its lane clocks and the core clock. At the

@@ -75,8 +75,9 @@ Open (each stands in `signoff/pending` with its cause):
   (VDD) and 2.68% (VSS) against the top's 2%. Each needs the top placed and routed again (port buffers, delay
   cells, a denser M8/M9 mesh), or the lane's RX hold repaired against its pin.
 - Flat timing across both levels (`make flat-timing`): Gray pointers and lane clocks pass, but core clock skew
-  reads 139.9 ps at SS against 87.8 ps from the top's own report, and its slack rows
-  fail because the flat run reads none of the lanes' crossing exceptions. The flat run takes the late arrival
+  reads 139.9 ps at SS against 87.8 ps from the top's own report, and its slack rows fail (setup -67.4 ps,
+  hold -220.5 ps at FF) for a cause not yet found, where sign-off with the lanes' views reads +25.4 ps and
+  -10.6 ps. The flat run takes the late arrival
   where the top's report takes the mean of early and late, and the latest registers sit on the slow clock leaf
   above; at FF the flat skew is 91.8 ps and passes.
 - Top mutants: 25 of 30 caught, against 26; the five survivors change nothing seen at the ports.
