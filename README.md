@@ -28,7 +28,7 @@ table, on the commits given there; `runs/README.rst` lists every run that decide
 | Lane clocks | 1.279872 / 1.28 ns | lane: rx_clk and tx_clk setup and hold met in the sign-off run (worst slack above is over all clocks) | lane sign-off run | met |
 | Scan shift mode | 10 ns, both levels | lane: met (setup +158.1 ps, hold +0.6 ps); top: `sd*_rx_data` into the lanes miss hold by up to 83 ps | lane and top sign-off runs | lane met; top open |
 | SerDes ports | RX in 832 ps, TX out 832 ps, against the pin | lane: met in both modes; top: RX and TX clocks' paths met in func (setup +349.2 / +177.2 ps, SS) | lane and top sign-off runs | met in func; top shift-mode RX hold open |
-| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | met at the top's final stage (clk_core and clk_fab groups); the reset path to `ahb_hreadyout` now +268.5 ps | top final stage | met |
+| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | setup met in both groups (clk_core +25.4 ps from `pe_rsp_ready`, clk_fab +1,181.8 ps); the reset path to `ahb_hreadyout` +268.5 ps | top sign-off run (`runs/excerpts/worst_paths.txt`) | met |
 | Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 421.2 ps, 87.8 ps (SS, the top's registers on its extracted wires, the lanes from their routed timing views); flat on the sign-off netlists and parasitics: 508.1 ps, 139.9 ps (SS) and 317.3 ps, 91.8 ps (FF) | top final stage; `make flat-timing` | open: the two measurements disagree, and the flat one fails at SS |
 | Lane clock insertion and skew | 350 ps, 80 ps | rx_clk 148.8 / 11.2 ps, tx_clk 92.2 / 5.1 ps (lane alone, routed, SS) | lane final stage | met |
 | Gray pointers | 600 ps, bits within 150 ps | worst 154.3 ps, spread 56.1 ps (SS); 75.2 ps, 24.8 ps (FF); all 32 pointers, both modes, sign-off netlists and parasitics | `make flat-timing` | met |
