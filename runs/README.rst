@@ -141,7 +141,7 @@ that the run did not measure the figure.
      - ``top_second_pass.rst``
    * - top detailed route, hold ECO, GDS and sign-off run
      - smc_top
-     - GDS, SIGNOFF FAIL (5 checks open or failed)
+     - GDS, SIGNOFF OPEN (5 checks open on listed rows)
      - +25.4 (clk_core, sign-off)
      - 0
      - -10.6 (func, FF); -83.4 (shift, rx_data)

@@ -165,5 +165,8 @@ levels (the lane's passing run), goals, coverage, bench, design, size, lock.
      - five survivors with no effect at the ports
 
 Each stands in ``signoff/pending`` with its fix. The IR-drop and clock-slew
-rows were written after this run, so it printed FAIL rather than OPEN; it was
-not run again.
+rows were written after this run, so it printed FAIL. A second whole run on
+commit 1d712dd, with the same database and every row in place, printed
+``SIGNOFF OPEN smc_top (not signed off): 24 passed; open: mutants, ir,
+slack, clocks, electrical``; its lines are the ones kept in
+``runs/excerpts/smc_top_signoff.txt``.
