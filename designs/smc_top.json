@@ -223,7 +223,9 @@
       "+test=reset_core",
       "+test=reset_lanes",
       "+test=ahb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_rx_stopped",
+      "+test=catch_up +skew=20"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,9 @@
 Top-level mutants
 =================
 
+First run
+---------
+
 Run: ``signoff run signoff/smc_top.toml --only design,bench,coverage,mutants
 -j 8`` on the RTL of 18:14 and the bench of 18:26::
 
@@ -21,7 +24,96 @@ them 2,133 to 2,173 ps apart, and with the mutant 2,620 ps. After the change::
 
    mutants: 24 of 30 caught (80%, bar 85%)
 
-The other six change nothing that the ports show (reasons in signoff/pending), so
-the check stays open as a listed miss. The control-logic draw passes. The lane
-bench at its own level passes both bars (29 of 30, and 17 of 20 in control
-logic, in a CI trial run of ``make ci``).
+Before: the whole sign-off run
+------------------------------
+
+The top's whole sign-off run named in the README (``signoff run
+signoff/smc_top.toml --record``, SIGNOFF OPEN; the RTL of d20cdb1 and the bench
+before this change), from its report under ``build/signoff/smc_top``::
+
+   all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Survivors: 1, 11, 17, 19 and 31 of the all-modules draw, 101 and 104 of the
+control draw.
+
+New runs
+--------
+
+Three runs were added as an extra bench of the same bench top in the sign-off
+configuration (``[[extra_bench]]`` in ``signoff/smc_top.toml``):
+
+* ``test=reset_rx_stopped``: a SerDes that loses lock stops its recovered clock
+  and asserts the lane's RX reset. The serdes model now keeps the line running
+  while the recovered clock is held low, so the words in flight are lost as on a
+  real line. The reset asserts asynchronously, so the first edge after the clock
+  restarts must be a reset edge. The run injects a diagnostic word with three
+  header bits wrong, stops the clock four edges after the word is whole in the
+  lane's input window (it is then in lock stage D, one edge before the parser
+  checks it, as the specification's lane receive path gives), asserts the RX
+  reset, restarts the clock 0 to 30 ps before a core clock edge and releases the
+  reset. LANE_CRC_ERRORS of that lane must not move. The same case stopped five
+  edges after the word was whole must count it once, which shows that the bench's
+  stage count is right. Each of the eight lanes is stopped at four edges, and
+  lanes 6 and 1 at five, under traffic. This catches mutant 19: with the
+  synchronizer's second stage not reset, the lane runs one edge more, checks the
+  word, and its toggle reaches the status crossing one cycle before the RX
+  request level that should mask it.
+* ``test=catch_up +skew=20``: the metaframe-count catch-up against a
+  realignment (design review, D1). It catches control mutant 104.
+* ``test=reset_tx_short``: TX resets of one lane shorter than 8 core cycles in
+  mid-traffic. It catches no further mutant.
+
+The last two and the other bench changes are described in the record of the
+review cases.
+
+After
+-----
+
+Run: ``signoff run signoff/smc_top.toml --only mutants -j 4 --out
+build/signoff/mut_top`` on the RTL of d20cdb1, the bench of this change and the
+pending list without its ``smc_top:mutants:all`` row::
+
+   PASS  mutants      2 of 2 items passed, 851 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+   all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 19 is caught by ``smc_top_tb.test=reset_rx_stopped`` and control mutant
+104 by ``smc_top_tb.test=catch_up``. A first run of the same command with the
+pending row still in place printed ``26 of 30 caught`` and ``fail pending/all:
+nothing fails under the pending row smc_top:mutants:all: remove the row``, so the
+row was removed.
+
+At a release the extra bench does not count: by the design's own bench alone
+the draws stand at 25 of 30 and 18 of 20, and the all-modules bar is missed. The
+release bar needs ``+test=reset_rx_stopped`` among the bench runs of
+``designs/smc_top.json``, which has room for two more runs.
+
+Survivors
+---------
+
+These change nothing that the ports show in any case we found:
+
+* 1, lane 7's elastic-buffer write side may start while the read side still
+  acknowledges the handshake. The write side requests only after its own RX
+  reset, which also clears word lock, and the lane writes its buffer only while
+  locked, four markers later; by then the handshake has ended.
+* 11, lane 2 writes without credit. The FIFO itself refuses a write while it
+  is full or flushing, so a write at zero credit differs only in the first
+  cycle after a flush ends, before the credit register has caught up. The top
+  writes only with credit, and by our reading of the credit timing its entries
+  in flight at a TX reset reach the lane while the flush still runs. The short
+  TX reset run (eight pulses of 0.3 to 8.7 ns) does not reach it.
+* 17, the even reorder bank is also read on an odd head, at the same row. The
+  data of that read is registered and never selected.
+* 31, lane 1's credit copy resets to 2 instead of 0. The copy is read only in
+  the first cycle after the core reset, when the other seven copies are 0, and
+  both the credit check and the stall count then give the result of the real
+  design. By reading the RTL no input reaches it; the proof did not finish on
+  the full design.
+* 101 (control), lane 7's marker check also takes the word right after a
+  marker. That word is the marker's diagnostic word, which no run brings within
+  two bits of the marker pattern.

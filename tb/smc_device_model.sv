@@ -19,6 +19,8 @@ module smc_device_model (
   bit hold_responses = 1'b0;             // send no new response frame
   int controller_queue_depth = 8;        // entries of the controller's arrival queue for each reorder-buffer bank
   int replay_timeout = 256;              // device cycles without acknowledgement progress
+  int train_header_cycles = 16;          // header spacing while the link is not up
+  bit dense_frames = 1'b0;               // a null frame whenever the lanes have room and nothing else is due
   int queue_limit = 2;                   // lane queue depth below which a frame may be written
   bit hold_receive = 1'b0;               // leave received frames unprocessed
   longint steady_from_ps = 0;            // protocol checks that need an undisturbed link start here
@@ -33,6 +35,7 @@ module smc_device_model (
   bit send_corrupt_last = 1'b0;          // the next sequenced frame that empties the response queue
   int send_corrupt_lane = -1;            // lane of the word that an injected error hits; -1 a random lane
   bit send_corrupt_next_null = 1'b0;     // the next null frame sent while device frames are unacknowledged
+  bit send_corrupt_no_echo = 1'b0;       // every frame without the restart echo
   int send_marker_error_lane = -1;       // the next marker on this lane, three bits inverted
   int send_diag_error_lane = -1;         // the next diagnostic header on this lane, three bits inverted
   int near_error_every = 0;              // every Nth marker, diagnostic header or skip word, one or two bits
@@ -64,6 +67,8 @@ module smc_device_model (
   int frames_spoiled = 0;                // received and then treated as bad
   int frames_dropped = 0;
   int down_corrupted = 0;
+  bit down_missed = 1'b0;                // a DOWN header was corrupted and no good one has arrived since
+  int left_down_unseen = 0;              // good headers that left DOWN while down_missed was set
   int final_ack_corrupted = 0;
   int burst_words = 0;
   int duplicates_received = 0;
@@ -513,8 +518,10 @@ module smc_device_model (
       loss_pending = 1'b1;
       return;
     end
-    if (good && receive_corrupt_down && header[26:25] == LINK_DOWN)
+    if (good && receive_corrupt_down && header[26:25] == LINK_DOWN) begin
       down_corrupted++;
+      down_missed = 1'b1;
+    end
     if (good && receive_corrupt_final_ack && unacked.size() != 0 && header[23:16] == next_seq)
       final_ack_corrupted++;
     if (good && (receive_corrupt_any_every > 0 && frames_received % receive_corrupt_any_every == 0
@@ -559,6 +566,10 @@ module smc_device_model (
     // device; a DOWN header carries no acknowledgement. The device echoes the restart (header bit 27) only
     // after it has discarded every old command, response and sequence number, and only while the last good
     // controller header said DOWN; lane retraining (TRAIN) never sets it.
+    // The controller leaves DOWN only after this device has seen that DOWN and echoed its restart
+    if (header[26:25] != LINK_DOWN && down_missed)
+      left_down_unseen++;
+    down_missed = 1'b0;
     peer_state = header[26:25];
     if (peer_state == LINK_DOWN) begin
       check(!sequenced, "sequenced frame with link state DOWN");
@@ -778,6 +789,8 @@ module smc_device_model (
       send_corrupt_next_nak = 1'b0;
       corrupt = 1'b1;
     end
+    if (send_corrupt_no_echo && !restart_echo)
+      corrupt = 1'b1;
     if (send_corrupt_next_null && slot_valid == 0 && unacked.size() != 0) begin
       send_corrupt_next_null = 1'b0;
       corrupt = 1'b1;
@@ -952,8 +965,8 @@ module smc_device_model (
                   || restart_echo != last_sent_echo || duplicate_owed
                   || cycles_since_header >= 28 && (unacked.size() != 0 || nak_state
                                                    || now_ps() - last_sequenced_ps < 400 * CORE_PS)
-                  || cycles_since_header >= 16 && !link_up;
-    if (header_owed)
+                  || cycles_since_header >= train_header_cycles && !link_up;
+    if (header_owed || dense_frames)
       send_frame(next_seq, 3'b000, '0, 1'b0);
   endtask
 

@@ -5,6 +5,8 @@ module smc_serdes_model (
   input  int          tx_phase_ps,
   input  int          skew_words,     // extra delay of the device-to-controller direction
   input  int          bit_slip,       // word boundary offset of the recovered stream, 0 to 63
+  input  bit          rx_stop,        // the recovered clock stops low (loss of lock); the line runs on
+  output logic        line_clk,       // word clock of the line, the recovered clock while it runs
   output logic        rx_clk,
   output logic        tx_clk,
   input  logic [63:0] device_word,    // from the device, changes at the falling RX clock edge
@@ -20,8 +22,10 @@ module smc_serdes_model (
   logic [63:0] line_words [$];
   logic [63:0] previous_word;
   longint marker_ps [$];              // when each marker reached the RX pins
+  longint next_edge_fs = 0;           // time of the next line clock edge
 
   initial begin
+    line_clk = 1'b0;
     rx_clk = 1'b0;
     tx_clk = 1'b0;
     rx_data = 64'd0;
@@ -36,6 +40,8 @@ module smc_serdes_model (
   endtask
 
   // RX CLOCK
+  // While rx_stop is set, rising edges of the line clock do not reach rx_clk; set and cleared while
+  // the line clock is low, the recovered clock stops and restarts without a short pulse
   initial begin
     longint period_fs;
     longint edge_fs;
@@ -44,10 +50,13 @@ module smc_serdes_model (
     edge_fs = now_ps() * 1000 + longint'(rx_phase_ps) * 1000;
     for (int index = 0; index < skew_words; index++)
       line_words.push_back(SKIP);
+    next_edge_fs = edge_fs;
     forever begin
       wait_until_fs(edge_fs);
-      rx_clk = ~rx_clk;
+      line_clk = ~line_clk;
+      rx_clk = line_clk && !rx_stop;
       edge_fs += period_fs / 2;
+      next_edge_fs = edge_fs;
     end
   end
 
@@ -64,7 +73,7 @@ module smc_serdes_model (
   end
 
   // SKEW LINE AND WORD BOUNDARY
-  always @(negedge rx_clk) begin
+  always @(negedge line_clk) begin
     logic [63:0] word;
     line_words.push_back(device_word ^ device_error);
     word = line_words.pop_front();

@@ -35,6 +35,7 @@ module smc_top_tb;
   logic        ahb_hresp;
   logic        ahb_irq;
 
+  logic        line_clk [8];
   logic        rx_clk [8];
   logic        tx_clk [8];
   logic [63:0] rx_data [8];
@@ -143,6 +144,9 @@ module smc_top_tb;
   int lane_tx_phase [8];
   int lane_skew [8];
   int lane_slip [8];
+  bit lane_rx_stop [8] = '{default: 1'b0};
+  logic [63:0] line_word [8];           // the word each lane's line last passed on
+  logic [63:0] line_next_edge_fs [8];   // the time of each line clock's next edge
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_serdes
     smc_serdes_model u_serdes (
@@ -152,16 +156,21 @@ module smc_top_tb;
       .tx_phase_ps(lane_tx_phase[lane]),
       .skew_words(lane_skew[lane]),
       .bit_slip(lane_slip[lane]),
+      .rx_stop(lane_rx_stop[lane]),
+      .line_clk(line_clk[lane]),
       .rx_clk(rx_clk[lane]),
       .tx_clk(tx_clk[lane]),
       .device_word(device_word[lane]),
       .device_error(device_error[lane]),
       .rx_data(rx_data[lane])
     );
+
+    assign line_word[lane] = u_serdes.previous_word;
+    assign line_next_edge_fs[lane] = 64'(u_serdes.next_edge_fs);
   end
 
   smc_device_model u_device (
-    .out_clk(rx_clk),
+    .out_clk(line_clk),
     .out_word(device_word),
     .out_error(device_error),
     .in_clk(tx_clk),
@@ -451,6 +460,18 @@ module smc_top_tb;
              lane_skew[7]);
   endtask
 
+  // Whether the link is up for 40 cycles in a row within the limit
+  task automatic link_comes_up(int limit_cycles, output bit up);
+    int stable;
+    stable = 0;
+    up = 1'b0;
+    for (int count = 0; count < limit_cycles && !up; count++) begin
+      @(negedge clk_core);
+      stable = u_device.link_up ? stable + 1 : 0;
+      up = stable >= 40;
+    end
+  endtask
+
   task automatic wait_link_up(int limit_cycles, string reason);
     int stable;
     stable = 0;
@@ -465,6 +486,7 @@ module smc_top_tb;
 
   // Resets release one by one; with staggered set, every lane reset at its own random time
   task automatic bring_up(bit staggered);
+    bit up;
     u_device.steady_from_ps = 64'h7FFF_FFFF_FFFF_FFFF;
     serdes_start = 1'b1;
     #20;
@@ -493,9 +515,10 @@ module smc_top_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     if (expect_no_align) begin
-      wait_cycles(4000);
-      if (!u_device.link_up) begin
-        $display("link did not come up with a lane skew of %0d words, as expected", skew_words);
+      link_comes_up(8000, up);
+      if (!up) begin
+        $display("link did not come up and stay up with a lane skew of %0d words, as expected", skew_words);
+        print_skew();
         $display("BENCH PASS");
         $finish;
       end
@@ -528,6 +551,11 @@ module smc_top_tb;
     return (next_index + request_queue.size() + (offering ? -1 : 0) + position) % 256;
   endfunction
 
+  function automatic void print_skew();
+    $display("largest lane-to-lane skew at the RX pins: %0d ps (%0d.%02d words)", measured_skew_ps,
+             measured_skew_ps / LANE_PS, (measured_skew_ps % LANE_PS) * 100 / LANE_PS);
+  endfunction
+
   task automatic finish_test();
     logic [35:0] address;
     drain();
@@ -557,8 +585,7 @@ module smc_top_tb;
              u_device.realigns);
     $display("device findings while checks were relaxed around resets and realignment: %0d",
              u_device.suppressed_findings);
-    $display("largest lane-to-lane skew at the RX pins: %0d ps (%0d.%02d words)", measured_skew_ps,
-             measured_skew_ps / LANE_PS, (measured_skew_ps % LANE_PS) * 100 / LANE_PS);
+    print_skew();
     $display("FIGURE cycles %0d", cycle);
     if (!failed)
       $display("BENCH PASS");
@@ -1072,6 +1099,8 @@ module smc_top_tb;
     check_lane7_marker_after(lane0_ps, start_ps);
     wait_cycles(200);
     wait_link_up(6000, "after the RX lanes reset between the marker arrivals on lanes 0 and 7");
+    $display("marker pairing: link up again %0d cycles after the lanes started seeking",
+             (now_ps() - start_ps) / CORE_PS);
     wait_cycles(100);
     resume_checks();
     u_device.link_drops = 0;
@@ -1086,12 +1115,16 @@ module smc_top_tb;
       bring_up(1'b0);
       u_device.steady_from_ps = 64'h7FFF_FFFF_FFFF_FFFF;
       run_stream(1500, 10);
-      if (u_device.link_drops == 0)
+      if (u_device.link_drops == 0) begin
         fail($sformatf("the link held with a lane skew of %0d words, beyond the rated tolerance", skew_words));
-      $display("the link lost alignment %0d times with a lane skew of %0d words, as expected", u_device.link_drops,
-               skew_words);
-      $display("BENCH PASS");
+      end else begin
+        $display("the link lost alignment %0d times with a lane skew of %0d words, as expected", u_device.link_drops,
+                 skew_words);
+        print_skew();
+        $display("BENCH PASS");
+      end
       $finish;
+      return;
     end
     order_lanes_for_pairing(skew_words);
     bring_up_between_markers();
@@ -1109,6 +1142,33 @@ module smc_top_tb;
       fail($sformatf("marker pairing: the link left UP %0d times after the realignment", u_device.link_drops));
     else
       $display("marker pairing: %0d responses in all, the link stayed up after the realignment", responses_total);
+    finish_test();
+  endtask
+
+  // CATCH-UP AGAINST REALIGNMENT
+  // Lane 0 leads the seven other lanes by the rated skew, and the device sends a null frame every 8
+  // cycles while the link is not up. The lanes start seeking between one marker's arrival on lane 0 and
+  // on the others, so lane 0 keeps the next token's marker: a marker row whose counts differ by one,
+  // followed by a data row within about 10 ns. Catch-up pops the seven lagging lanes alone to their next
+  // marker and aligns at the marker row after it. A top that realigned instead would seek again just
+  // after lane 0's next marker and before the others' one, and pair them wrongly again for as long as
+  // the frames keep coming.
+  task automatic run_catch_up();
+    configure_lanes(1'b1, skew_words);
+    for (int lane = 0; lane < 8; lane++)
+      lane_skew[lane] = (lane == 0) ? 0 : skew_words;
+    $display("lanes: lane 0 leads the other seven by %0d words", skew_words);
+    u_device.train_header_cycles = 8;
+    bring_up_between_markers();
+    run_stream(600, 10);
+    drain();
+    if (u_device.link_drops != 0)
+      fail($sformatf("catch-up: the link left UP %0d times after its first UP", u_device.link_drops));
+    realign_between_markers();
+    stable_link = 1'b1;
+    run_stream(600, 10);
+    drain();
+    $display("catch-up: %0d responses in all, the link stayed up after the second catch-up", responses_total);
     finish_test();
   endtask
 
@@ -1179,6 +1239,40 @@ module smc_top_tb;
     drain();
     if (u_device.restart_count != 2)
       fail($sformatf("device restarted its numbering %0d times, expected once per core reset", u_device.restart_count));
+
+    // A STALE RESTART ECHO IN FLIGHT AT A SECOND DOWN
+    // LINK_ENABLE goes to 0 and back to 1; the device restarts and echoes. The moment the device sees the
+    // link leave that DOWN, LINK_ENABLE goes to 0 again. A core reset would flush the RX path and the
+    // echoes in flight with it; a link disable keeps the RX path, so the echoes that the device sent
+    // before it saw TRAIN arrive in the first cycles of the second DOWN (it sends a header every 2 cycles
+    // while the link is not up). Every DOWN header of the second DOWN and every device frame without the
+    // echo is then lost for 800 cycles: the link must stay DOWN until the device has seen this DOWN and
+    // echoed it, although the last good header before that carried an echo.
+    drain();
+    relax_checks(8000);
+    u_device.train_header_cycles = 2;
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_cycles(100);
+    u_device.send_corrupt_no_echo = 1'b1;
+    u_ahb.write(REG_CTRL, 32'h1);
+    while (u_device.peer_state == LINK_DOWN)
+      @(negedge clk_core);
+    u_device.receive_corrupt_down = 1'b1;
+    u_ahb.write(REG_CTRL, 32'h0);
+    wait_cycles(50);
+    u_ahb.write(REG_CTRL, 32'h1);
+    wait_cycles(750);
+    u_device.receive_corrupt_down = 1'b0;
+    u_device.send_corrupt_no_echo = 1'b0;
+    u_device.train_header_cycles = 16;
+    wait_link_up(6000, "after the second DOWN with a stale echo in flight");
+    $display("stale echo case: %0d DOWN headers corrupted, device restarts %0d, the link left DOWN %0d times before the device saw that DOWN",
+             u_device.down_corrupted, u_device.restart_count, u_device.left_down_unseen);
+    if (u_device.left_down_unseen != 0)
+      fail("the link left DOWN on a stale restart echo before the device saw the second DOWN");
+    wait_cycles(100);
+    resume_checks();
+    run_stream(300, 10);
     finish_test();
   endtask
 
@@ -1235,6 +1329,149 @@ module smc_top_tb;
     drain();
     if (u_device.restart_count != 0)
       fail("device restarted its numbering after a lane reset");
+    finish_test();
+  endtask
+
+  // RX RESET WITH THE RECOVERED CLOCK STOPPED
+  // A SerDes that loses lock stops its recovered clock and asserts the lane's RX reset. The reset
+  // asserts asynchronously, so the first rx_clk edge after the clock restarts is a reset edge and a
+  // word still inside the lane's receive pipeline is never checked. The pipeline (specification, Lane
+  // receive path) takes a word that is whole in the input register's two-word window through aligner
+  // stage A and lock stages B to D; the parser checks a diagnostic word at the fifth edge after that.
+  longint core_rise_ps = 0;
+
+  always @(posedge clk_core)
+    core_rise_ps = now_ps();
+
+  // Waits until the diagnostic word with the injected header error is whole in the lane's input window
+  task automatic wait_bad_diagnostic_window(int lane);
+    do begin
+      @(negedge line_clk[lane]);
+      #0.01;
+    end while (line_word[lane][63:36] != (DIAG_HEADER ^ 28'h7));
+    // rx_data now holds the word's first bits above the word before it, and after the next falling
+    // edge its remaining bits; with no bit slip the word is whole only once it has moved on
+    @(negedge line_clk[lane]);
+    @(posedge rx_clk[lane]);
+    if (lane_slip[lane] == 0)
+      @(posedge rx_clk[lane]);
+  endtask
+
+  // Restarts the stopped clock at a rising edge that falls before a core clock edge by less than the
+  // difference of the two periods, so that the lane's first two edges fall on either side of a core
+  // edge; after 60 line cycles without such an edge, at the next one
+  task automatic restart_rx_clock(int lane);
+    real period_ps;
+    longint rise_ps;
+    longint core_ps;
+    period_ps = real'(LANE_PS) * 1.0e6 / (1.0e6 + real'(lane_ppm[lane]));
+    for (int count = 0; count < 100; count++) begin
+      @(negedge line_clk[lane]);
+      #0.01;
+      rise_ps = longint'(line_next_edge_fs[lane]) / 1000;
+      core_ps = core_rise_ps;
+      while (core_ps < rise_ps)
+        core_ps += CORE_PS;
+      if (count >= 60 || (core_ps > rise_ps && real'(core_ps - rise_ps) < period_ps - real'(CORE_PS) - 1.0))
+        break;
+    end
+    lane_rx_stop[lane] = 1'b0;
+  endtask
+
+  // One lane: a bad diagnostic word enters, the clock stops after the given number of edges past the
+  // input window, the RX reset asserts, the clock restarts, the reset releases and the link returns.
+  // The word is counted only if the lane checked it before its clock stopped.
+  task automatic stopped_clock_reset(int lane, int edges);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    bit counted;
+    u_ahb.read(REG_LANE_CRC_ERRORS + 12'(4 * lane), errors_before);
+    relax_checks(8000);
+    u_device.send_diag_error_lane = lane;
+    wait_bad_diagnostic_window(lane);
+    repeat (edges)
+      @(posedge rx_clk[lane]);
+    @(negedge line_clk[lane]);
+    lane_rx_stop[lane] = 1'b1;
+    #2.3;
+    rx_rst_n[lane] = 1'b0;
+    #3.1;
+    restart_rx_clock(lane);
+    #12;
+    rx_rst_n[lane] = 1'b1;
+    wait_cycles(200);
+    wait_link_up(6000, $sformatf("after the RX reset of lane %0d with its clock stopped", lane));
+    wait_cycles(100);
+    u_ahb.read(REG_LANE_CRC_ERRORS + 12'(4 * lane), errors_after);
+    counted = edges >= 5;
+    $display("stopped clock: lane %0d, clock stopped %0d edges after the bad diagnostic word was whole, LANE_CRC_ERRORS %0d to %0d",
+             lane, edges, errors_before[15:0], errors_after[15:0]);
+    if (errors_after[15:0] != errors_before[15:0] + 16'(counted))
+      fail($sformatf("lane %0d: a bad diagnostic word %s its RX reset was counted %0d times", lane,
+                     counted ? "checked before" : "still in the receive pipeline at", errors_after[15:0] - errors_before[15:0]));
+    resume_checks();
+  endtask
+
+  task automatic run_reset_rx_stopped();
+    configure_lanes(1'b0, 4);
+    bring_up(1'b0);
+    stream_on = 1'b1;
+    gap_percent = 20;
+    wait_cycles(300);
+    for (int round = 0; round < 8; round++)
+      stopped_clock_reset((2 + 3 * round) % 8, 4);
+    stopped_clock_reset(6, 5);
+    stopped_clock_reset(1, 5);
+    stream_on = 1'b0;
+    gap_percent = 0;
+    drain();
+    if (u_device.restart_count != 0)
+      fail("device restarted its numbering after a lane reset");
+    finish_test();
+  endtask
+
+  // TX RESETS SHORTER THAN 8 CORE CYCLES
+  // The top sees a TX reset only as a lane whose credit stays 0 for 8 cycles (interface, Resets). A
+  // shorter pulse flushes the lane's TX FIFO while the top keeps writing, so the device loses words on
+  // that lane alone, realigns and NAKs; every transaction must still complete once, in order.
+  task automatic run_reset_tx_short();
+    int lane;
+    int pulse_ps;
+    int drops;
+    logic [31:0] irq;
+    int link_left;
+    configure_lanes(1'b0, 4);
+    bring_up(1'b0);
+    stream_on = 1'b1;
+    gap_percent = 10;
+    wait_cycles(300);
+    link_left = 0;
+    for (int round = 0; round < 8; round++) begin
+      lane = (1 + 5 * round) % 8;
+      pulse_ps = (round % 4 == 0) ? 300 : (round % 4 == 1) ? 1600 : (round % 4 == 2) ? 5000 : 8700;
+      drops = u_device.link_drops;
+      u_ahb.write(REG_IRQ_STATUS, 32'hF);
+      relax_checks(5000);
+      #0.4;
+      tx_rst_n[lane] = 1'b0;
+      #(real'(pulse_ps) / 1000.0);
+      tx_rst_n[lane] = 1'b1;
+      wait_cycles(400);
+      wait_link_up(6000, $sformatf("after a TX reset of %0d ps on lane %0d", pulse_ps, lane));
+      u_ahb.read(REG_IRQ_STATUS, irq);
+      if (irq[0])
+        link_left++;
+      $display("short TX reset: lane %0d, %0d ps, device realigned %0d times in all, the device's link left UP %0d times, IRQ_STATUS %h, %0d responses so far",
+               lane, pulse_ps, u_device.realigns, u_device.link_drops - drops, irq[3:0], responses_total);
+      wait_cycles(200);
+      resume_checks();
+    end
+    stream_on = 1'b0;
+    gap_percent = 0;
+    drain();
+    $display("short TX reset: the controller's link left UP after %0d of 8 pulses", link_left);
+    if (u_device.restart_count != 0)
+      fail("device restarted its numbering after a TX reset");
     finish_test();
   endtask
 
@@ -1578,6 +1815,7 @@ module smc_top_tb;
     void'($value$plusargs("skew=%d", skew_words));
     void'($value$plusargs("queue_limit=%d", u_device.queue_limit));
     expect_no_align = $test$plusargs("expect_no_align");
+    u_device.dense_frames = $test$plusargs("dense_frames");
     traffic_random ^= setup_random;
     u_device.random_state ^= setup_random;
     watchdog_us = (test_name == "long") ? 120 : 40;
@@ -1593,8 +1831,11 @@ module smc_top_tb;
       "tx_replay": run_tx_replay();
       "rx_replay": run_rx_replay();
       "skew_ppm": run_skew_ppm();
+      "catch_up": run_catch_up();
       "reset_core": run_reset_core();
       "reset_lanes": run_reset_lanes();
+      "reset_rx_stopped": run_reset_rx_stopped();
+      "reset_tx_short": run_reset_tx_short();
       "ahb": run_ahb();
       "backpressure": run_backpressure();
       "long": run_long();
