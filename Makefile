@@ -3,7 +3,12 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: ci model-test function flow-ci early model clean
+# Threads of every flow stage, and cores of the sign-off runs. Both are pinned, so that a rerun repeats the
+# same stages with the same results.
+FLOW_THREADS ?= 8
+SIGNOFF_THREADS ?= 4
+
+.PHONY: ci model-test function flow-ci early model clean signoff
 
 # CI
 ci: model-test function flow-ci early check-floorplan-lane xcheck
@@ -28,8 +33,34 @@ model:
 clean:
 	rm -rf build/*
 
+include flow/common/stamp.mk
 -include flow/*.mk
 -include scripts/*.mk
+
+# SIGN-OFF
+# Both levels from their sources to GDS with their ECOs and the lane's views, both sign-off runs, then the
+# project's own checks. Every step runs, whatever the steps before it gave: its output goes to
+# build/signoff/steps/NAME.log and its exit status to NAME.status. The summary gives one line for each level
+# and each check, in build/signoff/summary.txt as well, and fails if any of them failed. The IR drop of each
+# level is judged by sign-off's ir check alone; the summary reads it from the level's report.
+SIGNOFF_STEPS := build/signoff/steps
+SIGNOFF_LEVELS := smc_lane smc_top
+SIGNOFF_CHECKS := flat-timing scan-flush vt-share port-buffers check-floorplan-lane check-floorplan-top top-check xcheck long-run ir-maps
+
+# $(call signoff_step,name,command)
+define signoff_step
+	mkdir -p $(SIGNOFF_STEPS); { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log
+
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	$(call signoff_step,smc_lane.build,$(MAKE) lane-final lane-views)
+	$(call signoff_step,smc_top.build,$(MAKE) top-synth top-final)
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,$(level).signoff,$(SIGNOFF) run signoff/$(level).toml --record -j $(SIGNOFF_THREADS)))
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
+	$(PYTHON) scripts/signoff_summary $(SIGNOFF_STEPS) $(addprefix --level ,$(SIGNOFF_LEVELS)) \
+	  $(addprefix --check ,$(SIGNOFF_CHECKS)) --out build/signoff/summary.txt
 
 # LONG RUN
 # 40,000 core cycles at opposing 100 ppm offsets, the rated skew and a CRC error every 1,000 frames; the

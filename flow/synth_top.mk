@@ -42,16 +42,24 @@ TOP_SYNTH_ORFS_REPORTS := $(TOP_SYNTH_BUILD)/orfs/reports/asap7/smc_top/base
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+TOP_SYNTH_SETTINGS = NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
 .PHONY: top-synth
 
 top-synth: $(TOP_SYNTH_BUILD)/1_synth.v
 
-$(TOP_SYNTH_BUILD)/1_synth.v: $(wildcard rtl/*.sv) constraints/smc_top.func.sdc flow/synth_top.mk
+# The stamp (flow/common/stamp.mk) holds the RTL, the constraints, this file and the settings on make's
+# command line. ORFS starts from an empty work folder, since its own make would compare dates.
+$(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/1_synth.v.stamp
+	rm -rf $(TOP_SYNTH_BUILD)/orfs
 	mkdir -p $(TOP_SYNTH_BUILD)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth_top.mk SYNTH_TOP_CONFIG=1 \
-	  WORK_HOME=$(CURDIR)/$(TOP_SYNTH_BUILD)/orfs NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  WORK_HOME=$(CURDIR)/$(TOP_SYNTH_BUILD)/orfs $(TOP_SYNTH_SETTINGS) \
 	  $(CURDIR)/$(TOP_SYNTH_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_SYNTH_ORFS_REPORTS)/synth_stat.txt $(TOP_SYNTH_BUILD)/reports/1_synth_stat.txt
 	cp $(TOP_SYNTH_ORFS_RESULTS)/1_2_yosys.v $@
+$(TOP_SYNTH_BUILD)/1_synth.v.stamp: $(wildcard rtl/*.sv) constraints/smc_top.func.sdc flow/synth_top.mk \
+                                    flow/common/synth_blackbox_params.tcl
+$(TOP_SYNTH_BUILD)/1_synth.v.stamp: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME) $(TOP_SYNTH_SETTINGS)
 
 endif

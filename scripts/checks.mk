@@ -13,18 +13,75 @@ VT_TOP_DB ?= $(firstword $(wildcard build/smc_top/6_final.odb) build/smc_top/3_3
 
 .PHONY: checks check-floorplan-lane check-floorplan-top vt-share xcheck checks-bad-inputs
 
-checks: check-floorplan-lane check-floorplan-top vt-share xcheck
+checks: check-floorplan-lane check-floorplan-top vt-share port-buffers xcheck
+
+# A check that reads a database keeps its output in build/checks and runs again only when its stamp
+# (flow/common/stamp.mk) changes: the database's content, the check's script or its command line. The
+# database is read as it is, not built, and a missing one stops the check.
+$(CHECKS_DIR)/%.stamp: private STAMP_SETTINGS = $(CHECK_OPENROAD) $(PYTHON)
 
 # FLOORPLAN AND SCAN
-check-floorplan-lane:
-	CHECK_DB=$(CHECK_LANE_DB) CHECK_STAGE=place $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-lane: $(CHECKS_DIR)/floorplan_lane.txt
+	@cat $<
 
-check-floorplan-top:
-	CHECK_DB=$(CHECK_TOP_DB) CHECK_STAGE=place $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+$(CHECKS_DIR)/floorplan_lane.txt: $(CHECKS_DIR)/floorplan_lane.txt.stamp
+	$(call keep_output,CHECK_DB=$(CHECK_LANE_DB) CHECK_STAGE=place $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+$(CHECKS_DIR)/floorplan_lane.txt.stamp: scripts/check_floorplan.tcl
+$(CHECKS_DIR)/floorplan_lane.txt.stamp: private STAMP_READS = $(CHECK_LANE_DB)
+
+check-floorplan-top: $(CHECKS_DIR)/floorplan_top.txt
+	@cat $<
+
+$(CHECKS_DIR)/floorplan_top.txt: $(CHECKS_DIR)/floorplan_top.txt.stamp
+	$(call keep_output,CHECK_DB=$(CHECK_TOP_DB) CHECK_STAGE=place $(CHECK_OPENROAD) scripts/check_floorplan.tcl)
+$(CHECKS_DIR)/floorplan_top.txt.stamp: scripts/check_floorplan.tcl
+$(CHECKS_DIR)/floorplan_top.txt.stamp: private STAMP_READS = $(CHECK_TOP_DB)
 
 # THRESHOLD VOLTAGE
-vt-share:
-	$(PYTHON) scripts/vt_share.py --lane $(VT_LANE_DB) --top $(VT_TOP_DB)
+vt-share: $(CHECKS_DIR)/vt_share.txt
+	@cat $<
+
+$(CHECKS_DIR)/vt_share.txt: $(CHECKS_DIR)/vt_share.txt.stamp
+	$(call keep_output,$(PYTHON) scripts/vt_share.py --lane $(VT_LANE_DB) --top $(VT_TOP_DB))
+$(CHECKS_DIR)/vt_share.txt.stamp: scripts/vt_share.py
+$(CHECKS_DIR)/vt_share.txt.stamp: private STAMP_READS = $(VT_LANE_DB) $(VT_TOP_DB)
+
+# PORT BUFFERS
+# Every top port meets a buffer at the top, or runs only to lane pins that the lane buffers or registers
+# itself. Sign-off reads each lane as its abstract and Liberty view, so it cannot see the lane's side.
+PORT_TOP_DB ?= $(firstword $(wildcard build/smc_top/6_final.odb) build/smc_top/3_3_place.odb)
+PORT_LANE_DB ?= $(firstword $(wildcard build/smc_lane/6_final.odb) build/smc_lane/3_place.odb)
+.PHONY: port-buffers port-buffers-bad-input
+
+port-buffers: $(CHECKS_DIR)/port_buffers.txt
+	@cat $<
+
+$(CHECKS_DIR)/port_buffers.txt: $(CHECKS_DIR)/port_buffers.txt.stamp
+	$(call keep_output,PORT_TOP_DB=$(PORT_TOP_DB) PORT_LANE_DB=$(PORT_LANE_DB) $(CHECK_OPENROAD) scripts/port_buffers.tcl)
+$(CHECKS_DIR)/port_buffers.txt.stamp: scripts/port_buffers.tcl
+$(CHECKS_DIR)/port_buffers.txt.stamp: private STAMP_READS = $(PORT_TOP_DB) $(PORT_LANE_DB)
+
+# The top's database from before its port-buffer stage must fail, and a missing lane database too
+port-buffers-bad-input:
+	mkdir -p $(CHECKS_DIR)/bad
+	! PORT_TOP_DB=build/smc_top/3_2_scan.odb PORT_LANE_DB=$(PORT_LANE_DB) $(CHECK_OPENROAD) scripts/port_buffers.tcl \
+	  > $(CHECKS_DIR)/bad/port_buffers_unbuffered.log 2>&1
+	grep '^port buffers: FAIL ' $(CHECKS_DIR)/bad/port_buffers_unbuffered.log
+	! PORT_TOP_DB=$(PORT_TOP_DB) PORT_LANE_DB=$(CHECKS_DIR)/bad/missing.odb $(CHECK_OPENROAD) scripts/port_buffers.tcl \
+	  > $(CHECKS_DIR)/bad/port_buffers_missing.log 2>&1
+	grep '^FAIL missing input ' $(CHECKS_DIR)/bad/port_buffers_missing.log
+
+# IR DROP MAPS
+# Pictures of the static drop that each level's sign-off run computed, from its voltage reports: the worst
+# drop in each 1 um bin, white at 0 and black at 3% of the 0.7 V supply
+IR_MAP_DIR := build/irmap
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	$(PYTHON) scripts/ir_map build/signoff/smc_top/ir/VDD.voltage.csv $(IR_MAP_DIR)/smc_top_VDD.png --die 383.508 189.27 --bin 1
+	$(PYTHON) scripts/ir_map build/signoff/smc_top/ir/VSS.voltage.csv $(IR_MAP_DIR)/smc_top_VSS.png --die 383.508 189.27 --bin 1 --ground
+	$(PYTHON) scripts/ir_map build/signoff/smc_lane/ir/VDD.voltage.csv $(IR_MAP_DIR)/smc_lane_VDD.png --die 40.5 104.22 --bin 0.5
+	$(PYTHON) scripts/ir_map build/signoff/smc_lane/ir/VSS.voltage.csv $(IR_MAP_DIR)/smc_lane_VSS.png --die 40.5 104.22 --bin 0.5 --ground
 
 # RESET
 xcheck:

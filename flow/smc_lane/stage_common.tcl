@@ -93,12 +93,9 @@ proc read_constraints_on_tree {parasitics} {
   estimate_parasitics $parasitics
 }
 
-# The functional constraints on a built tree, with the shift mode's minimum at the RX pins beside them.
-# In the shift mode rx_data may change right at the mean clock arrival, where the functional mode has
-# 832 ps after the clock at the pin. That minimum is added beside the functional one, so that the hold
-# repair serves both modes; setup keeps the functional budget.
+# The functional constraints on a built tree. The shift mode keeps the same SerDes budgets at the RX and TX
+# pins, so the functional hold repair serves both modes.
 proc read_repair_constraints {} {
   set ::clock_tree_built 1
   read_sdc constraints/smc_lane.func.sdc
-  set_input_delay -min 0 {*}[at_mean_arrival rx_clk] -add_delay [get_ports rx_data*]
 }
