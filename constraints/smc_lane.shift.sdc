@@ -23,17 +23,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORTS
-# The tester drives and samples every port 40% of the shift period (4 ns) away from the clock at the registers
+# The tester drives and samples every other port 40% of the shift period (4 ns) away from the clock at the
+# registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set rx_clock [at_mean_arrival rx_clk]
 set tx_clock [at_mean_arrival tx_clk]
 set core_inputs [get_ports {rxq_pop rxq_realign txq_valid txq_token txq_data* scan_in[0]}]
 set core_outputs [get_ports {rxq_valid rxq_marker rxq_data* rxq_level* txq_credit* ln_* scan_out[0]}]
-set rx_inputs [get_ports {rx_data* scan_in[1]}]
+set rx_inputs [get_ports {scan_in[1]}]
 set tx_inputs [get_ports {scan_in[2]}]
 set rx_outputs [get_ports {scan_out[1]}]
-set tx_outputs [get_ports {tx_data* scan_out[2]}]
+set tx_outputs [get_ports {scan_out[2]}]
 
 set_input_delay -max 4000 {*}$core_clock $core_inputs
 set_input_delay -min 0 {*}$core_clock $core_inputs
@@ -47,6 +48,12 @@ set_output_delay -max 4000 {*}$rx_clock $rx_outputs
 set_output_delay -min 0 {*}$rx_clock $rx_outputs
 set_output_delay -max 4000 {*}$tx_clock $tx_outputs
 set_output_delay -min 0 {*}$tx_clock $tx_outputs
+
+# The SerDes parallel interface keeps its own figures in shift mode: they belong to the hard macro, not to
+# the tester, and stand against the clock at the pin as in the functional mode.
+set_input_delay 832 -clock rx_clk [get_ports rx_data*]
+set_output_delay -max 832 -clock tx_clk [get_ports tx_data*]
+set_output_delay -min 0 -clock tx_clk [get_ports tx_data*]
 
 # RESETS
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]

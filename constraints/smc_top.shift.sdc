@@ -31,7 +31,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORTS
-# The tester drives and samples every port 40% of the shift period (4 ns) away from the clock at the registers
+# The tester drives and samples every other port 40% of the shift period (4 ns) away from the clock at the
+# registers
 source /opt/signoff/sdc.tcl
 proc port_delays {clock inputs outputs} {
   set outside [at_mean_arrival $clock]
@@ -62,8 +63,16 @@ port_delays clk_fab \
 foreach lane {0 1 2 3 4 5 6 7} {
   set rx_bit [expr {3 * $lane + 1}]
   set tx_bit [expr {3 * $lane + 2}]
-  port_delays sd${lane}_rx_clk [get_ports "sd${lane}_rx_data* scan_in\[$rx_bit\]"] [get_ports "scan_out\[$rx_bit\]"]
-  port_delays sd${lane}_tx_clk [get_ports "scan_in\[$tx_bit\]"] [get_ports "sd${lane}_tx_data* scan_out\[$tx_bit\]"]
+  port_delays sd${lane}_rx_clk [get_ports "scan_in\[$rx_bit\]"] [get_ports "scan_out\[$rx_bit\]"]
+  port_delays sd${lane}_tx_clk [get_ports "scan_in\[$tx_bit\]"] [get_ports "scan_out\[$tx_bit\]"]
+}
+
+# The SerDes parallel interface keeps its own figures in shift mode: they belong to the hard macro, not to
+# the tester, and stand against the clock at the pin as in the functional mode.
+foreach lane {0 1 2 3 4 5 6 7} {
+  set_input_delay 832 -clock sd${lane}_rx_clk [get_ports sd${lane}_rx_data*]
+  set_output_delay -max 832 -clock sd${lane}_tx_clk [get_ports sd${lane}_tx_data*]
+  set_output_delay -min 0 -clock sd${lane}_tx_clk [get_ports sd${lane}_tx_data*]
 }
 
 # RESETS

@@ -39,3 +39,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.3]
+
+# Outline at RTL freeze: the partition at 58% utilization (4,220.9 um2 in the first full pass).
+[[goal]]
+figure = "die_area_um2"
+max = 4225

@@ -16,14 +16,14 @@ sdc = ["constraints/smc_lane.shift.sdc"]
 
 
 [[timing.port]]
-name = "rx_data*"                  # SerDes RX data arrives 832 ps after its clock at the pin
-modes = ["func"]
+name = "rx_data*"                  # SerDes RX data arrives 832 ps after its clock at the pin, in both modes
+modes = ["func", "shift"]
 input_ns = [0.832, 0.832]
 against = "pin"
 
 [[timing.port]]
-name = "tx_data*"                  # SerDes TX data must leave 832 ps before its clock edge at the pin
-modes = ["func"]
+name = "tx_data*"                  # SerDes TX data must leave 832 ps before its clock edge at the pin, in both modes
+modes = ["func", "shift"]
 output_ns = [0.0, 0.832]
 against = "pin"
 

@@ -49,16 +49,16 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.3]
 
-# Port budgets, functional mode.
+# Port budgets. The SerDes figures belong to the hard macro's parallel interface, so they hold in both modes.
 [[timing.port]]
 name = "sd*_rx_data*"              # RX data arrives 832 ps after its clock at the pin
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.832, 0.832]
 against = "pin"
 
 [[timing.port]]
 name = "sd*_tx_data*"              # TX data must leave 832 ps before its clock edge at the pin
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.832]
 against = "pin"
 
@@ -89,3 +89,9 @@ min = 995
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: eight partitions at 58% utilization in one row with 7.9 um channels, and the
+# region above them that the first full pass routed without overflow (72,587 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 72600

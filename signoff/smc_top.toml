@@ -92,3 +92,9 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Short TX reset pulses in mid-traffic, a run beside the design's own twelve
+[[extra_bench]]
+top = "smc_top_tb"
+files = ["tb/smc_tb_pkg.sv", "tb/smc_serdes_model.sv", "tb/smc_device_model.sv", "tb/smc_tb_ahb_master.sv", "tb/smc_top_tb.sv"]
+plusargs = ["+test=reset_tx_short"]

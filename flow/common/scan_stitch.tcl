@@ -135,6 +135,11 @@ foreach chain_spec $scan_chains {
       set net [odb::dbNet_create $block [$scan_in getName]]
       $scan_in connect $net
     }
+    # Once the ports have their buffers, the chain starts at the input buffer's output
+    set port_loads [$net getITerms]
+    if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    }
     set order {}
     foreach unit $ordered {
       foreach inst [lindex $unit 2] {
@@ -144,15 +149,23 @@ foreach chain_spec $scan_chains {
       }
     }
 
-    # The scan output was tied low in the RTL: drop the tie cell and take the last flop's output
+    # The scan output was tied low in the RTL, or is driven through the buffers of an earlier stitch and of
+    # the ports: drop the tie cell or those buffers, and take the last flop's output
     set scan_out [$block findBTerm [lindex $scan_outs $chain]]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-      set tie [net_driver $tied]
+    while {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+      set driver [net_driver $tied]
+      if {$driver ne "" && ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        break
+      }
       odb::dbNet_destroy $tied
-      if {$tie ne ""} {
-        odb::dbInst_destroy $tie
+      set tied NULL
+      if {$driver ne ""} {
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set tied [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
       }
     }
     # A buffer at the port, like every other output, drives the scan output from the chain's last flop.

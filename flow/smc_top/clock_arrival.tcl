@@ -77,6 +77,18 @@ proc lane_port_hold_exclusion {} {
   }
 }
 
+# Inputs timed from the mean clock arrival get a second, earlier minimum in the repair sessions. The register
+# that a budget refers to is chosen again in each session, so sign-off may measure from a later one, and flat
+# timing reads hold a few ps worse than the top with its lanes' views.
+proc add_port_hold_margin {margin} {
+  foreach {clock ports} [list \
+      clk_core {pe_req_valid pe_req_data* pe_rsp_ready scan_in[0] scan_in[3] scan_in[6] scan_in[9] scan_in[12] scan_in[15]
+                scan_in[18] scan_in[21] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]} \
+      clk_fab {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[31]}] {
+    set_input_delay -min [expr {-$margin}] {*}[at_mean_arrival $clock] -add_delay [get_ports $ports]
+  }
+}
+
 # The mean clock arrival in ps at the registers below a net
 proc net_register_mean {net corner} {
   set total 0.0

@@ -118,11 +118,39 @@ foreach inst [$block getInsts] {
 }
 set fabric_net [[[$block findBTerm clk_fab] getNet] getName]
 
-# The tree builder takes the net names as one string, split at spaces
+# The tree builder takes the net names as one string, split at spaces. Leaf clusters are held to 16 sinks
+# within 30 um, so that each leaf's wire stays short.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets $fabric_net] " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
+
+# CLOCK GATES OF LARGE BRANCHES
+# The tree builder hangs each clock gate on a leaf like a register, and the gate's own tree below it adds
+# three or four buffers, so the registers of the largest gated branches (the request path's stage, input
+# and skid registers, the frame builder's buffers) came about 40 ps after the ungated ones. A gate with 120
+# registers or more moves to the net that feeds its leaf buffer, one level up the tree; a leaf left with no
+# load goes.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [llength [register_clock_pins [[$inst findITerm GCLK] getNet]]]
+  set clock_pin [$inst findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$gated < 120 || $leaf eq "" || ![string match clkbuf* [$leaf getName]]} {
+    continue
+  }
+  set leaf_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  puts "Clock gate [$inst getName] ($gated registers) moved from [$leaf getName] to [[[$leaf findITerm A] getNet] getName]"
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbNet_destroy $leaf_net
+    odb::dbInst_destroy $leaf
+  }
+}
 
 # BALANCE
 # A lane's registers see its clk_core pin plus the lane's own tree, which its Liberty view gives as the
@@ -169,9 +197,12 @@ set target [expr {[tcl::mathop::+ {*}[lmap lane $lanes { pin_arrival $lane/clk_c
 trim_leaves clk_core $target slow $step_delay BUFx4_ASAP7_75t_L clk_core_trim [::clock_arrival::macros]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the output of the nearest leaf buffer of clk_core's register tree that no
-# clock gate drives.
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the net above the nearest leaf
+# buffer of clk_core's register tree that no clock gate drives, so that it arrives with the registers.
+# Hung on the leaf itself, up to 24 um away, the SRAM's pin and wire made that leaf's registers the latest
+# of the top by 100 ps.
 set leaves {}
+set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]]} {
     continue
@@ -195,8 +226,11 @@ foreach iterm $sram_pins {
       set nearest $leaf
     }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] $distance]
+  set name clk_sram_[incr sram_buffers]
+  set sram_net [add_clock_buffer $name BUFx8_ASAP7_75t_L [expr {$x - 3.0}] $y [[$nearest findITerm A] getNet]]
+  $iterm connect $sram_net
+  puts [format "%s/%s on %s, fed from above %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$nearest getName] $distance]
 }
 
 # SCAN ORDER BY CLOCK LEAF
@@ -217,6 +251,7 @@ write_db [file dirname $::env(TOP_OUT)]/4_1_tree.odb
 # shift paths get their hold repair too.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+add_port_hold_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set_lane_latency slow

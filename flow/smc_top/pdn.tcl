@@ -7,14 +7,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Cell rows get M1 and M2 followpins, tied to M5 and M6 straps in the top region. M7 straps run over the
+# Cell rows get M1 and M2 followpins, tied to M5 and M6 straps in the top region. The M2 rails end at the
+# macros' halos, and the static drop peaked at such a rail end, 10 um from the last M5 strap under a clock
+# gate's root buffer: M5 therefore runs at half the pitch of the layers above, so that no rail end lies
+# more than 5.4 um from a strap. M7 straps run over the
 # whole core, across the lanes' M6 supply pins and the SRAM grids. An M8 and M9 mesh above them carries
 # the supply, and the M9 straps are the top's supply pins. M8 and M9 carry no signals, so their straps
 # are wide and as dense as M7's: the current of a macro between two M9 straps runs along M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.4

@@ -2,6 +2,7 @@ source flow/smc_top/load_corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/smc_top/clock_arrival.tcl
+add_port_hold_margin 10
 set reports $::env(TOP_REPORTS)
 set out_dir [file dirname $::env(TOP_OUT)]
 
@@ -20,11 +21,12 @@ puts [exec cat $reports/5_1_grt_timing.txt]
 # REPAIR ON ROUTED WIRES
 # Setup at the slow corner and hold with margin at the fast one, on the global route's parasitics. The scan
 # enable and test mode are freed for the repair, as in placement. A second round repairs the setup that
-# the first round's hold buffers and legalization took, and the hold that its setup repair took.
+# the first round's hold buffers and legalization took, and the hold that its setup repair took. Slew keeps
+# a 20% margin: after detailed routing, a net that met the limit here with 10% missed it by 45 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   set_lane_latency slow
   repair_timing -setup -setup_margin 10 -repair_tns 100
   set_lane_latency fast
