@@ -21,8 +21,14 @@ set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set lane_netlist [setting FLAT_LANE_NETLIST build/signoff/smc_lane/layout/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST build/signoff/smc_top/layout/final.v]
-# A parasitics path may name the corner as {corner} (slow, fast) or as {tag} (SS, FF), as sign-off does
-set tag [dict get {slow SS fast FF} $corner]
+# A parasitics path may name the corner as {corner} (slow, typical, fast) or as {tag} (SS, TT, FF), as
+# sign-off does
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} {
+  puts "FAIL unknown corner $corner"
+  exit 1
+}
+set tag [dict get $corner_tags $corner]
 set lane_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting FLAT_LANE_SPEF build/signoff/smc_lane/parasitics/$tag.spef]]
 set top_spef [string map [list "{corner}" $corner "{tag}" $tag] [setting FLAT_TOP_SPEF build/signoff/smc_top/parasitics/$tag.spef]]
 set sdc_file [setting FLAT_SDC constraints/smc_top.$mode.sdc]
@@ -42,13 +48,15 @@ set gray_pattern {*gray*}
 
 # INPUTS
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag $tag
 set cell_libs {}
-foreach vt {LVT SLVT} {
+# Every threshold flavour that the netlists use: the flow maps to LVT and SLVT, and the hold ECOs swap
+# cells to their RVT twins
+foreach vt {LVT SLVT RVT} {
   lappend cell_libs {*}[lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*.lib*]]
 }
 
-# The SRAM macros have one view, which serves both corners; the SDC derates it
+# The SRAM macros have one view, which serves every corner; the SDC derates it
 set macro_libs [list $platform_dir/lib/NLDM/fakeram7_64x256.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
 
 set missing 0
@@ -108,6 +116,21 @@ read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design smc_top
 
+# A cell that no Liberty describes becomes a black box and cuts every path through it, so it fails the run
+set unlinked {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {[get_property $cell liberty_cell] eq ""} {
+    lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+if {[llength $unlinked] > 0} {
+  puts "FAIL [llength $unlinked] cells have no timing view, first: [lrange $unlinked 0 4]"
+  exit 1
+}
+
 set lanes {}
 foreach cell [get_cells -quiet -filter "ref_name == $lane_cell" *] {
   lappend lanes [get_full_name $cell]
@@ -124,7 +147,14 @@ foreach lane $lanes {
 }
 
 # CONSTRAINTS
+# The port budgets stand against the mean clock arrival at the registers, which the SDC measures only once
+# the tree is marked built; read before that, they fall back to the ideal clock edge.
+set ::clock_tree_built 1
 read_sdc $sdc_file
+if {[array size ::clock_arrival::chosen] == 0} {
+  puts "FAIL the port budgets of $sdc_file found no clock tree to refer to"
+  exit 1
+}
 
 # LANE CROSSINGS
 # The top's constraints see each lane as a block, so they hold no exception for the crossings inside it.
@@ -139,18 +169,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
 }
 set_propagated_clock [all_clocks]
-
-# The partition's own constraints bound the crossings between its lane clocks and the core clock. At the
-# top those are the sdN clocks, so the same 600 ps bound without hold is set here for each lane.
-foreach lane $lanes {
-  regexp {([0-9]+)$} $lane -> index
-  foreach lane_clock [list sd${index}_rx_clk sd${index}_tx_clk] {
-    set_max_delay 600 -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks clk_core]
-    set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $lane_clock]
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $lane_clock]
-  }
-}
 
 report_parasitic_annotation
 sta::worst_slack_cmd max
@@ -418,32 +436,36 @@ if {[llength $gray_delay_worst] > 0} {
 }
 
 # SLACK BY CLOCK
-# Setup at the slow corner, hold at the fast one, grouped by the capturing clock; any negative slack misses
-set check [dict get {slow max fast min} $corner]
-set check_name [dict get {max setup min hold} $check]
-set worst {}
-set total {}
-set failing {}
-foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
-  set clock [$path_end target_clk]
-  set clock_name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-  set slack [expr {[$path_end slack] * 1e12}]
-  if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
-    dict set worst $clock_name $slack
-  }
-  if {$slack < 0} {
-    dict incr failing $clock_name
-    if {![dict exists $total $clock_name]} {
-      dict set total $clock_name 0.0
+# Setup and hold at every corner, grouped by the capturing clock; any negative slack misses
+foreach check {max min} {
+  set check_name [dict get {max setup min hold} $check]
+  set worst {}
+  set total {}
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set clock [$path_end target_clk]
+    set clock_name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
+      dict set worst $clock_name $slack
     }
-    dict set total $clock_name [expr {[dict get $total $clock_name] + $slack}]
+    if {$slack < 0} {
+      if {![dict exists $failing $clock_name] || [dict get $failing $clock_name] < 10} {
+        report_row "$check_name miss" "[get_full_name [[$path_end vertex] pin]] ($clock_name)" [format %.1f $slack]
+      }
+      dict incr failing $clock_name
+      if {![dict exists $total $clock_name]} {
+        dict set total $clock_name 0.0
+      }
+      dict set total $clock_name [expr {[dict get $total $clock_name] + $slack}]
+    }
   }
-}
-foreach clock_name [lsort -dictionary [dict keys $worst]] {
-  set tns [expr {[dict exists $total $clock_name] ? [dict get $total $clock_name] : 0.0}]
-  set count [expr {[dict exists $failing $clock_name] ? [dict get $failing $clock_name] : 0}]
-  report_row "$check_name TNS (failing ends)" $clock_name "[format %.1f $tns] ($count)"
-  result_row "$check_name WNS" $clock_name [dict get $worst $clock_name] 0.0 least
+  foreach clock_name [lsort -dictionary [dict keys $worst]] {
+    set tns [expr {[dict exists $total $clock_name] ? [dict get $total $clock_name] : 0.0}]
+    set count [expr {[dict exists $failing $clock_name] ? [dict get $failing $clock_name] : 0}]
+    report_row "$check_name TNS (failing ends)" $clock_name "[format %.1f $tns] ($count)"
+    result_row "$check_name WNS" $clock_name [dict get $worst $clock_name] 0.0 least
+  }
 }
 
 # TABLE

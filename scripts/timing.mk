@@ -4,7 +4,7 @@
 FLAT_DIR := build/flat
 FLAT_STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_MODES := func shift
 FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_MACRO_LIBS := $(FLAT_NLDM)/fakeram7_64x256.lib $(FLAT_NLDM)/fakeregfile_128x64.lib
@@ -26,12 +26,16 @@ FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_TOP)/layout/final.v
 FLAT_LANE_SPEF ?= $(FLAT_SIGNOFF_LANE)/parasitics/{tag}.spef
 FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_TOP)/parasitics/{tag}.spef
 FLAT_NOTE ?= final netlists and extracted parasitics from sign-off
+FLAT_READS = $(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach tag,SS TT FF,$(subst {tag},$(tag),$(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF)))
+FLAT_BUILT :=
 else
 FLAT_LANE_NETLIST ?= $(FLAT_DIR)/estimated/smc_lane.v
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimated/smc_top.v
 FLAT_LANE_SPEF ?= $(FLAT_DIR)/estimated/smc_lane.spef
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimated/smc_top.spef
 FLAT_NOTE ?= netlists of $(FLAT_LANE_DB) and $(FLAT_TOP_DB), parasitics estimated from placement
+FLAT_READS :=
+FLAT_BUILT := $(FLAT_DIR)/estimated/smc_lane.v $(FLAT_DIR)/estimated/smc_top.v
 endif
 
 FLAT_INPUTS = FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -46,15 +50,29 @@ endef
 
 .PHONY: flat-timing flat-estimated-inputs flat-timing-bad-inputs scan-flush scan-flush-bad-inputs
 
-flat-estimated-inputs:
-ifeq ($(FLAT_SOURCE),estimated)
+# Each result is kept under build/ and made again only when its stamp (flow/common/stamp.mk) changes: the
+# content of the netlists, parasitics and databases it reads, its scripts or its command line. What sign-off
+# and the flow have built is read as it is, not built, and a missing file stops the check.
+$(FLAT_DIR)/%.stamp: private STAMP_SETTINGS = $(FLAT_STA) $(FLAT_OPENROAD) $(FLAT_INPUTS) $(FLAT_CORNERS) $(FLAT_MODES)
+
+flat-estimated-inputs: $(FLAT_BUILT)
+
+$(FLAT_DIR)/estimated/smc_lane.v: $(FLAT_DIR)/estimated/smc_lane.v.stamp
 	$(call flat_estimate,$(FLAT_LANE_DB),,$(FLAT_DIR)/estimated/smc_lane)
+$(FLAT_DIR)/estimated/smc_lane.v.stamp: scripts/flat_estimate.tcl
+$(FLAT_DIR)/estimated/smc_lane.v.stamp: private STAMP_READS = $(FLAT_LANE_DB)
+
+$(FLAT_DIR)/estimated/smc_top.v: $(FLAT_DIR)/estimated/smc_top.v.stamp
 	$(call flat_estimate,$(FLAT_TOP_DB),$(FLAT_MACRO_LIBS) $(FLAT_LANE_VIEW),$(FLAT_DIR)/estimated/smc_top)
-endif
+$(FLAT_DIR)/estimated/smc_top.v.stamp: scripts/flat_estimate.tcl
+$(FLAT_DIR)/estimated/smc_top.v.stamp: private STAMP_READS = $(FLAT_TOP_DB) $(FLAT_LANE_VIEW)
 
 # FLAT TIMING
 # One session for each corner and mode, slow first. Every table is printed before the target fails.
-flat-timing: flat-estimated-inputs
+flat-timing: $(FLAT_DIR)/flat_timing.txt
+	@cat $<
+
+$(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat_timing.txt.stamp | $(FLAT_BUILT)
 	mkdir -p $(FLAT_DIR)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -63,11 +81,15 @@ flat-timing: flat-estimated-inputs
 	      > $(FLAT_DIR)/$$corner.$$mode.log 2>&1 || status=1; \
 	    grep -v '^Warning' $(FLAT_DIR)/$$corner.$$mode.log; \
 	  done; \
-	done; \
-	exit $$status
+	done > $@; \
+	[ $$status = 0 ] || { cat $@; exit 1; }
+$(FLAT_DIR)/flat_timing.txt.stamp: scripts/flat_timing.tcl $(foreach mode,$(FLAT_MODES),constraints/smc_top.$(mode).sdc) \
+                                   $(addsuffix .stamp,$(FLAT_BUILT))
+$(FLAT_DIR)/flat_timing.txt.stamp: private STAMP_READS = $(FLAT_READS)
 
 # A missing lane SPEF must stop the run. A Gray spread limit tightened below the measured spread must turn
-# that row from pass to FAIL and fail the run.
+# that row from pass to FAIL and fail the run. An SDC that marks the tree as not built leaves the port
+# budgets on the ideal clock edge, which must stop the run too.
 flat-timing-bad-inputs: flat-estimated-inputs
 	mkdir -p $(FLAT_DIR)/bad
 	! $(FLAT_INPUTS) FLAT_LANE_SPEF=$(FLAT_DIR)/bad/missing.spef FLAT_CORNER=slow FLAT_MODE=func \
@@ -79,6 +101,10 @@ flat-timing-bad-inputs: flat-estimated-inputs
 	! $(FLAT_INPUTS) FLAT_GRAY_SPREAD_PS=1 FLAT_CORNER=slow FLAT_MODE=func \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/spread_tightened.log 2>&1
 	grep '^gray pointer spread .* worst of .* FAIL$$' $(FLAT_DIR)/bad/spread_tightened.log
+	{ echo 'set ::clock_tree_built 0'; cat constraints/smc_top.func.sdc; } > $(FLAT_DIR)/bad/ideal_budgets.sdc
+	! $(FLAT_INPUTS) FLAT_SDC=$(FLAT_DIR)/bad/ideal_budgets.sdc FLAT_CORNER=fast FLAT_MODE=func \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/bad/ideal_budgets.log 2>&1
+	grep '^FAIL the port budgets of .* found no clock tree to refer to$$' $(FLAT_DIR)/bad/ideal_budgets.log
 
 # SCAN SHIFT
 # The lane's chains are read from its latest database, and the top's with the lane inside once the top
@@ -98,9 +124,14 @@ define scan_netlist
 	  { tail -5 $(2).log; exit 1; }
 endef
 
-scan-flush:
+$(SCAN_DIR)/%.stamp: private STAMP_SETTINGS = $(SCAN_OPENROAD) $(PYTHON) $(SCAN_MODELS)
+
+scan-flush: $(SCAN_DIR)/scan_flush.txt
+	@cat $<
+
+$(SCAN_DIR)/scan_flush.txt: $(SCAN_DIR)/scan_flush.txt.stamp
 	$(call scan_netlist,$(SCAN_LANE_DB),$(SCAN_DIR)/smc_lane.v)
-	status=0; \
+	( status=0; \
 	$(PYTHON) scripts/scan_flush --netlist $(SCAN_DIR)/smc_lane.v --top smc_lane --build $(SCAN_DIR)/lane || status=1; \
 	if [ -n "$(SCAN_TOP_DB)" ]; then \
 	  NETLIST_DB=$(SCAN_TOP_DB) NETLIST_OUT=$(SCAN_DIR)/smc_top.v $(SCAN_OPENROAD) scripts/write_netlist.tcl \
@@ -110,7 +141,9 @@ scan-flush:
 	else \
 	  echo "scan_flush: no placed top database, the top's chains are not simulated"; status=1; \
 	fi; \
-	exit $$status
+	exit $$status ) > $@ 2>&1 || { cat $@; exit 1; }
+$(SCAN_DIR)/scan_flush.txt.stamp: scripts/scan_flush scripts/write_netlist.tcl macros/fakeram7_64x256.v macros/fakeregfile_128x64.v
+$(SCAN_DIR)/scan_flush.txt.stamp: private STAMP_READS = $(SCAN_LANE_DB) $(SCAN_TOP_DB)
 
 # A copy of the lane's netlist with one RX-chain flop's scan input tied low must fail on chain 1, and a
 # missing netlist must fail too.
