@@ -33,7 +33,9 @@ testbench); extra plusargs follow the name.
        receiver checks that all eight heads are markers and realigns if not.
      - ``smc_top bench run test=reset_lanes`` (first training with staggered
        lane resets, TX reset of one lane in mid-traffic);
-       ``test=skew_ppm``; ``test=long``
+       ``test=reset_tx_short`` (TX resets of 0.3 to 8.7 ns, shorter than 8
+       core cycles, on one lane at a time in mid-traffic: every transaction
+       once, in order); ``test=skew_ppm``; ``test=long``
    * - R2
      - The TX FIFO (8 words) was shallower than its credit loop (about 10
        cycles), so a streaming lane ran dry in mid-metaframe where the
@@ -108,9 +110,14 @@ testbench); extra plusargs follow the name.
        and ``test=skew_ppm`` use it.
      - ``make long-run`` and ``smc_top bench run test=skew_ppm +skew=20`` at
        the rated skew; ``test=skew_ppm +skew=24 +expect_no_align`` loses
-       alignment. Not met as written: at one and two words over the rating
-       the link still aligned on most seeds, so the failing run is three
-       words over it
+       alignment. ``python3 tests/deskew_sweep.py --seeds 20 --probe 21 22
+       23`` runs ``test=skew_ppm +dense_frames`` (a device frame whenever the
+       lanes have room) on seeds 1 to 20: at ``+skew=20`` (19.31 to 20.96
+       words measured, at or below the rating) all 20 align and keep the
+       link up; at ``+skew=24`` (the FIFO's depth) all 20 lose alignment;
+       ``+skew=21`` holds on 20, ``+skew=22`` on 10, ``+skew=23`` on none.
+       "Rated skew plus one word must fail" is not met: the link fails on
+       every seed only two words over the rating
    * - R9
      - The response credit round trip (58 to 98 ns) needed 46 to 78 entries
        of staging, 10,000 to 17,000 cells. With the reorder buffer banked by
@@ -161,7 +168,9 @@ testbench); extra plusargs follow the name.
      - ``smc_top bench run test=skew_ppm +skew=20`` (lanes start seeking
        between one marker's arrival on lanes 0 and 7, at the first alignment
        and at a realignment on an idle link, then traffic with no further
-       realignment)
+       realignment); ``test=catch_up +skew=20`` (lane 0 20 words ahead of the
+       other seven, a null frame every 8 cycles: catch-up aligns at the next
+       marker row, where a realignment would pair the lanes wrongly again)
    * - D2
      - The plan obliged the device to send at most one even-tag and one
        odd-tag response a frame, which the requirements do not: they allow
@@ -203,7 +212,11 @@ testbench); extra plusargs follow the name.
        retrain never involves it.
      - ``smc_top bench run test=reset_core`` (frames 0 to 36 accepted, read
        of tag 5 held, every DOWN header corrupted for 800 cycles, then new
-       tags 0 to 39 checked, one device restart)
+       tags 0 to 39 checked, one device restart; last, a second DOWN from
+       LINK_ENABLE just after the link left the first, with the device's
+       echoes of the first still in flight and every DOWN header and
+       echo-less device frame lost for 800 cycles: the link leaves DOWN only
+       after the device saw that DOWN)
    * - D4
      - Duplicate frames had a rule only in the RTL. If a duplicate raised
        NAK, a replay of frames still in flight made new duplicates and new

@@ -3,74 +3,111 @@ Kiens-SMC integration notes
 
 Kiens-SMC is handed to chip integration as one hard block, ``smc_top``, which
 contains eight placed copies of the hard lane partition ``smc_lane``. The chip
-places two blocks, one for each memory device. These notes list the views, the
-pins, the constraints by mode, and what the chip must provide. The ports and
-registers are specified in the interface specification, and the floorplan and
-clocking in the specification, sections Floorplan and Clocking.
+places two blocks, one for each memory device. These notes give how the block
+is placed against its neighbours, its clocks with their insertion delay at
+each corner, its resets, its supply, the constraints of both modes, the
+hand-off views and what each was checked against, and what was not run. The
+ports and registers are specified in the interface specification, and the
+floorplan and clocking in the specification, sections Floorplan and Clocking.
 
-Views
------
+Every figure names its run. Figures that rest on an abstract or on the
+typical-only SRAM models are marked *estimate*. The tables of figures are
+written so that a later run on new databases can replace them row for row,
+with the command given above each table.
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-(*planned target*). Both levels are delivered, because the top's timing model
-depends on the lane's.
+Placement against the SerDes and the packet engines
+---------------------------------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - view
-     - content
-   * - GDS
-     - ``smc_top`` with the eight lane copies and the eight SRAM macros
-       merged; ``smc_lane`` alone
-   * - LEF
-     - abstract of each level: outline, pins, routing blockages M1 to M7
-       (top) and M1 to M6 (lane), supply pins (top on M9, lane on M6)
-   * - Liberty
-     - timing model of each level at the slow (SS, 0.63 V, 100 C) and fast
-       corners, functional mode, from the routed database with extracted
-       parasitics
-   * - netlist
-     - Verilog netlist of each level after the ECO step, with scan chains
-       stitched
-   * - SPEF
-     - extracted parasitics of each level, matching the netlist
-   * - SDC
-     - one file per level and mode: ``func`` and ``shift``
-
-Figures that rest on the SRAM macros' typical-only timing are estimates, and
-the constraints add a 10% derate each way on the macros for that reason.
-
-Pins
-----
+The block is 383.508 um wide and 189.27 um high (its LEF abstract). Its pin
+order is in two generated tables, ``doc/pins_smc_top.csv`` and
+``doc/pins_smc_lane.csv`` (``make pin-order``, from the final databases): each
+pin's side, layer, position from the die's lower left corner, and the SDC
+clock of its worst functional path.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - edge
-     - pins, in order
+     - neighbour and pins
    * - south
-     - SerDes lanes 0 to 7, west to east. Lane N's RX pins (``sdN_rx_clk``,
-       ``sdN_rx_rst_n``, ``sdN_rx_data[63:0]``) on the west half of its lane
-       partition, its TX pins (``sdN_tx_clk``, ``sdN_tx_rst_n``,
-       ``sdN_tx_data[63:0]``) on the east half. Each pin stands straight below
-       the lane pin it connects to.
+     - The SerDes hard macro abuts this edge. The eight lane partitions stand
+       in a row along it, west to east, and lane N's SerDes pins
+       (``sdN_*``) lie under lane N: its RX pins (``sdN_rx_clk``,
+       ``sdN_rx_rst_n``, ``sdN_rx_data[63:0]``) under the west half of the
+       lane, its TX pins (``sdN_tx_clk``, ``sdN_tx_rst_n``,
+       ``sdN_tx_data[63:0]``) under the east half. Each top pin stands
+       straight below the lane pin it connects to, and the lane's RX input
+       flops and TX output flops sit at their pins. The SerDes macro's lane
+       N interface should therefore sit under lane N, pin against pin.
    * - north
-     - ``pe_req_*`` west of centre, ``clk_core``, ``rst_core_n``,
-       ``scan_en`` and ``test_mode`` at the centre, ``pe_rsp_*`` east of
-       centre; each link at 0.288 um a pin with its valid and ready in the
-       middle of its data bits. Scan pins of each chain above that chain.
+     - The packet engines sit north. ``pe_req_*`` west of centre (request
+       side); ``clk_core``, ``rst_core_n``, ``scan_en`` and ``test_mode`` at
+       the centre; ``pe_rsp_*`` east of centre (response side). The request
+       engine's outputs should therefore face the west half and the response
+       engine's inputs the east half. Scan pins of the top's chains stand
+       above their chains.
    * - west
-     - AHB-Lite slave, ``clk_fab`` in the middle of the group,
-       ``ahb_hresetn``, ``ahb_irq``, and the fabric scan chain (bit 31), above
-       the lane row
+     - AHB-Lite slave with ``clk_fab`` in the middle of the group,
+       ``ahb_hresetn``, ``ahb_irq`` and the fabric scan chain (bit 31), above
+       the lane row.
    * - east
      - none
 
-The SerDes hard macro should abut the south edge. The packet engines should
-sit north, with the request engine's outputs west of centre.
+The pin groups' extent, from the top's pin table (um from the die's lower left
+corner; x along the north and south edges, y along the west edge). Lane N's
+groups repeat at a pitch of 48.384 um, each of 66 pins (clock, reset and 64
+data bits) over 19 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14
+
+   * - group
+     - edge
+     - from
+     - to
+   * - ``sd0_rx_*``
+     - south
+     - x 2.844
+     - x 21.804
+   * - ``sd0_tx_*``
+     - south
+     - x 23.052
+     - x 42.060
+   * - ``sdN_rx_*``, ``sdN_tx_*``
+     - south
+     - lane 0 + N x 48.384
+     - lane 0 + N x 48.384
+   * - ``sd7_tx_*``
+     - south
+     - x 361.740
+     - x 380.748
+   * - ``pe_req_*``
+     - north
+     - x 43.692
+     - x 80.892
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - north
+     - x 191.484
+     - x 193.932
+   * - ``pe_rsp_*``
+     - north
+     - x 271.932
+     - x 309.132
+   * - ``scan_in``, ``scan_out`` (bits 0 to 30)
+     - north
+     - x 22.716
+     - x 362.892
+   * - AHB, ``clk_fab``, scan bit 31
+     - west
+     - y 141.516
+     - y 184.716
+
+Signal pins of the top are on M4 (west edge) and M5 (north and south
+edges); the supply pins are described under Supply. Every layer the block
+uses, M1 to M9 and the threshold-voltage implant layers, is blocked over the
+whole outline in its abstract, so the chip routes nothing across the block.
 
 Clocks
 ------
@@ -96,26 +133,390 @@ Clocks
      - 1.28 ns
      - SerDes TX clock of lane N; asynchronous
 
-Clock insertion inside the block (limits, at the slow corner): ``clk_core`` at
-most 595 ps from the pin to any flop across the top and all eight lanes, skew
-at most 100 ps; lane clocks at most 350 ps from the partition pin, skew at most
-80 ps. The ``clk_core`` latency of the block's Liberty model is what the chip
-tree must balance against. Every clock pin must see a plain clock: the block
-has its own clock gates, and no port is on a divided clock.
+Every clock pin must see a plain clock: the block has its own clock gates, and
+no port is on a divided clock. The limits inside the block, at the slow
+corner, are: ``clk_core`` at most 595 ps from the pin to any flop across the
+top and all eight lanes, skew at most 100 ps; lane clocks at most 350 ps from
+the partition pin, skew at most 80 ps.
+
+Insertion delay for chip-level balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``clk_core`` and ``clk_fab`` need balancing against the chip's tree: the
+packet-engine and AHB budgets are set against the mean arrival at the block's
+registers. The SerDes clocks need none, because each comes from the SerDes
+with its data and the 832 ps budgets hold at the pin.
+
+What the chip's timing tools read is the clock tree path of the hand-off
+Liberty views (rise, in ps). It is written without the SDC's 5% derates,
+which ``write_timing_model`` leaves out; the SRAM macros enter it from their
+typical-only models, so the ``clk_core`` figures of ``smc_top`` are
+*estimates*. The view counts the lanes' clock pins and the SRAMs' clock pins
+as sinks, not the registers behind them: at SS the ``clk_core`` minimum
+(170.7 ps) is the earliest lane ``clk_core`` pin (the latest is 197.5 ps) and
+the maximum (475.8 ps) is the write clock of a tag-store SRAM, each read
+without derates in a session on the routed top (run record: hand-off
+views). A lane register's latency is its lane pin's plus the lane's own
+tree, which the ``smc_lane`` rows give; likewise for the lane clocks, whose
+path in the top's view ends at the lane's pin. Made by ``make handoff`` from the databases under
+``build/handoff_inputs`` (those of the second pass; the views were not written again for the third),
+then
+``python3 scripts/clock_insertion.py --views build/handoff/smc_top/smc_top_{SS,TT,FF}.lib
+build/handoff/smc_lane/smc_lane_{SS,TT,FF}.lib``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 14 14
+
+   * - view
+     - clock pin
+     - corner
+     - min
+     - max
+   * - smc_top
+     - clk_core
+     - SS
+     - 170.7
+     - 475.8
+   * - smc_top
+     - clk_core
+     - TT
+     - 131.5
+     - 359.7
+   * - smc_top
+     - clk_core
+     - FF
+     - 109.5
+     - 298.3
+   * - smc_top
+     - clk_fab
+     - SS
+     - 104.2
+     - 143.2
+   * - smc_top
+     - clk_fab
+     - TT
+     - 78.2
+     - 106.2
+   * - smc_top
+     - clk_fab
+     - FF
+     - 63.6
+     - 85.5
+   * - smc_top
+     - sdN_rx_clk (each N)
+     - SS, TT, FF
+     - 0.3
+     - 0.3
+   * - smc_top
+     - sdN_tx_clk (each N)
+     - SS, TT, FF
+     - 0.1
+     - 0.1
+   * - smc_lane
+     - clk_core
+     - SS
+     - 152.2
+     - 192.9
+   * - smc_lane
+     - clk_core
+     - TT
+     - 113.3
+     - 145.5
+   * - smc_lane
+     - clk_core
+     - FF
+     - 91.3
+     - 119.1
+   * - smc_lane
+     - rx_clk
+     - SS
+     - 112.0
+     - 133.6
+   * - smc_lane
+     - rx_clk
+     - TT
+     - 85.0
+     - 100.6
+   * - smc_lane
+     - rx_clk
+     - FF
+     - 69.6
+     - 82.2
+   * - smc_lane
+     - tx_clk
+     - SS
+     - 71.9
+     - 82.1
+   * - smc_lane
+     - tx_clk
+     - TT
+     - 54.5
+     - 62.3
+   * - smc_lane
+     - tx_clk
+     - FF
+     - 44.6
+     - 51.2
+
+The sign-off runs give the latency of every register clock pin on the
+extracted wires with the 5% derates (the mean of early and late, in ps). For
+``smc_top`` these are the top's own registers, with the lanes and SRAMs timed
+from their views (the SRAM clock pins are not counted); for ``smc_lane``, the
+lane alone from its pins. From the top's sign-off run of the third pass
+(commit 605ee39) and the lane's sign-off run recorded in commit 8f4b06e, by
+``python3 scripts/clock_insertion.py --signoff
+build/signoff/smc_top build/signoff/smc_lane``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 12 10 10 10 10
+
+   * - level
+     - clock
+     - corner
+     - registers
+     - least
+     - mean
+     - most
+     - spread
+   * - smc_top
+     - clk_core
+     - SS
+     - 10103
+     - 339.0
+     - 376.9
+     - 412.2
+     - 73.2
+   * - smc_top
+     - clk_fab
+     - SS
+     - 319
+     - 132.5
+     - 140.5
+     - 148.6
+     - 16.1
+   * - smc_top
+     - clk_core
+     - TT
+     - 10103
+     - 256.2
+     - 285.7
+     - 310.8
+     - 54.6
+   * - smc_top
+     - clk_fab
+     - TT
+     - 319
+     - 97.1
+     - 103.5
+     - 110.8
+     - 13.7
+   * - smc_top
+     - clk_core
+     - FF
+     - 10103
+     - 208.9
+     - 234.4
+     - 256.5
+     - 47.6
+   * - smc_top
+     - clk_fab
+     - FF
+     - 319
+     - 76.9
+     - 82.5
+     - 89.5
+     - 12.5
+   * - smc_lane
+     - clk_core
+     - SS
+     - 2291
+     - 177.7
+     - 194.7
+     - 204.2
+     - 26.5
+   * - smc_lane
+     - rx_clk
+     - SS
+     - 1187
+     - 137.4
+     - 143.4
+     - 148.4
+     - 11.1
+   * - smc_lane
+     - tx_clk
+     - SS
+     - 312
+     - 86.8
+     - 89.8
+     - 92.2
+     - 5.4
+   * - smc_lane
+     - clk_core
+     - TT
+     - 2291
+     - 130.7
+     - 143.4
+     - 150.9
+     - 20.2
+   * - smc_lane
+     - rx_clk
+     - TT
+     - 1187
+     - 101.3
+     - 105.7
+     - 110.3
+     - 9.0
+   * - smc_lane
+     - tx_clk
+     - TT
+     - 312
+     - 64.4
+     - 66.9
+     - 68.9
+     - 4.5
+   * - smc_lane
+     - clk_core
+     - FF
+     - 2291
+     - 103.8
+     - 114.3
+     - 121.7
+     - 18.0
+   * - smc_lane
+     - rx_clk
+     - FF
+     - 1187
+     - 80.5
+     - 84.6
+     - 88.9
+     - 8.4
+   * - smc_lane
+     - tx_clk
+     - FF
+     - 312
+     - 51.4
+     - 53.7
+     - 55.6
+     - 4.2
+
+The ``clk_core`` registers inside the lanes, counted from the top's pin, are
+not in either table. Flat timing of both levels on the sign-off netlists and
+parasitics (``make flat-timing``) put the latest of all ``clk_core``
+registers at 508.1 ps (SS) and 317.3 ps (FF), with a skew of 139.9 ps and
+91.8 ps; the top's own report puts the skew at 87.8 ps (SS). The two
+measurements disagree and the cause is open (README, open items).
+
+Resets
+------
+
+Every clock domain has its own reset port, asserted asynchronously and
+released through a reset synchronizer in its own domain. Each reset may be
+asserted and released alone, in any order and at any phase; it resets its own
+domain only, and the other domains go on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset port
+     - what one reset alone does
+   * - ``rst_core_n``
+     - The core domain of the top and of all eight lanes (each lane
+       synchronizes it again, so a lane may leave reset one cycle apart
+       from the top). Every transaction in flight is dropped and gets no
+       response; ``pe_req_ready`` and ``pe_rsp_valid`` stay 0 until the link
+       has spent at least 512 core cycles in DOWN, the device has echoed the
+       restart, and the link has trained. Device memory keeps its contents.
+   * - ``ahb_hresetn``
+     - The fabric registers and the AHB state. ``ahb_hreadyout`` = 1 and no
+       transfer is taken while low. The core keeps its configuration, and
+       packet-engine traffic does not notice.
+   * - ``sdN_rx_rst_n``
+     - Lane N's receiver. The link leaves UP for TRAIN, both sides replay
+       every unacknowledged frame when UP again, and no transaction is lost
+       or duplicated.
+   * - ``sdN_tx_rst_n``
+     - Lane N's TX FIFO, which flushes and returns no credit. Held for at
+       least 8 core cycles, the link leaves UP and recovers as for an RX
+       reset; a shorter pulse flushes the lane without the link leaving UP,
+       and the NAK replay recovers every transaction.
+
+No port takes a transfer while the logic behind it is in reset. A pulse of any
+width resets its domain while the domain's clock runs, because the
+synchronizer holds its output low for two cycles after the release. The
+release need not be synchronous to any clock: the SDC bounds each reset
+port's path to its synchronizers to 600 ps (``set_max_delay
+-ignore_clock_latency``) and does not check removal
+(``set_false_path -hold``). The chip must keep each domain's clock running
+for two cycles after the release.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - level
+     - supply pins and grid
+   * - smc_top
+     - ``VDD`` and ``VSS`` are the top's M9 straps (its pin table gives their
+       layers and shape count). Below them an M8 and M9 mesh, M7 straps
+       joining the lanes' M6 pins, and the standard-cell rails.
+   * - smc_lane
+     - ``VDD`` and ``VSS`` on M6 straps, with the followpin rails on M1 and
+       M2; nothing above M6.
+
+The static IR budget is 3% of the supply per rail, shared because the drops
+add: 2% at the top level and 1% inside each lane. The chip grid's drop to the
+block's M9 pins adds to those, so the chip must keep its own share under what
+is left of the 3% once the block's measured drop is counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - level
+     - budget
+     - measured
+     - run
+   * - smc_top
+     - 2%
+     - 1.14% (VDD), 1.57% (VSS)
+     - top sign-off run of the third pass (commit 605ee39)
+   * - smc_lane
+     - 1%
+     - 0.22% (VDD), 0.23% (VSS)
+     - lane sign-off run recorded in commit 8f4b06e
+
+The top's figure is for 139 mW at 0.7 V (the power check of that run), which
+includes the SRAM macros, whose models are typical-only: *estimate*. The drop
+inside each lane adds to it.
 
 Constraints by mode
 -------------------
 
+Both modes' SDC are handed off unchanged for each level
+(``smc_top.func.sdc``, ``smc_top.shift.sdc``, ``smc_lane.func.sdc``,
+``smc_lane.shift.sdc``). They source the sign-off's ``sdc.tcl`` for the port
+budgets against the mean clock arrival at the registers
+(``/opt/signoff/sdc.tcl``, named in the SDC), so they read in OpenSTA or
+OpenROAD with that file present.
+
 ``func``:
 
 * Clocks as above, all asynchronous to each other. Setup uncertainty 3% of the
-  period, hold uncertainty 10 ps, 5% OCV on cells and nets.
+  period, hold uncertainty 10 ps, 5% OCV on cells and nets. The SRAM macros
+  take 10% each way, since they have a typical view only.
 * SerDes: RX data arrives 832 ps after ``sdN_rx_clk`` at the pin (min and
   max); TX data must leave 832 ps before the ``sdN_tx_clk`` edge at the pin.
   Each lane is timed against its own clock at the pin.
 * Packet engines: input delay 560 ps, output delay 625 ps, against the mean
   ``clk_core`` arrival at the block's registers.
 * AHB: 1.0 ns each way against the mean ``clk_fab`` arrival.
+* Scan ports: 40% of their chain's period each way.
 * ``scan_en`` = 0 and ``test_mode`` = 0.
 * Every crossing and every reset port has a
   ``set_max_delay -ignore_clock_latency`` of 600 ps and a
@@ -130,46 +531,108 @@ Constraints by mode
   top's core chains, bit 31 for the fabric chain. Each chain is clocked by the
   port of its domain.
 
-Resets
-------
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/smc_lane`` and ``build/handoff/smc_top`` from the final
+databases and GDS (``HANDOFF_LANE_BUILD`` and ``HANDOFF_TOP_BUILD`` name their
+folders, ``build/smc_lane`` and ``build/smc_top`` by default).
+``make handoff-check`` reads them back in fresh sessions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 42 42
 
-   * - reset port
-     - rule
-   * - ``rst_core_n``
-     - Active low, asynchronous assert; synchronized inside. The block drops
-       every transaction in flight, and the link takes 512 core cycles in
-       DOWN and then trains before ``pe_req_ready`` rises.
-   * - ``ahb_hresetn``
-     - Active low, asynchronous assert; synchronized inside. The core keeps
-       its configuration through it.
-   * - ``sdN_rx_rst_n``, ``sdN_tx_rst_n``
-     - Active low, asynchronous assert; one per lane and direction, each
-       synchronized inside the lane. They may be released in any order and
-       at any phase. A lane reset alone loses no transaction.
+   * - view
+     - how it is made
+     - what it was checked against
+   * - GDS
+     - the final GDS of each level; the top's holds the eight lane layouts
+     - DRC and LVS of the sign-off runs, which read these files
+   * - LEF
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database;
+       each obstruction widened to the die, since the tool blocks the extent
+       of the shapes, which at the top stops 2.16 um short of the east edge
+     - the routed database: outline, every pin's name, direction, use and
+       shapes, and an obstruction over the outline on every layer that the
+       level occupies and on no other (``flow/handoff/check_lef.tcl``)
+   * - Liberty
+     - ``write_timing_model`` at SS, TT and FF, one OpenROAD session a
+       corner, on the extracted parasitics, from the func SDC less its
+       ``set_driving_cell`` and ``set_load`` lines: the tool counts a clock
+       port's driving cell into every arc and a port's load into every load
+       of its tables. The top's views time the lanes with the lane's views of
+       the same corner
+     - the routed level's own port timing at the same corner under the func
+       SDC less its driving cells, for every scalar port and three bits of
+       every bus: setup and hold
+       within 1 ps, clock to output within 5 ps (``port_timing.tcl`` and
+       ``check_liberty.tcl``)
+   * - netlist
+     - ``write_verilog`` of the final database, without taps and fillers
+     - the sign-off's LVS and equivalence read the same final database
+   * - SPEF
+     - one extraction of the final database with the kit's rules; the rules
+       hold one model, so the SPEF serves SS, TT and FF alike, as in the
+       flows' final stages and the sign-off's parasitics step
+     - equal, but for its date line, to the SPEF that the sign-off run
+       extracted from the same database
+   * - SDC
+     - the func and shift SDC of each level, copied
+     - the sign-off runs' timing, which read them
 
-Each reset may be asserted and released alone. No port takes a transfer while
-the logic behind it is in reset. A pulse of any width resets its domain,
-because the synchronizer holds its output low for two cycles after the
-release, but the domain's clock must run. The release need not be synchronous
-to any clock. The SDC bounds each reset port's path to its synchronizers to
-600 ps and does not check removal.
+What the Liberty views leave out, found by the read-back (run record: hand-off
+views, figures at SS):
+
+* They hold no OCV: ``write_timing_model`` ignores the SDC's timing derates.
+  Against the routed level with its 5% derates, the views' setup is up to
+  21 ps (lane) and 41 ps (top) optimistic, and their hold up to 16 ps and
+  27 ps. The level above derates the views' delay arcs, not their setup and
+  hold, so the top's own timing of paths into its lanes, which reads the
+  lanes' views, misses the OCV inside the lanes.
+* Each output has one clock-to-output table, the late one. A hold check
+  against it reads the output later than it can change: by up to 21 ps at
+  the lane's outputs, and at the top's by 145.6 ps (``pe_req_ready``),
+  108.9 ps (``ahb_hreadyout``) and 56.7 ps (``pe_rsp_valid``), whose
+  earliest paths are much shorter than their latest. The chip must check
+  hold at these pins with that margin, or on the block's netlist and SPEF.
+* Their clock to output reads up to 3.7 ps (top, FF) earlier than the routed
+  level on outputs behind long wires, also at a load of the tables' own.
+* The views of ``smc_lane`` that the top was built and signed off with were
+  written with the SDC's 4 fF output load counted into every load of their
+  tables: their clock to output is 10 to 27 ps (SS) and 5 to 13 ps (FF) later
+  than the routed lane's, so the top's hold from the lane outputs reads up to
+  that much better in the top's flow and sign-off than the routed lane gives.
+  The lane's flow now writes its views as the hand-off does.
+
+SerDes view
+~~~~~~~~~~~
+
+``views/serdes/smc_serdes_lane.v`` and ``views/serdes/smc_serdes_lane.lib``
+model one SerDes lane's parallel side, the ports that face the block:
+``rx_clk``, ``rx_data[63:0]`` and ``tx_clk`` (outputs), ``tx_data[63:0]``
+(input). The Liberty view carries the specification's budgets, not
+characterised delays: ``rx_data`` 832 ps after the rising edge of ``rx_clk``,
+and ``tx_data`` with an 832 ps setup (0 ps hold) against ``tx_clk``, at every
+corner and without derate. OpenSTA reads it with warning 1214 ("timing group
+from output port") for each arc whose clock pin is an output, and builds the
+arcs. ``make serdes-check`` joins eight such views to the top's SS view under
+the top's constraints for these ports and checks that each lane shows RX data
+at the top's pins 832 ps after the clock and TX data required at the SerDes
+pins 409.6 ps after the launching edge; the run record gives the slacks.
 
 What the integrator provides
 ----------------------------
 
-* The clocks above with the stated periods and the chip tree's latency to the
-  ``clk_core`` pin balanced to the block's Liberty model.
+* The clocks above with the stated periods, and the chip tree's latency to
+  the ``clk_core`` and ``clk_fab`` pins balanced to the block's Liberty
+  view.
 * The SerDes parallel interface meeting the 832 ps budgets at the block's
-  pins, with its pins abutting the south edge.
-* Supply on the block's M9 straps. The block uses 2% of the 3% static IR
-  budget at its top level and 1% inside each lane, so the chip grid's drop
-  to the block's M9 pins adds to those.
-* No chip routing over the block: the top routes signals on M1 to M7, and M8
-  and M9 carry its power mesh.
+  pins, abutting the south edge.
+* Supply on the block's M9 straps, with the chip grid's drop within what the
+  3% budget leaves.
+* No chip routing over the block.
 * Scan: ``scan_en``, ``test_mode`` and the 32 chains to the chip's test
   controller. The chains are split by clock domain, not balanced by length.
 * AHB-Lite master on ``clk_fab``, which must drive IDLE while ``ahb_hresetn``
@@ -180,3 +643,21 @@ What the integrator provides
   a header and a frame that the controller rejected for lack of room in an
   arrival queue sent again; and DOWN headers (never TRAIN headers) answered
   by a restart and its echo in header bit 27.
+
+What was not run
+----------------
+
+* The hand-off views were made and checked on the databases of one build,
+  copied read-only into ``build/handoff_inputs`` (run record: hand-off
+  views); they must be made again with ``make handoff handoff-check`` on the
+  final databases once those are signed off.
+* No chip-level run: the SerDes check joins views only, with no wire between
+  them, and the packet-engine and AHB sides have no view of their
+  neighbours.
+* The read-back compares the Liberty views with the routed block's port
+  timing; it does not compare the top's views against flat timing of both
+  levels.
+* The LEF and GDS were not run through a chip-level DRC with a neighbour
+  abutted.
+* No power view (Liberty power tables) is handed off; ``write_timing_model``
+  writes timing only.

@@ -645,9 +645,11 @@ Resets
        transaction completes once, in order. A TX reset must be held for at
        least 8 core cycles for the link to leave UP: the top sees a TX reset
        only as a lane whose credit stays 0 for 8 cycles. A shorter TX reset
-       pulse (seen with pulses of 0.3 to 5 ns) flushes the lane's TX FIFO
-       without the link leaving UP or IRQ_STATUS[0] setting; the device then
-       realigns and the NAK replay recovers every transaction.
+       pulse flushes the lane's TX FIFO while the top may keep writing to
+       it. The device then realigns: the link may stay UP, or leave UP with
+       IRQ_STATUS[0] set (3 of 8 pulses of 0.3 to 8.7 ns in the bench run
+       ``test=reset_tx_short``). Either way the NAK replay recovers every
+       transaction once, in order.
    * - ``ahb_hresetn``
      - ``ahb_hreadyout`` = 1 and no transfer is taken while low (it rises
        through the reset synchronizer as ``ahb_hresetn`` falls; at power-up,

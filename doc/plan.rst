@@ -907,16 +907,16 @@ pop).
   16.64 ns.
 * The top bench's ``test=skew_ppm +skew=20`` and the 40,000-cycle run put
   20.9 to 21.0 words of skew at the RX pins (the bench's phase offsets add up
-  to one word to the requested skew). A sweep on the RTL with opposing 100 ppm
-  held the link at ``+skew=21`` and ``+skew=22`` on every seed tried (16 each)
-  except one seed at 22, and lost alignment on three of four seeds at 23 and on
-  every seed at 24. So the link fails to align about two words beyond the
-  rating, not one: the design review's "rating plus one word must fail" is not
-  met as written. The bench's ``test=skew_ppm +skew=24 +expect_no_align``
-  shows the loss of alignment beyond the rating.
-* The sweep above was run before the metaframe count. The joint pop loop it
-  measures is unchanged, and both bench runs keep their outcomes with the
-  count; J stays 3.
+  to one word to the requested skew). The sweep ``tests/deskew_sweep.py``
+  (20 seeds, opposing 100 ppm, the device sending frames at full density)
+  held the link on every seed at ``+skew=20`` and ``+skew=21`` (up to 21.96
+  words at the pins), on 10 of 20 at ``+skew=22`` and on none at ``+skew=23``
+  and ``+skew=24``. So the link fails to align on every seed two words beyond
+  the rating, not one: the design review's "rating plus one word must fail"
+  is not met as written. At the bench's default frame density the link held
+  at ``+skew=24`` on 7 of 20 seeds, so the sweep uses full density. The
+  bench's ``test=skew_ppm +skew=24 +expect_no_align`` shows the loss of
+  alignment beyond the rating.
 
 Latency
 -------

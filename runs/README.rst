@@ -149,3 +149,83 @@ that the run did not measure the figure.
      - 0 routing, DRC pass
      - 49,705 cells, 8,208 um2 of cells
      - ``top_second_pass.rst``
+   * - hand-off views and their read-back, on the databases of the sign-off runs
+     - both
+     - views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC); LEF and Liberty checks pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``handoff_views.rst``
+   * - lane routed again for the shift-mode SerDes budgets, sign-off
+     - smc_lane
+     - GDS, SIGNOFF PASS (27 checks)
+     - +153.2
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 2,774 um2 of cells, 4,221 die
+     - ``closure_top_third_pass.rst``
+   * - flat timing: cause of the disagreement with sign-off
+     - both
+     - sign-off netlists and parasitics of 1d712dd
+     - -67.4 before the fix, +28.5 after
+     - -
+     - -220.5 before, -11.8 after (FF)
+     - -
+     - -
+     - -
+     - ``closure_flat_timing.rst``
+   * - top port-buffer trial (every port buffered)
+     - smc_top
+     - global route, stopped on overflow
+     - -
+     - -
+     - -
+     - 15,647, all over the lanes
+     - -
+     - -
+     - ``closure_top_third_pass.rst``
+   * - top third pass: placement to GDS and sign-off
+     - smc_top
+     - GDS, SIGNOFF FAIL on stale pending rows and port_buffers only
+     - +12.9 (clk_core, sign-off)
+     - 0
+     - +1.9 (FF, both modes)
+     - 0
+     - 0 routing, DRC pass
+     - 49,461 cells, 8,107 um2 of cells
+     - ``closure_top_third_pass.rst``
+   * - top mutants with the new bench runs
+     - smc_top
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_mutants.rst``
+   * - top delay buffers after lane outputs, whole top routed again (withdrawn)
+     - smc_top
+     - final stage and RVT-swap ECO
+     - +7.3 (clk_core, flow)
+     - 0
+     - -3.4 (FF, 2 scan connections, flow)
+     - 0
+     - 0 routing
+     - 176 buffers added
+     - ``closure_flat_timing.rst``
+   * - top third pass, second whole sign-off run after the stale rows were removed
+     - smc_top
+     - GDS, SIGNOFF OPEN (only the ``tool:`` row of port_buffers)
+     - +12.9 (clk_core, sign-off)
+     - 0
+     - +1.9 (FF, both modes)
+     - 0
+     - 0 routing, DRC pass
+     - 49,461 cells
+     - ``closure_top_third_pass.rst``

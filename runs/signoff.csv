@@ -1,31 +1,31 @@
 name,figure,value
-smc_lane,cell_area_um2,2786.62
+smc_lane,cell_area_um2,2774.22
 smc_lane,core_area_um2,4199.04
 smc_lane,die_area_um2,4220.91
 smc_lane,excepted_endpoints,1160
 smc_lane,exceptions,24
-smc_lane,hold_slack_ns,0.000629
+smc_lane,hold_slack_ns,0.001086
 smc_lane,max_delays_ns,0.6
 smc_lane,period_ns,1.25
-smc_lane,power_mw,7.33535
-smc_lane,setup_slack_ns,0.158086
+smc_lane,power_mw,7.27587
+smc_lane,setup_slack_ns,0.153172
 smc_lane,synth_cells,15566
 smc_lane,timed_endpoints,15524
-smc_lane,wire_length_um,79673.2
+smc_lane,wire_length_um,79010.2
 smc_top,bench_cycles,11670
 smc_top,bench_req_per_kcycle,1000
 smc_top,bench_rsp_per_kcycle,1000
 smc_top,bench_tx_latency_cycles,9
-smc_top,cell_area_um2,8207.65
+smc_top,cell_area_um2,8106.99
 smc_top,core_area_um2,70130.8
 smc_top,die_area_um2,72586.6
 smc_top,excepted_endpoints,1072
 smc_top,exceptions,16
-smc_top,hold_slack_ns,-0.083377
+smc_top,hold_slack_ns,0.001927
 smc_top,max_delays_ns,0.6
 smc_top,period_ns,1.25
-smc_top,power_mw,141.147
-smc_top,setup_slack_ns,0.025406
+smc_top,power_mw,139.076
+smc_top,setup_slack_ns,0.012887
 smc_top,synth_cells,43266
 smc_top,timed_endpoints,47156
-smc_top,wire_length_um,528227
+smc_top,wire_length_um,538798

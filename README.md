@@ -8,85 +8,92 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top after detailed routing](runs/smc_top_final.png)
+![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (third pass)](runs/smc_top_final.png)
 
 **Status: not signed off.** The lane partition `smc_lane` is signed off: `signoff run signoff/smc_lane.toml
---record` printed SIGNOFF PASS (26 checks pass, 8 not applicable), recorded in commit 21659f4 from the flow as
-committed in c0e72d2. The top level `smc_top` is
-routed with no violation, has a GDS with the eight lanes' layouts inside, and has had a whole sign-off run in
-both modes: `signoff run signoff/smc_top.toml --record` on commit 1d712dd printed SIGNOFF OPEN, with 24 checks
-passing (drc, lvs, routing, crossings, equiv, rtl, gatesim, power, sdc and levels among them) and mutants, ir,
-slack, clocks and electrical open on the rows of `signoff/pending`. A first run on commit de472b5 had printed
-FAIL, since the IR-drop and clock-slew rows were written from its findings. The RTL is frozen at commit d20cdb1 (see below). Figures come from the runs named in the
-table, on the commits given there; `runs/README.rst` lists every run that decided something.
+--record` printed SIGNOFF PASS (27 checks pass) on its layout of commit 8f4b06e, routed again for the
+shift-mode SerDes budgets. The top level `smc_top` has had a third placement, routing and whole sign-off
+run: `signoff run signoff/smc_top.toml --record` on commit 605ee39 printed SIGNOFF OPEN, with 28 checks
+passing (slack in both modes at every corner, clocks, electrical slew, IR drop, DRC, LVS, mutants, goals
+among them) and one item open: `electrical` counts the 1,071 ports that run straight to lane pins as
+unbuffered, since it reads each lane as its abstract. That row starts with `tool:` in `signoff/pending`;
+`make port-buffers` stands in for it and passes. Flat timing of the whole hierarchy passes at SS and TT in
+both modes and misses hold at FF by up to 1.6 ps on 15 top registers fed straight by lane outputs. The RTL is
+frozen at commit d20cdb1. Figures come from the runs named in the table; `runs/README.rst` lists every run
+that decided something, and `runs/closure_top_third_pass.rst` and `runs/closure_flat_timing.rst` the
+closure of the second pass's misses.
 
 ## Targets and measured results
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, functional mode | 1.25 ns at SS 0.63 V 100 C, 5% OCV; hold at FF | lane: setup +158.1 ps, hold +0.6 ps (FF); top: setup +25.4 ps, hold -10.6 ps at FF on 5 paths from the scan inputs into their chains' first flops | lane and top sign-off runs | lane met; top hold open |
-| Lane clocks | 1.279872 / 1.28 ns | lane: rx_clk and tx_clk setup and hold met in the sign-off run (worst slack above is over all clocks) | lane sign-off run | met |
-| Scan shift mode | 10 ns, both levels | lane: met (setup +158.1 ps, hold +0.6 ps); top: `sd*_rx_data` into the lanes miss hold by up to 83 ps | lane and top sign-off runs | lane met; top open |
-| SerDes ports | RX in 832 ps, TX out 832 ps, against the pin | lane: met in both modes; top: RX and TX clocks' paths met in func (setup +349.2 / +177.2 ps, SS) | lane and top sign-off runs | met in func; top shift-mode RX hold open |
-| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | setup met in both groups (clk_core +25.4 ps from `pe_rsp_ready`, clk_fab +1,181.8 ps); the reset path to `ahb_hreadyout` +268.5 ps | top sign-off run (`runs/excerpts/worst_paths.txt`) | met |
-| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | 421.2 ps, 87.8 ps (SS, the top's registers on its extracted wires, the lanes from their routed timing views); flat on the sign-off netlists and parasitics: 508.1 ps, 139.9 ps (SS) and 317.3 ps, 91.8 ps (FF) | top final stage; `make flat-timing` | open: the two measurements disagree, and the flat one fails at SS |
-| Lane clock insertion and skew | 350 ps, 80 ps | rx_clk 148.8 / 11.2 ps, tx_clk 92.2 / 5.1 ps (lane alone, routed, SS) | lane final stage | met |
-| Gray pointers | 600 ps, bits within 150 ps | worst 154.3 ps, spread 56.1 ps (SS); 75.2 ps, 24.8 ps (FF); all 32 pointers, both modes, sign-off netlists and parasitics | `make flat-timing` | met |
-| SLVT share | 25% of cells | lane 8.24%, top 3.89%, all eight lanes and the top 7.10% of 190,833 cells | `make vt-share` on the final databases | met |
-| Partition utilization | 58% | 58% at the floorplan, 59.5% placed, 66.9% routed | `make check-floorplan-lane`; lane sign-off run | met at the floorplan |
+| Core clock, functional mode | 1.25 ns at SS 0.63 V 100 C, 5% OCV; hold at FF | lane: setup +153.2 ps, hold +1.1 ps (FF); top: setup +12.9 ps, hold +1.9 ps (FF) | lane sign-off run (8f4b06e); top sign-off run (605ee39) | met |
+| Lane clocks | 1.279872 / 1.28 ns | rx_clk and tx_clk setup and hold met at both levels | lane and top sign-off runs | met |
+| Scan shift mode | 10 ns, both levels | lane: met; top: setup +198.9 ps, hold +1.9 ps (FF) | lane and top sign-off runs | met |
+| SerDes ports | RX in 832 ps, TX out 832 ps, against the pin, both modes | met at both levels in both modes (top TX output setup +205.1 ps, SS) | lane and top sign-off runs | met |
+| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | met in the top's slack check (clk_core worst +12.9 ps over all paths; clk_fab +198.9 ps flat) | top sign-off run; `make flat-timing` | met |
+| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | flat, late arrival of every register: 444.8 / 82.6 ps (SS), 340.3 / 67.0 ps (TT), 280.9 / 58.3 ps (FF) | `make flat-timing` on the sign-off netlists and parasitics (lane 8f4b06e, top 6cd2749) | met |
+| Lane clock insertion and skew | 350 ps, 80 ps | worst over the 16 lane clocks, flat: 163.4 / 13.8 ps (SS) | `make flat-timing` | met |
+| Gray pointers | 600 ps, bits within 150 ps | worst of 32 pointers: 161.7 / 64.1 ps (SS), 107.7 / 40.2 ps (TT), 77.7 / 27.4 ps (FF), both modes (`runs/excerpts/gray_pointers.txt`) | `make flat-timing` | met |
+| Flat timing, slack | no negative slack in either mode at any corner | setup +12.9 ps (SS); hold +13.9 ps (SS), +5.2 ps (TT), -1.6 ps (FF, 15 endpoints) | `make flat-timing` | open at FF |
+| SLVT share | 25% of cells | lane 8.32%, top 4.00%, all eight lanes and the top 7.19% of 189,229 cells | `make vt-share` on the final databases | met |
+| Partition utilization | 58% | 58% at the floorplan; 4,220.9 um2 die (goal 4,225) | `make check-floorplan-lane`; lane sign-off run (goals) | met |
+| Top outline | 72,600 um2 | 72,587 um2 | top sign-off run (goals) | met |
 | Top channels | 10 um | 7.884 um | `make check-floorplan-top` | met |
 | Routing layers | lane M1-M6, top M1-M7, M8/M9 power | lane signals up to M6, supply pins on M6; top signals up to M7, M8/M9 supply mesh | floorplan checks; sign-off runs (routing) | met |
-| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.26%; top 2.63% VDD, 2.68% VSS (limit 2%) | sign-off runs | top open |
-| Throughput | 800 M transactions/s (995 per 1,000 cycles) | 1000 requests, 1000 responses per 1,000 cycles | top bench `test=workload` | met |
-| Request port to TX pins | 13 cycles | 9 lane cycles | top bench `test=workload` | met |
+| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.22% VDD, 0.23% VSS; top 1.14% VDD, 1.57% VSS (maps in `runs/ir_smc_top_*.png`) | sign-off runs | met |
+| Port buffers | a buffer at every port | top: 341 ports buffered at the top, 1,072 run only to lane pins that the lane buffers or registers | `make port-buffers`; sign-off's own check is a `tool:` row | open in sign-off |
+| Throughput | 800 M transactions/s (995 per 1,000 cycles) | 1000 requests, 1000 responses per 1,000 cycles | top bench `test=workload` in the top sign-off run (605ee39) | met |
+| Request port to TX pins | 13 cycles | 9 lane cycles | top bench `test=workload` in the top sign-off run (605ee39) | met |
 | Deskew FIFO | 8 to 24 words | 24 words; rated skew tolerance (24 - 3) x 1.28 ns = 26.88 ns | trial synthesis; plan, section Deskew tolerance | chosen |
-| 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,299 transactions, 12,990 atomics, TXN LOG PASS | `make long-run` on commit d20cdb1 | met |
+| 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,299 transactions, 12,990 atomics, TXN LOG PASS | `make long-run` on commit 6cd2749 (`runs/long_run.rst`) | met |
 | Coverage | 90% lines and branches | lane 100% / 100%; top 99.6% / 98.3% | sign-off runs (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top 25 of 30 (83.3%) and control passing | sign-off runs | top open |
-| Size | about 187,000 instances | 8 x 15,566 + 43,282 = 167,810 cells at synthesis; 8 x 17,641 + 49,705 = 190,833 placed and routed | synthesis; `make vt-share` | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top 26 of 30 (86.7%) and 19 of 20 (95%) by the design's own bench | sign-off runs (`runs/top_mutants.rst`) | met |
+| Size | about 187,000 instances | 8 x 15,566 + 43,266 = 167,794 cells at synthesis; 8 x 17,471 + 49,461 = 189,229 placed and routed | synthesis; `make vt-share` | met |
 
 ## What is closed and what is open
 
 Closed:
-- RTL of both levels at full size, frozen at commit d20cdb1: the lane bench (12 runs) and the top bench (10 runs)
-  pass, with coverage above 90% of lines and branches at both levels (lane 100% and 100%, top 99.6% and 98.3%).
-  Later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
-- The four cases of the second review of the plan (design review rows D1 to D4): a metaframe count so that
-  deskew never pairs different metaframes, arrival queues so that a response frame may carry three responses
-  of any tag parity, a restart handshake after a core reset, and the duplicate-frame rule for both sides.
-  Each has a bench case that failed or was run on the old RTL (`runs/review_cases.rst`).
+- RTL of both levels at full size, frozen at commit d20cdb1: the lane bench (12 runs) and the top bench (12 runs,
+  and one more in the extra bench of `signoff/smc_top.toml`) pass, with coverage above 90% of lines and branches
+  at both levels. Later RTL changes need a reason from a report, a review or a failing test, named in the
+  commit message.
+- The four cases of the second review of the plan (design review rows D1 to D4), each with a bench case that
+  failed or was run on the old RTL (`runs/review_cases.rst`); the catch-up of D1 is told apart from a full
+  realignment (`test=catch_up`), and a stale restart echo is put in flight (`test=reset_core`).
 - The Murphi models of the link and of the in-flight table (`make model`); the reference model and its
   tests; the 40,000-cycle run.
-- `smc_lane`: synthesis to GDS and views, a hold ECO by RVT swap, and SIGNOFF PASS.
-- `smc_top`: synthesis, floorplan, placement, 32 scan chains (the top's own ordered by clock leaf), clock tree,
-  global and detailed routing with no violation, a hold ECO by RVT swap, GDS with the lanes' layouts, and a
-  whole sign-off run in both modes.
-- The `ahb_hresetn` to `ahb_hreadyout` path: HREADYOUT now comes from flops (+268.5 ps on its bound).
-- Scan shift through all 32 chains of the routed top with the lanes inside, and the lane's three alone
-  (`make scan-flush`, `runs/excerpts/scan_flush.txt`).
+- `smc_lane`: synthesis to GDS and views, a hold ECO by RVT swap, and SIGNOFF PASS with the SerDes budgets
+  binding in both modes.
+- `smc_top`: third pass from the floorplan (port buffers, M5 straps at half pitch, SRAM clock buffers, clock
+  gates of large branches one level up, a hold margin at the inputs), routing with no violation, a hold ECO
+  by RVT swap, GDS with the lanes' layouts, and a whole sign-off run with only the `tool:` row open.
+- The shift-mode hold misses on `sd*_rx_data` (-83 ps) are gone: both levels' shift SDCs carry the
+  SerDes budgets against the pin, as the specification's limits now require.
+- Flat timing agrees with sign-off: the flat script had read the SDC's mean-arrival budgets before marking
+  the tree built (`runs/closure_flat_timing.rst`).
+- Hand-off views of both levels with read-back checks (`make handoff handoff-check`), the pin order tables,
+  the SerDes interface view and the integration notes.
+- Every stage depends on the content of its inputs through a stamp, and `make signoff` runs both levels,
+  both sign-off runs and the project's own checks with one summary line each.
 
 Open (each stands in `signoff/pending` with its cause):
-- Top, from its whole sign-off run: 25 register clock pins on one long clock leaf
-  see up to 193 ps of clock slew (limit 60 ps); 1,082 ports without a port buffer (the top's flow
-  has no port-buffer stage); 24 to 28 pins over the 320 ps slew limit on one long net; hold at FF on the three
-  scan inputs into their chains' first flops (-10.6 ps after the hold ECO) and on `scan_in[15]` into lane 5
-  (-1.5 ps); shift-mode hold on the 512 `sd*_rx_data` inputs into the lanes (up to -83 ps), because the top has
-  no register on the RX clocks and its shift budget falls back to the ideal clock edge; static IR drop 2.63%
-  (VDD) and 2.68% (VSS) against the top's 2%. Each needs the top placed and routed again (port buffers, delay
-  cells, a denser M8/M9 mesh), or the lane's RX hold repaired against its pin.
-- Flat timing across both levels (`make flat-timing`): Gray pointers and lane clocks pass, but core clock skew
-  reads 139.9 ps at SS against 87.8 ps from the top's own report, and its slack rows fail (setup -67.4 ps,
-  hold -220.5 ps at FF) for a cause not yet found, where sign-off with the lanes' views reads +25.4 ps and
-  -10.6 ps. The flat run takes the late arrival
-  where the top's report takes the mean of early and late, and the latest registers sit on the slow clock leaf
-  above; at FF the flat skew is 91.8 ps and passes.
-- Top mutants: 25 of 30 caught, against 26; the five survivors change nothing seen at the ports.
-- The design review's "rated skew plus one word must fail to align" is not met as written: the link still
-  aligned one and two words beyond the rated skew on most seeds.
-- A TX reset shorter than 8 core cycles flushes a lane without the link leaving UP (the interface states the
-  minimum pulse).
-- The catch-up of the metaframe-count alignment is not told apart from a realignment by any bench run, and no
-  run puts a stale restart echo in flight (`runs/review_cases.rst`).
+- `smc_top` electrical `port_buffers` (`tool:` row): the check cannot see the lanes' own boundary cells, so it
+  counts the 1,071 ports that run straight to lane pins. Buffering them at the top overflowed global routing
+  over the lanes by 15,647.
+- Flat timing at FF: hold misses by up to 1.6 ps on 15 registers of the top's row aligner that lane outputs
+  feed over a wire alone. The lanes' Liberty views give one, late, clock-to-output table and no on-chip
+  variation, so the top reads those paths 11 ps or more better than flat timing does. A delay-buffer stage
+  after routing was tried and withdrawn: its re-route left two scan connections missing hold by up to 3.4 ps
+  (`runs/closure_flat_timing.rst`).
+- `make signoff` has not been run from a clean checkout: the figures above come from stage-by-stage runs of
+  the committed scripts, and the top's placement read the lane's earlier views.
+- The design review's "rated skew plus one word must fail to align" is not met as written: at full frame
+  density the link held on all 20 seeds one word over the rating and failed on all of them from two words over
+  (`tests/deskew_sweep.py`; design review row R8).
+- A TX reset shorter than 8 core cycles flushes the lane while the top keeps writing to it: every transaction
+  still completes once, in order (`test=reset_tx_short`), but the link may leave UP (3 of 8 pulses).
+- The lanes' views carry no on-chip variation and one clock-to-output table per output (`runs/handoff_views.rst`).
 
 ## Building and testing
 
@@ -111,8 +118,13 @@ Other targets:
 | `make model` | the Murphi models of the link and the in-flight table (needs the Debian package `rumur`) |
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
+| `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
+| `make signoff` | both levels from their sources to GDS and the lane's views, both sign-off runs with `--record`, then flat timing, scan shift, SLVT share, the floorplan checks of both levels, the four-state check and the 40,000-cycle run; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check, since no project target judges it) |
+| `make handoff handoff-check` | hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back against the routed databases (`flow/handoff.mk`, `runs/handoff_views.rst`) |
+| `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
+| `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/`, and make redoes it when one of its input files is newer (make compares dates, not contents).
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage and `SIGNOFF_THREADS` (default 4) the cores of the sign-off runs.
 
 ## Tools
 
@@ -134,5 +146,6 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, and for `make mod
 | `flow/` | synthesis settings and the own OpenROAD stages of both levels |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
+| `views/` | the SerDes lane's interface view for chip integration |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design-review table |
 | `runs/` | run table, run records, layout pictures and report excerpts |
