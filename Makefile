@@ -40,25 +40,43 @@ include flow/common/stamp.mk
 # SIGN-OFF
 # Both levels from their sources to GDS with their ECOs and the lane's views, both sign-off runs, then the
 # project's own checks. Every step runs, whatever the steps before it gave: its output goes to
-# build/signoff/steps/NAME.log and its exit status to NAME.status. The summary gives one line for each level
-# and each check, in build/signoff/summary.txt as well, and fails if any of them failed. The IR drop of each
-# level is judged by sign-off's ir check alone; the summary reads it from the level's report.
+# build/signoff/steps/NAME.log and its exit status to NAME.status, and a line with that status is printed
+# when it ends. The summary gives one line for each level and each check, in build/signoff/summary.txt as
+# well, and fails if any of them failed. The IR drop of each level is judged by sign-off's ir check alone;
+# the summary reads it from the level's report.
+# Steps that read nothing of each other's run side by side, in three phases:
+#  1. the lane's build (FLOW_THREADS), beside the top's synthesis and the RTL-only checks;
+#  2. the lane's sign-off run and floorplan check, beside the top's build (FLOW_THREADS) and then the top's
+#     sign-off run together with the checks that read the final databases;
+#  3. the checks that read both sign-off runs' outputs, flat timing beside the rest, and the hand-off views
+#     of both levels with their read-back check.
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_LEVELS := smc_lane smc_top
-SIGNOFF_CHECKS := flat-timing scan-flush vt-share port-buffers check-floorplan-lane check-floorplan-top top-check xcheck long-run ir-maps
+SIGNOFF_RTL_CHECKS := xcheck long-run
+SIGNOFF_DB_CHECKS := scan-flush vt-share port-buffers check-floorplan-top top-check
+SIGNOFF_LATE_CHECKS := flat-timing ir-maps handoff-check
+SIGNOFF_CHECKS := $(SIGNOFF_RTL_CHECKS) check-floorplan-lane $(SIGNOFF_DB_CHECKS) $(SIGNOFF_LATE_CHECKS)
 
 # $(call signoff_step,name,command)
-define signoff_step
-	mkdir -p $(SIGNOFF_STEPS); { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log
-
-endef
+signoff_step = { { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
+  echo "$$(date +%H:%M) $(1): exit $$(cat $(SIGNOFF_STEPS)/$(1).status 2>/dev/null)"; }
+signoff_run = $(call signoff_step,$(1).signoff,$(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_THREADS))
+signoff_checks = { $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) $(check));) true; }
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
-	$(call signoff_step,smc_lane.build,$(MAKE) lane-final lane-views)
-	$(call signoff_step,smc_top.build,$(MAKE) top-synth top-final)
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,$(level).signoff,$(SIGNOFF) run signoff/$(level).toml --record -j $(SIGNOFF_THREADS)))
-	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check)))
+	mkdir -p $(SIGNOFF_STEPS)
+	$(call signoff_step,smc_lane.build,$(MAKE) lane-final lane-views) & \
+	{ $(call signoff_step,smc_top.synth,$(MAKE) top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
+	wait
+	$(call signoff_run,smc_lane) & \
+	$(call signoff_checks,check-floorplan-lane) & \
+	{ $(call signoff_step,smc_top.build,$(MAKE) top-synth top-final); \
+	  $(call signoff_run,smc_top) & $(call signoff_checks,$(SIGNOFF_DB_CHECKS)) & wait; } & \
+	wait
+	$(call signoff_checks,flat-timing) & \
+	$(call signoff_checks,$(filter-out flat-timing,$(SIGNOFF_LATE_CHECKS))) & \
+	wait
 	$(PYTHON) scripts/signoff_summary $(SIGNOFF_STEPS) $(addprefix --level ,$(SIGNOFF_LEVELS)) \
 	  $(addprefix --check ,$(SIGNOFF_CHECKS)) --out build/signoff/summary.txt
 

@@ -2,7 +2,7 @@
 # Clock insertion and skew across the levels, Gray pointers and flat slack in OpenSTA, and a scan shift
 # simulation through every chain. Both read what the flow and sign-off have built, so run those first.
 FLAT_DIR := build/flat
-FLAT_STA := sta -no_init -no_splash -threads 4 -exit
+FLAT_STA := sta -no_init -no_splash -threads 2 -exit
 FLAT_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 FLAT_CORNERS := slow typical fast
 FLAT_MODES := func shift
@@ -68,17 +68,25 @@ $(FLAT_DIR)/estimated/smc_top.v.stamp: scripts/flat_estimate.tcl
 $(FLAT_DIR)/estimated/smc_top.v.stamp: private STAMP_READS = $(FLAT_TOP_DB) $(FLAT_LANE_VIEW)
 
 # FLAT TIMING
-# One session for each corner and mode, slow first. Every table is printed before the target fails.
+# One session for each corner and mode, all six side by side at two threads each, each with its own work
+# folder for its Liberty copies. Every table is printed, slow first, before the target fails.
 flat-timing: $(FLAT_DIR)/flat_timing.txt
 	@cat $<
 
 $(FLAT_DIR)/flat_timing.txt: $(FLAT_DIR)/flat_timing.txt.stamp | $(FLAT_BUILT)
 	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/*.status
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    { $(FLAT_INPUTS) FLAT_WORK=$(FLAT_DIR)/work.$$corner.$$mode FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.$$mode.log 2>&1; \
+	      echo $$? > $(FLAT_DIR)/$$corner.$$mode.status; } & \
+	  done; \
+	done; wait
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_STA) scripts/flat_timing.tcl \
-	      > $(FLAT_DIR)/$$corner.$$mode.log 2>&1 || status=1; \
+	    [ "$$(cat $(FLAT_DIR)/$$corner.$$mode.status 2>/dev/null)" = 0 ] || status=1; \
 	    grep -v '^Warning' $(FLAT_DIR)/$$corner.$$mode.log; \
 	  done; \
 	done > $@; \

@@ -169,7 +169,15 @@ proc report_stage_timing {report_file} {
 # Hold at the fast corner with margin, keeping the setup margin given. The scan connections (QN to SI) are
 # repaired apart with a smaller margin: within one clock leaf their slack is a few ps, and the larger
 # margin would put a buffer on most of them.
+# A lane's Liberty view holds one clock-to-output table per output, built from the late arrivals, so hold
+# from a lane output reads better at the top than in flat timing, which takes the lane's early arrivals
+# (15 registers of u_rx_path.u_align missed hold at FF by up to 1.6 ps flat where the views read +10 ps or
+# more). The repair therefore takes the lanes' arcs with an early derate of lane_early_derate in place of
+# the SDC's 0.95, and restores the SDC's figure after it.
+set lane_early_derate 0.90
 proc repair_hold {margin scan_margin setup_margin buffer_percent} {
+  set lanes [get_cells -filter "ref_name == smc_lane" u_lane*]
+  set_timing_derate -early -cell_delay $::lane_early_derate $lanes
   set scan_flops [get_lib_cells */SDFH*]
   set_disable_timing -from CLK -to SI $scan_flops
   if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
@@ -181,4 +189,5 @@ proc repair_hold {margin scan_margin setup_margin buffer_percent} {
         -max_buffer_percent $buffer_percent} message]} {
     puts "Hold repair of the scan connections stopped: $message"
   }
+  set_timing_derate -early -cell_delay 0.95 $lanes
 }
