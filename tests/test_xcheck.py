@@ -1,10 +1,8 @@
 import pathlib
-import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "checks" / "xcheck_no_reset"
 
 # The response queue's valid flags hold their value in reset instead of clearing
 QUEUE_FILE = "smc_ret_output_queue.sv"
@@ -12,16 +10,10 @@ RESET_LINE = "        valid_q[index] <= 1'b0;\n"
 HOLD_LINE = "        valid_q[index] <= valid_q[index];\n"
 
 
-def test_xcheck_fails_when_the_response_valid_has_no_reset():
-    shutil.rmtree(BUILD, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", BUILD / "rtl")
-    queue = BUILD / "rtl" / QUEUE_FILE
-    text = queue.read_text()
-    assert text.count(RESET_LINE) == 1
-    queue.write_text(text.replace(RESET_LINE, HOLD_LINE))
-
-    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "xcheck"), "--rtl", str(BUILD / "rtl"),
-                             "--build", str(BUILD / "work")], capture_output=True, text=True, timeout=900)
+def test_xcheck_fails_when_the_response_valid_has_no_reset(mutated_rtl):
+    rtl, work = mutated_rtl("xcheck_no_reset", QUEUE_FILE, RESET_LINE, HOLD_LINE)
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "xcheck"), "--rtl", str(rtl),
+                             "--build", str(work)], capture_output=True, text=True, timeout=900)
     assert result.returncode != 0
     assert "XCHECK unknown pe_rsp_valid" in result.stdout
     assert "xcheck: FAILED" in result.stdout
