@@ -263,8 +263,8 @@ The sign-off runs give the latency of every register clock pin on the
 extracted wires with the 5% derates (the mean of early and late, in ps). For
 ``smc_top`` these are the top's own registers, with the lanes and SRAMs timed
 from their views (the SRAM clock pins are not counted); for ``smc_lane``, the
-lane alone from its pins. From the top's sign-off run of the third pass
-(commit 605ee39) and the lane's sign-off run recorded in commit 8f4b06e, by
+lane alone from its pins. From both sign-off runs of ``make signoff`` on
+commit bf90517, by
 ``python3 scripts/clock_insertion.py --signoff
 build/signoff/smc_top build/signoff/smc_lane``:
 
@@ -284,50 +284,50 @@ build/signoff/smc_top build/signoff/smc_lane``:
      - clk_core
      - SS
      - 10103
-     - 339.0
-     - 376.9
-     - 412.2
-     - 73.2
+     - 345.7
+     - 378.0
+     - 408.9
+     - 63.2
    * - smc_top
      - clk_fab
      - SS
      - 319
-     - 132.5
-     - 140.5
-     - 148.6
-     - 16.1
+     - 132.6
+     - 141.0
+     - 149.7
+     - 17.0
    * - smc_top
      - clk_core
      - TT
      - 10103
-     - 256.2
-     - 285.7
-     - 310.8
-     - 54.6
+     - 261.4
+     - 287.6
+     - 313.8
+     - 52.4
    * - smc_top
      - clk_fab
      - TT
      - 319
-     - 97.1
-     - 103.5
-     - 110.8
-     - 13.7
+     - 97.2
+     - 103.9
+     - 111.5
+     - 14.3
    * - smc_top
      - clk_core
      - FF
      - 10103
-     - 208.9
-     - 234.4
-     - 256.5
-     - 47.6
+     - 213.2
+     - 236.7
+     - 260.7
+     - 47.5
    * - smc_top
      - clk_fab
      - FF
      - 319
-     - 76.9
-     - 82.5
-     - 89.5
-     - 12.5
+     - 77.1
+     - 82.9
+     - 89.9
+     - 12.8
    * - smc_lane
      - clk_core
      - SS
@@ -484,14 +484,14 @@ is left of the 3% once the block's measured drop is counted.
      - run
    * - smc_top
      - 2%
-     - 1.14% (VDD), 1.57% (VSS)
-     - top sign-off run of the third pass (commit 605ee39)
+     - 1.15% (VDD), 1.42% (VSS)
+     - top sign-off run of ``make signoff`` on commit bf90517 (its ir check passed; figures from its log)
    * - smc_lane
      - 1%
-     - 0.22% (VDD), 0.23% (VSS)
-     - lane sign-off run recorded in commit 8f4b06e
+     - 0.23% (worse rail)
+     - lane sign-off run of ``make signoff`` on commit bf90517 (same layout and figures as commit 8f4b06e)
 
-The top's figure is for 139 mW at 0.7 V (the power check of that run), which
+The top's figure is for the power of its workload at 0.7 V (139 mW in the third pass's run), which
 includes the SRAM macros, whose models are typical-only: *estimate*. The drop
 inside each lane adds to it.
 

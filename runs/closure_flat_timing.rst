@@ -120,6 +120,47 @@ The fix is a delay buffer before each such register. Three attempts were made, e
    leaf (60 ps of clock slew at ``u_tx_path.u_builder.g_buffer[0].slot_q[50]``). The stage was withdrawn
    (commit 663e68a) and the top rebuilt from its routed database of the third pass.
 
-The miss stays listed (best figure -1.6 ps on 15 endpoints). The next attempt puts the 25 ps lane-output
-margin into the repair at global route, where the router and the later ECO see the added buffers.
+4. Both levels rebuilt by ``make signoff`` from a clean checkout of commit bf90517
+   (``release_signoff.rst``). The top was built for the first time on the lane views of
+   ``flow/common/timing_view.tcl``, whose clock-to-output tables no longer count the SDC's 4 fF output
+   load (5.2 to 12.7 ps earlier at FF than the views the third pass read), and its hold repair at the
+   clock tree and at global route reads the lanes with an early cell derate of 0.90 in place of 0.95.
+   The same commit leaves ``set_timing_derate`` out of the view's SDC, which changes no arc, since
+   ``write_timing_model`` ignores the SDC's derates (``handoff_views.rst``).
+
+Fourth attempt, flat sessions at SS and FF in both modes on that run's sign-off netlists and parasitics,
+run in separate sessions beside ``make signoff`` with the commands of ``make flat-timing`` (TT was not run;
+``excerpts/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core insertion / skew (ps)
+     - clk_core setup / hold WNS (ps)
+     - Gray delay / spread, worst of 32 (ps)
+     - result
+   * - SS
+     - 440.1 / 72.7
+     - +6.8 / +4.7
+     - 161.7 / 64.1
+     - pass, both modes
+   * - FF
+     - 278.7 / 51.5
+     - - / -2.3
+     - 77.7 / 27.4
+     - FAIL, both modes: hold on one endpoint
+
+None of the 15 row-aligner registers misses any more. The one miss is
+``u_lane4/u_deskew_fifo.arrival_data[49]$_DFF_P_/SI``, the first flop of lane 4's core scan chain, fed
+from the top's ``scan_in[12]``: -2.3 ps flat at FF in both modes, where the top's sign-off run reads the
+same path at +1.9 ps (its worst hold path at FF, ``excerpts/worst_paths.txt``). The top reads the lane's
+input through the view's hold-check table, which is one table per pin, while flat timing takes the
+lane's own early path to the flop; the 4.2 ps gap is within the 4 to 6 ps that ``signoff help closing``
+gives for hold inside a block, flat against alone. The third pass had a miss of the same kind in its
+flow's own timing (``scan_in[15]`` into lane 5, -1.5 ps). Flat setup (+6.8 ps at SS) equals sign-off's.
+
+The miss stays listed (best figure -2.3 ps on one endpoint). The next attempt gives the lanes' input hold
+checks a margin in the top's hold repair (a ``-cell_check`` early derate on the lanes, or a hold margin on
+the scan inputs that run straight to a lane), with the top routed again.
 

@@ -5,7 +5,8 @@ Run: ``make long-run`` on commit 6cd2749 (RTL frozen at d20cdb1, bench with the 
 b175284, DESKEW_DEPTH 24): the top bench's ``test=long +skew=20`` with the kit's clock-gate model, all
 eight lanes at opposing 100 ppm offsets, lane skew at the rated tolerance and a CRC error injected about
 every 1,000 frames in each direction. The reference model then checks the printed transaction log.
-``make signoff`` runs it too. From ``runs/long/summary.txt``::
+``make signoff`` runs it too: its run on commit bf90517 (``release_signoff.rst``) printed the same lines,
+word for word. From ``runs/long/summary.txt``::
 
    lanes: ppm 100 -100 100 -100 100 -100 100 -100, skew words 6 20 14 9 0 17 3 11
    requests 37299, responses 37299, most outstanding 145, device frames in 14234 (bad 14, injected 14, dropped 0), out 29595 (injected 29), device replays nak 46 timer 0 link 0, restarts 0, cycles 40282
