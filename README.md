@@ -8,7 +8,7 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (third pass)](runs/smc_top_final.png)
+![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on bf90517)](runs/smc_top_final.png)
 
 **Status: not signed off.** `make signoff` ran from a clean checkout of commit bf90517
 (`runs/release_signoff.rst`): it built both levels from their sources to GDS, ran both sign-off runs with
@@ -29,24 +29,24 @@ something.
 | Lane clocks | 1.279872 / 1.28 ns | rx_clk and tx_clk setup and hold met at both levels | lane and top sign-off runs of make signoff on bf90517 | met |
 | Scan shift mode | 10 ns, both levels | lane: met; top: setup +281.4 ps (path delay), hold +1.9 ps (FF) | lane and top sign-off runs of make signoff on bf90517 | met |
 | SerDes ports | RX in 832 ps, TX out 832 ps, against the pin, both modes | met at both levels in both modes (top TX output setup +205.1 ps, SS) | lane and top sign-off runs of make signoff on bf90517 | met |
-| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | met in the top's slack check (clk_core worst +6.8 ps over all paths; clk_fab +281.4 ps flat) | top sign-off run and `make flat-timing` of make signoff on bf90517 | met |
-| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | flat, late arrival of every register: 440.1 / 72.7 ps (SS), TT not run, 278.7 / 51.5 ps (FF) | `make flat-timing` on the sign-off netlists and parasitics of make signoff on bf90517 | met |
-| Lane clock insertion and skew | 350 ps, 80 ps | worst over the 16 lane clocks, flat: 163.4 / 13.8 ps (SS) | `make flat-timing` of make signoff on bf90517 | met |
-| Gray pointers | 600 ps, bits within 150 ps | worst of 32 pointers: 161.7 / 64.1 ps (SS), TT not run, 77.7 / 27.4 ps (FF), both modes (`runs/excerpts/gray_pointers.txt`) | `make flat-timing` of make signoff on bf90517 | met |
-| Flat timing, slack | no negative slack in either mode at any corner | setup +6.8 ps (SS); hold +4.7 ps (SS), TT not run, -2.3 ps (FF, one endpoint, both modes) | `make flat-timing` of make signoff on bf90517 | open at FF |
+| Packet-engine and AHB ports | 560 / 625 ps; 1.0 ns | met in the top's slack check (clk_core worst +6.8 ps over all paths; clk_fab +281.4 ps flat) | top sign-off run of make signoff on bf90517 and `make flat-timing` commands beside it | met |
+| Core clock insertion and skew, top and all partitions | 595 ps, 100 ps | flat, late arrival of every register: 440.1 / 72.7 ps (SS), TT not run, 278.7 / 51.5 ps (FF) | `make flat-timing` commands on the sign-off netlists and parasitics of make signoff on bf90517, run beside it at SS and FF | met |
+| Lane clock insertion and skew | 350 ps, 80 ps | worst over the 16 lane clocks, flat: 163.4 / 13.8 ps (SS) | `make flat-timing` commands beside make signoff on bf90517 (SS, FF) | met |
+| Gray pointers | 600 ps, bits within 150 ps | worst of 32 pointers: 161.7 / 64.1 ps (SS), TT not run, 77.7 / 27.4 ps (FF), both modes (`runs/excerpts/gray_pointers.txt`) | `make flat-timing` commands beside make signoff on bf90517 (SS, FF) | met |
+| Flat timing, slack | no negative slack in either mode at any corner | setup +6.8 ps (SS); hold +4.7 ps (SS), TT not run, -2.3 ps (FF, one endpoint, both modes) | `make flat-timing` commands beside make signoff on bf90517 (SS, FF) | open at FF |
 | SLVT share | 25% of cells | lane 8.32%, top 3.94%, all eight lanes and the top 7.17% of 189,174 cells | `make vt-share` of make signoff on bf90517 | met |
 | Partition utilization | 58% | 58% at the floorplan; 4,220.9 um2 die (goal 4,225) | `make check-floorplan-lane`; lane sign-off run (goals) of make signoff on bf90517 | met |
-| Top outline | 72,600 um2 | 72,587 (floorplan of this run; the goal check had not reported) um2 | top sign-off run (goals) of make signoff on bf90517 | met |
+| Top outline | 72,600 um2 | 72,587 um2 (floorplan of this run; the goal check had not reported) | top sign-off run (goals) of make signoff on bf90517 | met |
 | Top channels | 10 um | 7.884 um | `make check-floorplan-top` of make signoff on bf90517 | met |
 | Routing layers | lane M1-M6, top M1-M7, M8/M9 power | lane signals up to M6, supply pins on M6; top signals up to M7, M8/M9 supply mesh | floorplan checks; sign-off runs (routing) of make signoff on bf90517 | met |
-| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.23%; top 1.15% VDD, 1.42% VSS (maps in `runs/ir_smc_top_*.png`) | sign-off runs of make signoff on bf90517 | met |
+| Static IR drop | 3% per rail: 1% lane, 2% top | lane 0.23%; top 1.15% VDD, 1.42% VSS (maps of the third pass in `runs/ir_smc_top_*.png`) | sign-off runs of make signoff on bf90517 | met |
 | Port buffers | a buffer at every port | top: 341 ports buffered at the top, 1,072 run only to lane pins that the lane buffers or registers | `make port-buffers` of make signoff on bf90517; sign-off's own check is a `tool:` row | open in sign-off |
 | Throughput | 800 M transactions/s (995 per 1,000 cycles) | 1000 requests, 1000 responses per 1,000 cycles | top bench `test=workload` in the top sign-off run of make signoff on bf90517 | met |
 | Request port to TX pins | 13 cycles | 9 lane cycles | top bench `test=workload` in the top sign-off run of make signoff on bf90517 | met |
 | Deskew FIFO | 8 to 24 words | 24 words; rated skew tolerance (24 - 3) x 1.28 ns = 26.88 ns | trial synthesis; plan, section Deskew tolerance | chosen |
 | 40,000-cycle run | no lost or duplicated transaction, every atomic right | 37,299 transactions, 12,990 atomics, TXN LOG PASS | `make long-run` in make signoff on bf90517 (`runs/long_run.rst`) | met |
 | Coverage | 90% lines and branches | lane 100% / 100%; top 99.6% lines by the design's own bench (coverage check passed) | sign-off runs of make signoff on bf90517 (coverage) | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top not reported by this run before the commit (26 of 30 and 19 of 20 in the run on 605ee39) by the design's own bench | sign-off runs of make signoff on bf90517 (`runs/top_mutants.rst`) | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top not reported by this run before the commit (26 of 30 and 19 of 20 in the run on 605ee39) by the design's own bench | lane: sign-off run of make signoff on bf90517; top: run on 605ee39 (`runs/top_mutants.rst`) | met (top: 605ee39) |
 | Size | about 187,000 instances | 8 x 15,566 + 43,266 = 167,794 cells at synthesis; 8 x 17,471 + 49,406 = 189,174 placed and routed | synthesis; `make vt-share` of make signoff on bf90517 | met |
 
 ## What is closed and what is open
