@@ -231,7 +231,7 @@ that the run did not measure the figure.
      - ``closure_top_third_pass.rst``
    * - make signoff from a clean checkout, both levels (commit bf90517)
      - smc_lane, smc_top
-     - GDS, both sign-off runs, own checks; lane SIGNOFF PASS, top no verdict (sign-off run not ended at the commit; 25 checks passed, electrical open on the tool row)
+     - GDS, both sign-off runs, own checks; lane SIGNOFF PASS, top no verdict (sign-off run not ended at the commit; 24 checks passed, electrical open on the tool row)
      - +153.2 (lane), +6.8 (top clk_core, sign-off)
      - 0
      - +1.1 (lane FF), +1.9 (top FF); flat -2.3 (FF, one endpoint)

@@ -96,10 +96,10 @@ stage, the lanes' views after it; ps):
 
 Global route ended with no overflow and detailed route with 0 violations. 49,406 cells; the top's own
 report of clock arrival (mean of early and late, SS) reads 345.7 to 408.9 ps at its registers and a skew
-of 74.6 ps with the lanes; the specification's skew is the flat figure below.
+of 74.6 ps with the lanes; the specification's skew is the flat figure (``closure_flat_timing.rst``).
 
 ``signoff run signoff/smc_top.toml --record -j 4``, started at 12:27; lines printed by 14:19
-(``excerpts/smc_top_signoff.txt``): 25 checks passed, among them ``slack`` (42 of 42: setup +6.8 ps at SS,
+(``excerpts/smc_top_signoff.txt``): 24 checks passed, among them ``slack`` (42 of 42: setup +6.8 ps at SS,
 hold +1.9 ps at FF, both modes), ``clocks``, ``corners``, ``ir`` (1.15% VDD, 1.42% VSS, from its log),
 ``lvs``, ``equiv``, ``gatesim``, ``coverage`` (99.6% of lines by the design's own bench) and ``routing``.
 ``electrical`` is open on its ``tool:`` row: port_buffers counts the same 1,071 ports as before. ``drc``,

@@ -13,7 +13,7 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 **Status: not signed off.** `make signoff` ran from a clean checkout of commit bf90517
 (`runs/release_signoff.rst`): it built both levels from their sources to GDS, ran both sign-off runs with
 `--record` and the project's own checks. `smc_lane` is signed off: SIGNOFF PASS, 27 checks. `smc_top`:
-the sign-off run had not ended when this commit was made: 25 checks had passed (slack in both modes at every corner, clocks, IR drop, LVS, equivalence, gate simulation and coverage among them), `electrical` was open on its `tool:` row, and `drc`, `mutants`, `levels` and `goals` had not reported, so this run gives the top no verdict. The top's earlier whole run (third pass, commit 605ee39) printed SIGNOFF OPEN with only that row open. Its one open item is `electrical`, which counts the 1,071 ports that run straight to lane
+the sign-off run had not ended when this commit was made: 24 checks had passed (slack in both modes at every corner, clocks, IR drop, LVS, equivalence, gate simulation and coverage among them), `electrical` was open on its `tool:` row, and `drc`, `mutants`, `levels` and `goals` had not reported, so this run gives the top no verdict. The top's earlier whole run (third pass, commit 605ee39) printed SIGNOFF OPEN with only that row open. Its one open item is `electrical`, which counts the 1,071 ports that run straight to lane
 pins as unbuffered, since it reads each lane as its abstract; that row starts with `tool:` in
 `signoff/pending`, and `make port-buffers` stands in for it and passes. Flat timing of the whole hierarchy
 passes at SS in both modes and misses hold at FF by 2.3 ps on one endpoint, the first scan flop of lane 4's
