@@ -3,10 +3,13 @@ SIGNOFF ?= signoff
 NUM_CORES ?= 4
 export NUM_CORES
 
-# Threads of every flow stage, and cores of the sign-off runs. Both are pinned, so that a rerun repeats the
-# same stages with the same results.
+# Threads of every flow stage, and cores of each level's sign-off run. All are pinned, so that a rerun
+# repeats the same stages with the same results. The lane's run goes beside the top's build (8 threads), the
+# top's beside the checks on its final databases; the top's run is mostly its 149 DRC windows, one core each.
 FLOW_THREADS ?= 8
 SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS_smc_lane ?= 6
+SIGNOFF_THREADS_smc_top ?= 12
 
 .PHONY: ci model-test function flow-ci early model clean signoff
 
@@ -60,7 +63,7 @@ SIGNOFF_CHECKS := $(SIGNOFF_RTL_CHECKS) check-floorplan-lane $(SIGNOFF_DB_CHECKS
 # $(call signoff_step,name,command)
 signoff_step = { { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
   echo "$$(date +%H:%M) $(1): exit $$(cat $(SIGNOFF_STEPS)/$(1).status 2>/dev/null)"; }
-signoff_run = $(call signoff_step,$(1).signoff,$(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_THREADS))
+signoff_run = $(call signoff_step,$(1).signoff,$(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_THREADS_$(1)))
 signoff_checks = { $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) $(check));) true; }
 
 signoff:

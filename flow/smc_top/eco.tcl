@@ -22,16 +22,29 @@ read_sdc $::env(TOP_SDC)
 # Every cell on a data path that misses hold, or keeps less than the margin, at either corner becomes its
 # RVT twin: the launching flop and the buffers and gates after it, never the capturing flop, a clock cell
 # or a lane. Most such paths are scan connections and the scan inputs' first flops, whose slack the final
-# wires moved by a few ps. A round runs until no path has a cell left to swap.
+# wires moved by a few ps. A round runs until no path has a cell left to swap. A path that ends on a lane's
+# pin keeps a wider margin: flat timing reads hold inside a lane a few ps worse than the top does through
+# the lane's view (2.3 ps under zero against 1.9 over it on one scan input at FF).
 set hold_margin 2.0
+set lane_hold_margin 8.0
 set block [ord::get_db_block]
 set swapped_total 0
 for {set round 1} {$round <= 4} {incr round} {
   set swaps [dict create]
   foreach scene {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $lane_hold_margin \
                         -group_path_count 1000 -endpoint_path_count 1] {
-      set end_inst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+      set end_pin [get_property $path_end endpoint]
+      set end_inst ""
+      set to_lane 0
+      if {![get_property $end_pin is_port]} {
+        set end_cell [get_cells -of_objects $end_pin]
+        set end_inst [get_full_name $end_cell]
+        set to_lane [expr {[get_property $end_cell ref_name] eq "smc_lane"}]
+      }
+      if {[get_property $path_end slack] > $hold_margin && !$to_lane} {
+        continue
+      }
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} {
