@@ -89,8 +89,8 @@ data bits) over 19 um:
      - x 80.892
    * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
      - north
-     - x 191.484
-     - x 193.932
+     - x 191.532
+     - x 193.692
    * - ``pe_rsp_*``
      - north
      - x 271.932
@@ -105,7 +105,12 @@ data bits) over 19 um:
      - y 184.716
 
 Signal pins of the top are on M4 (west edge) and M5 (north and south
-edges); the supply pins are described under Supply. Every layer the block
+edges); the supply pins are described under Supply. Every signal port that
+meets the top's own logic, and every scan port of the lanes, has a BUFx4
+beside its pin (372 ports); the SerDes data ports, the lanes' RX and TX
+resets and the other ports that run straight to lane pins (1,041 ports,
+``make port-buffers`` in the release run) meet no top cell, and the lane
+buffers or registers each at its own boundary. Every layer the block
 uses, M1 to M9 and the threshold-voltage implant layers, is blocked over the
 whole outline in its abstract, so the chip routes nothing across the block.
 
@@ -151,18 +156,20 @@ What the chip's timing tools read is the clock tree path of the hand-off
 Liberty views (rise, in ps). It is written without the SDC's 5% derates,
 which ``write_timing_model`` leaves out; the SRAM macros enter it from their
 typical-only models, so the ``clk_core`` figures of ``smc_top`` are
-*estimates*. The view counts the lanes' clock pins and the SRAMs' clock pins
-as sinks, not the registers behind them: at SS the ``clk_core`` minimum
-(170.7 ps) is the earliest lane ``clk_core`` pin (the latest is 197.5 ps) and
-the maximum (475.8 ps) is the write clock of a tag-store SRAM, each read
-without derates in a session on the routed top (run record: hand-off
-views). A lane register's latency is its lane pin's plus the lane's own
+*estimates*. A lane register's latency is its lane pin's plus the lane's own
 tree, which the ``smc_lane`` rows give; likewise for the lane clocks, whose
-path in the top's view ends at the lane's pin. Made by ``make handoff`` from the databases under
-``build/handoff_inputs`` (those of the second pass; the views were not written again for the third),
-then
+path in the top's view ends at the lane's pin. The views below were made by
+``make handoff`` (inside ``make handoff-check``) in ``make signoff`` on the
+release commit 5e59405, from its final databases, then
 ``python3 scripts/clock_insertion.py --views build/handoff/smc_top/smc_top_{SS,TT,FF}.lib
-build/handoff/smc_lane/smc_lane_{SS,TT,FF}.lib``:
+build/handoff/smc_lane/smc_lane_{SS,TT,FF}.lib``. At SS the top's
+``clk_core`` path runs from 329.2 to 418.8 ps; in the same run the top's own
+registers span 343.8 to 417.4 ps (sign-off, a mean of early and late with the
+derates, below) and the lanes' ``clk_core`` pins 187.1 to 202.0 ps (the flow's
+final report, mean of early and late). Which sinks the view's minimum and
+maximum stand for was traced on the views of the second pass only (then the
+earliest lane pin and a tag-store SRAM's write clock, 170.7 and 475.8 ps), not
+on these.
 
 .. list-table::
    :header-rows: 1
@@ -176,33 +183,33 @@ build/handoff/smc_lane/smc_lane_{SS,TT,FF}.lib``:
    * - smc_top
      - clk_core
      - SS
-     - 170.7
-     - 475.8
+     - 329.2
+     - 418.8
    * - smc_top
      - clk_core
      - TT
-     - 131.5
-     - 359.7
+     - 250.4
+     - 316.4
    * - smc_top
      - clk_core
      - FF
-     - 109.5
-     - 298.3
+     - 205.5
+     - 260.1
    * - smc_top
      - clk_fab
      - SS
-     - 104.2
-     - 143.2
+     - 110.5
+     - 134.2
    * - smc_top
      - clk_fab
      - TT
-     - 78.2
-     - 106.2
+     - 82.5
+     - 100.8
    * - smc_top
      - clk_fab
      - FF
-     - 63.6
-     - 85.5
+     - 66.6
+     - 82.4
    * - smc_top
      - sdN_rx_clk (each N)
      - SS, TT, FF
@@ -216,55 +223,55 @@ build/handoff/smc_lane/smc_lane_{SS,TT,FF}.lib``:
    * - smc_lane
      - clk_core
      - SS
-     - 152.2
-     - 192.9
+     - 153.8
+     - 193.0
    * - smc_lane
      - clk_core
      - TT
-     - 113.3
-     - 145.5
+     - 114.4
+     - 143.0
    * - smc_lane
      - clk_core
      - FF
-     - 91.3
-     - 119.1
+     - 92.3
+     - 116.4
    * - smc_lane
      - rx_clk
      - SS
      - 112.0
-     - 133.6
+     - 133.8
    * - smc_lane
      - rx_clk
      - TT
-     - 85.0
-     - 100.6
+     - 85.1
+     - 100.8
    * - smc_lane
      - rx_clk
      - FF
      - 69.6
-     - 82.2
+     - 82.6
    * - smc_lane
      - tx_clk
      - SS
-     - 71.9
+     - 71.7
      - 82.1
    * - smc_lane
      - tx_clk
      - TT
-     - 54.5
-     - 62.3
+     - 54.3
+     - 62.4
    * - smc_lane
      - tx_clk
      - FF
-     - 44.6
-     - 51.2
+     - 44.5
+     - 51.3
 
 The sign-off runs give the latency of every register clock pin on the
 extracted wires with the 5% derates (the mean of early and late, in ps). For
 ``smc_top`` these are the top's own registers, with the lanes and SRAMs timed
 from their views (the SRAM clock pins are not counted); for ``smc_lane``, the
 lane alone from its pins. From both sign-off runs of ``make signoff`` on
-commit bf90517, by
+the release commit 5e59405, by
 ``python3 scripts/clock_insertion.py --signoff
 build/signoff/smc_top build/signoff/smc_lane``:
 
@@ -284,50 +291,50 @@ build/signoff/smc_top build/signoff/smc_lane``:
      - clk_core
      - SS
      - 10103
-     - 345.7
-     - 378.0
-     - 408.9
-     - 63.2
+     - 343.8
+     - 381.2
+     - 417.4
+     - 73.6
    * - smc_top
      - clk_fab
      - SS
      - 319
-     - 132.6
-     - 141.0
-     - 149.7
-     - 17.0
+     - 132.2
+     - 140.5
+     - 148.7
+     - 16.5
    * - smc_top
      - clk_core
      - TT
      - 10103
-     - 261.4
-     - 287.6
-     - 313.8
-     - 52.4
+     - 260.4
+     - 290.1
+     - 315.5
+     - 55.1
    * - smc_top
      - clk_fab
      - TT
      - 319
-     - 97.2
-     - 103.9
-     - 111.5
-     - 14.3
+     - 96.8
+     - 103.5
+     - 110.7
+     - 13.9
    * - smc_top
      - clk_core
      - FF
      - 10103
-     - 213.2
-     - 236.7
-     - 260.7
-     - 47.5
+     - 213.0
+     - 238.7
+     - 259.2
+     - 46.2
    * - smc_top
      - clk_fab
      - FF
      - 319
-     - 77.1
-     - 82.9
-     - 89.9
-     - 12.8
+     - 76.7
+     - 82.5
+     - 89.2
+     - 12.5
    * - smc_lane
      - clk_core
      - SS
@@ -402,11 +409,11 @@ build/signoff/smc_top build/signoff/smc_lane``:
      - 4.2
 
 The ``clk_core`` registers inside the lanes, counted from the top's pin, are
-not in either table. Flat timing of both levels on the sign-off netlists and
-parasitics (``make flat-timing``) put the latest of all ``clk_core``
-registers at 508.1 ps (SS) and 317.3 ps (FF), with a skew of 139.9 ps and
-91.8 ps; the top's own report puts the skew at 87.8 ps (SS). The two
-measurements disagree and the cause is open (README, open items).
+not in either table. Flat timing of both levels on the same sign-off netlists
+and parasitics (``make flat-timing`` in the same run) puts the latest of all
+``clk_core`` registers, the top's and the lanes', at 449.1 ps (SS), 338.6 ps
+(TT) and 277.9 ps (FF), with a skew of 81.4, 60.5 and 50.7 ps; that flat
+figure is the one the specification's limits of 595 ps and 100 ps bind.
 
 Resets
 ------
@@ -484,14 +491,14 @@ is left of the 3% once the block's measured drop is counted.
      - run
    * - smc_top
      - 2%
-     - 1.15% (VDD), 1.42% (VSS)
-     - top sign-off run of ``make signoff`` on commit bf90517 (its ir check passed; figures from its log)
+     - 1.14% (VDD), 1.42% (VSS)
+     - top sign-off run of ``make signoff`` on the release commit 5e59405 (its ir check passed)
    * - smc_lane
      - 1%
      - 0.23% (worse rail)
-     - lane sign-off run of ``make signoff`` on commit bf90517 (same layout and figures as commit 8f4b06e)
+     - lane sign-off run of ``make signoff`` on the release commit 5e59405 (same layout and figures as commit 8f4b06e)
 
-The top's figure is for the power of its workload at 0.7 V (139 mW in the third pass's run), which
+The top's figure is for the power of its workload at 0.7 V (139.1 mW in the release run), which
 includes the SRAM macros, whose models are typical-only: *estimate*. The drop
 inside each lane adds to it.
 
@@ -647,10 +654,11 @@ What the integrator provides
 What was not run
 ----------------
 
-* The hand-off views were made and checked on the databases of one build,
-  copied read-only into ``build/handoff_inputs`` (run record: hand-off
-  views); they must be made again with ``make handoff handoff-check`` on the
-  final databases once those are signed off.
+* The hand-off views were made and read back by ``make handoff-check`` in
+  ``make signoff`` on the release commit 5e59405, from its final databases
+  (run record: hand-off views); ``smc_top`` is not signed off (its one open
+  item is the ``tool:`` row of ``port_buffers``), so its views come from a
+  database with SIGNOFF OPEN.
 * No chip-level run: the SerDes check joins views only, with no wire between
   them, and the packet-engine and AHB sides have no view of their
   neighbours.

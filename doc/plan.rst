@@ -820,7 +820,10 @@ Vt policy
 ---------
 
 LVT first: flops and clock buffers are LVT. SLVT is used for the fast logic
-where timing needs it, capped at 25% of cells. No RVT is needed.
+where timing needs it, capped at 25% of cells. RVT serves only the hold ECOs
+after routing: a cell on a path short of hold becomes its RVT twin, with the
+same footprint (49 cells in each lane and 119 at the top in the release
+run).
 
 Scan
 ----

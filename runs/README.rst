@@ -238,4 +238,14 @@ that the run did not measure the figure.
      - 0
      - 0 routing at both levels
      - 17,471 / 49,406 cells
+     - ``signoff_run_bf90517.rst``
+   * - make signoff at the release commit 5e59405 (v1.0), both levels; lanes' scan ports buffered at the top
+     - smc_lane, smc_top
+     - GDS, both sign-off runs, every own check; lane SIGNOFF PASS, top SIGNOFF OPEN (only the ``tool:`` row of port_buffers); flat timing PASS at SS, TT and FF
+     - +153.2 (lane), +24.5 (top clk_core, sign-off and flat)
+     - 0
+     - +1.1 (lane FF), +2.0 (top FF); flat +1.3 (FF)
+     - 0
+     - 0 routing at both levels, DRC pass
+     - 17,471 / 49,441 cells
      - ``release_signoff.rst``

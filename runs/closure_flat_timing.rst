@@ -121,7 +121,7 @@ The fix is a delay buffer before each such register. Three attempts were made, e
    (commit 663e68a) and the top rebuilt from its routed database of the third pass.
 
 4. Both levels rebuilt by ``make signoff`` from a clean checkout of commit bf90517
-   (``release_signoff.rst``). The top was built for the first time on the lane views of
+   (``signoff_run_bf90517.rst``). The top was built for the first time on the lane views of
    ``flow/common/timing_view.tcl``, whose clock-to-output tables no longer count the SDC's 4 fF output
    load (5.2 to 12.7 ps earlier at FF than the views the third pass read), and its hold repair at the
    clock tree and at global route reads the lanes with an early cell derate of 0.90 in place of 0.95.
@@ -160,7 +160,50 @@ lane's own early path to the flop; the 4.2 ps gap is within the 4 to 6 ps that `
 gives for hold inside a block, flat against alone. The third pass had a miss of the same kind in its
 flow's own timing (``scan_in[15]`` into lane 5, -1.5 ps). Flat setup (+6.8 ps at SS) equals sign-off's.
 
-The miss stays listed (best figure -2.3 ps on one endpoint). The next attempt gives the lanes' input hold
-checks a margin in the top's hold repair (a ``-cell_check`` early derate on the lanes, or a hold margin on
-the scan inputs that run straight to a lane), with the top routed again.
+Fifth attempt: the cause and the fix
+------------------------------------
+
+``scan_in[12]`` drove lane 4's ``scan_in[0]`` pin directly, with no cell on the net. Read in the flow's own
+session on the final database of bf90517 (its corners, the functional SDC and the repair's 10 ps port
+margin), the path was at -8.1 ps, yet neither the hold repair at global route (margin 5 ps) nor the
+RVT-swap ECO had changed it: the repair adds no delay to a net that a port drives, and the ECO had no cell
+to swap. The lanes' scan ports were the only ports into a lane with their pins away from the lanes (on the
+north die edge, with the top's rows between), so commit 5e59405 gives them port buffers like the other
+ports (``flow/smc_top/detail_place.tcl``), which the repair can then delay. The same commit has the ECO
+keep 8 ps of hold, not 2, on paths that end on a lane pin, for the gap between the view and the lane that
+this record found. The top was routed again from its placement in ``make signoff`` on that commit
+(``release_signoff.rst``).
+
+Before and after (flat: ``make flat-timing`` sessions; sign-off: the top's sign-off run, FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bf90517 (fourth attempt)
+     - 5e59405
+   * - ``scan_in[12]`` to lane 4, hold at FF, flow's session at the final stage
+     - +1.9 ps
+     - +21.3 ps
+   * - flat hold WNS at FF, clk_core, both modes
+     - -2.3 ps (one endpoint)
+     - +1.3 ps
+   * - flat hold WNS at SS / TT
+     - +4.7 ps / not run
+     - +9.2 ps / +5.2 ps
+   * - flat setup WNS at SS, clk_core
+     - +6.8 ps
+     - +24.5 ps
+   * - flat core clock insertion / skew at SS
+     - 440.1 / 72.7 ps
+     - 449.1 / 81.4 ps
+   * - top sign-off hold / setup
+     - +1.9 / +6.8 ps
+     - +2.0 / +24.5 ps
+   * - result
+     - FAIL at FF
+     - FLAT TIMING PASS in all six sessions
+
+Flat timing now passes at SS, TT and FF in both modes, run by ``make signoff`` itself
+(``excerpts/flat_timing.txt``). Flat setup at SS equals the top's sign-off figure (+24.5 ps).
 

@@ -1,9 +1,11 @@
 Gray-coded pointers, flat
 =========================
 
-Run: ``make flat-timing`` sessions (``scripts/flat_timing.tcl``) on the sign-off netlists and extracted
-parasitics of the lane (layout of commit 8f4b06e) and the top (layout of commit 6cd2749, third pass), three
-corners and both modes. Each pointer bit is found from its synchronizer's first stage; the delay runs from
+Run: ``make flat-timing`` (``scripts/flat_timing.tcl``) in ``make signoff`` on the release commit 5e59405
+(``release_signoff.rst``), on the sign-off netlists and extracted parasitics of both levels of that run
+(the lane's layout is the same as commit 8f4b06e's), three corners and both modes. The figures equal those
+of the third pass (lane 8f4b06e, top 6cd2749): the pointers and their synchronizers lie inside the lanes,
+whose layout did not change. Each pointer bit is found from its synchronizer's first stage; the delay runs from
 the source flop's clock pin to the first stage's D pin, and the spread is the difference between a
 pointer's latest and earliest bit. There are 32 pointers: in each of the eight lanes, the elastic buffer's
 and the TX FIFO's write and read pointers. Every row passes; ``excerpts/gray_pointers.txt`` holds the

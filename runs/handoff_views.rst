@@ -1,6 +1,47 @@
 Hand-off views and their read-back
 ==================================
 
+Release run
+-----------
+
+``make signoff`` on the release commit 5e59405 (``release_signoff.rst``) ran ``make handoff-check``
+as its last step: it wrote the LEF abstract, the Liberty views at SS, TT and FF (one corner a session),
+the netlist and the SPEF of both levels from that run's final databases into ``build/handoff/NAME/``, and
+read each back in a fresh session (``handoff-check: pass``, 34 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LEF against the routed database
+     - Liberty read-back, figures and largest difference (SS / TT / FF)
+     - result
+   * - smc_lane
+     - 290 / 290 pins, same shapes (M5 288; M1 770, M2 770, M6 120); 12 layers blocked over the outline
+     - 132 each; 2.96 / 2.61 / 2.45 ps
+     - pass
+   * - smc_top
+     - 1,475 / 1,475 pins, same shapes (M4 91, M5 1,382; M9 70); outline 383,508 x 189,270 DBU; 15 layers
+       blocked over the outline
+     - 312 each; 0.61 / 0.59 / 0.61 ps
+     - pass
+
+``make handoff`` on the same clone and build folder then added the GDS and both modes' SDC of each level
+(9 s; every other view was up to date), so ``build/handoff/smc_lane`` and ``build/handoff/smc_top`` hold
+every view: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the ``func`` and ``shift`` SDC.
+``make pin-order`` on the same databases wrote the pin tables again. The lane's is unchanged but for the
+header's database path. The top's had been written from the second pass's database: 232 of its pins
+(the request and response packet-engine ports and the centre group with ``clk_core``) now stand up to
+0.29 um from where that table had them, moved by a pin placement after the second pass; sides, layers and
+clocks are unchanged. ``make serdes-check`` on the new top view at SS: every lane passes, RX setup
+slack 486.35 ps and hold 702.12 ps with arrival 832.00 ps, TX setup 213.52 ps against the required
+409.60 ps and hold 150.02 ps (lane 0; every lane within 0.05 ps).
+
+The sections below record the first run of these targets, on the databases of the second pass.
+
+First run
+---------
+
 Run: ``make -j3 handoff-lane handoff-check serdes-check handoff-check-bad
 serdes-check-bad`` with the views of ``smc_top`` but its GDS named as targets
 (8 min 18 s from an empty ``build/handoff``), then ``make pin-order``, on the

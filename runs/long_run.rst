@@ -5,7 +5,7 @@ Run: ``make long-run`` on commit 6cd2749 (RTL frozen at d20cdb1, bench with the 
 b175284, DESKEW_DEPTH 24): the top bench's ``test=long +skew=20`` with the kit's clock-gate model, all
 eight lanes at opposing 100 ppm offsets, lane skew at the rated tolerance and a CRC error injected about
 every 1,000 frames in each direction. The reference model then checks the printed transaction log.
-``make signoff`` runs it too: its run on commit bf90517 (``release_signoff.rst``) printed the same lines,
+``make signoff`` runs it too: its runs on commits bf90517 (``signoff_run_bf90517.rst``) and 5e59405 (``release_signoff.rst``) printed the same lines,
 word for word. From ``runs/long/summary.txt``::
 
    lanes: ppm 100 -100 100 -100 100 -100 100 -100, skew words 6 20 14 9 0 17 3 11

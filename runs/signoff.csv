@@ -16,16 +16,16 @@ smc_top,bench_cycles,11670
 smc_top,bench_req_per_kcycle,1000
 smc_top,bench_rsp_per_kcycle,1000
 smc_top,bench_tx_latency_cycles,9
-smc_top,cell_area_um2,8106.99
+smc_top,cell_area_um2,8103.67
 smc_top,core_area_um2,70130.8
 smc_top,die_area_um2,72586.6
 smc_top,excepted_endpoints,1072
 smc_top,exceptions,16
-smc_top,hold_slack_ns,0.001927
+smc_top,hold_slack_ns,0.002031
 smc_top,max_delays_ns,0.6
 smc_top,period_ns,1.25
-smc_top,power_mw,139.076
-smc_top,setup_slack_ns,0.012887
+smc_top,power_mw,139.066
+smc_top,setup_slack_ns,0.02447
 smc_top,synth_cells,43266
 smc_top,timed_endpoints,47156
-smc_top,wire_length_um,538798
+smc_top,wire_length_um,537739

@@ -92,6 +92,23 @@ the draws stand at 25 of 30 and 18 of 20, and the all-modules bar is missed. The
 release bar needs ``+test=reset_rx_stopped`` among the bench runs of
 ``designs/smc_top.json``, which has room for two more runs.
 
+Release run
+-----------
+
+The top's whole sign-off run of ``make signoff`` on commit 5e59405 (``release_signoff.rst``,
+``excerpts/smc_top_signoff.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 2432 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+   all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The runs ``test=reset_rx_stopped`` and ``test=catch_up +skew=20`` now stand among the bench runs of
+``designs/smc_top.json``, so the design's own bench alone gives these figures and the release bar is met.
+The survivors are those below: 1, 11, 17 and 31 of the all-modules draw and 101 of the control draw.
+
 Survivors
 ---------
 
