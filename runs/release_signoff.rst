@@ -7,7 +7,9 @@ was a link to the build folder of the run on commit bf90517 (``signoff_run_bf905
 built from an empty folder: each stage compares a hash of its inputs' content with its stamp, so the
 lane's stages, the top's synthesis and the top's stages up to its scan stitching were kept, and every
 stage from the top's placement on was run again, since ``flow/smc_top/detail_place.tcl`` changed. The
-sign-off runs, the 40,000-cycle run, the four-state check and every own check ran again in full.
+sign-off runs, the 40,000-cycle run, the four-state check and every own check ran again, but for
+``make check-floorplan-lane``: its stamp (the lane's placed database and the check's script) matched, so
+it printed the report that the run on bf90517 had written.
 
 Summary
 -------
@@ -135,8 +137,8 @@ Own checks
 * ``make vt-share``: 7.17% SLVT of 189,209 cells, passed (``excerpts/vt_share.txt``).
 * ``make port-buffers``: 372 ports buffered at the top, 1,041 run only to lane pins that the lane buffers
   or registers, 42 never switch, passed.
-* ``make check-floorplan-lane``, ``make check-floorplan-top`` and ``make top-check``: passed
-  (``excerpts/floorplan_checks.txt``).
+* ``make check-floorplan-top`` and ``make top-check``: passed; ``make check-floorplan-lane``: passed,
+  its report kept from the run on bf90517 by its stamp (``excerpts/floorplan_checks.txt``).
 * ``make flat-timing``: FLAT TIMING PASS in all six sessions (SS, TT and FF, both modes), on the sign-off
   netlists and parasitics of both levels (``excerpts/flat_timing.txt``, ``closure_flat_timing.rst``):
 
