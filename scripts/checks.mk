@@ -73,15 +73,19 @@ port-buffers-bad-input:
 
 # IR DROP MAPS
 # Pictures of the static drop that each level's sign-off run computed, from its voltage reports: the worst
-# drop in each 1 um bin, white at 0 and black at 3% of the 0.7 V supply
+# drop in each bin (1 um at the top, 0.5 um in the lane), white at 0 and black at 3% of the 0.7 V supply.
+# The die size comes from the SIZE line of the level's final abstract; with no abstract the map fails.
 IR_MAP_DIR := build/irmap
+# $(call ir_map,level,net,bin in um,more options)
+ir_map = $(PYTHON) scripts/ir_map build/signoff/$(1)/ir/$(2).voltage.csv $(IR_MAP_DIR)/$(1)_$(2).png \
+  --die $$(awk '/^ *SIZE / {print $$2, $$4; exit}' build/$(1)/6_final.lef) --bin $(3) $(4)
 .PHONY: ir-maps
 ir-maps:
 	mkdir -p $(IR_MAP_DIR)
-	$(PYTHON) scripts/ir_map build/signoff/smc_top/ir/VDD.voltage.csv $(IR_MAP_DIR)/smc_top_VDD.png --die 383.508 189.27 --bin 1
-	$(PYTHON) scripts/ir_map build/signoff/smc_top/ir/VSS.voltage.csv $(IR_MAP_DIR)/smc_top_VSS.png --die 383.508 189.27 --bin 1 --ground
-	$(PYTHON) scripts/ir_map build/signoff/smc_lane/ir/VDD.voltage.csv $(IR_MAP_DIR)/smc_lane_VDD.png --die 40.5 104.22 --bin 0.5
-	$(PYTHON) scripts/ir_map build/signoff/smc_lane/ir/VSS.voltage.csv $(IR_MAP_DIR)/smc_lane_VSS.png --die 40.5 104.22 --bin 0.5 --ground
+	$(call ir_map,smc_top,VDD,1)
+	$(call ir_map,smc_top,VSS,1,--ground)
+	$(call ir_map,smc_lane,VDD,0.5)
+	$(call ir_map,smc_lane,VSS,0.5,--ground)
 
 # RESET
 xcheck:
