@@ -166,12 +166,20 @@ Fifth attempt: the cause and the fix
 ``scan_in[12]`` drove lane 4's ``scan_in[0]`` pin directly, with no cell on the net. Read in the flow's own
 session on the final database of bf90517 (its corners, the functional SDC and the repair's 10 ps port
 margin), the path was at -8.1 ps, yet neither the hold repair at global route (margin 5 ps) nor the
-RVT-swap ECO had changed it: the repair adds no delay to a net that a port drives, and the ECO had no cell
-to swap. The lanes' scan ports were the only ports into a lane with their pins away from the lanes (on the
-north die edge, with the top's rows between), so commit 5e59405 gives them port buffers like the other
-ports (``flow/smc_top/detail_place.tcl``), which the repair can then delay. The same commit has the ECO
-keep 8 ps of hold, not 2, on paths that end on a lane pin, for the gap between the view and the lane that
-this record found. The top was routed again from its placement in ``make signoff`` on that commit
+RVT-swap ECO had changed it; the ECO had no cell to swap. The commit message of 5e59405 gives as the cause
+that the hold repair adds no delay to a net that a port drives. A later probe shows that to be wrong: in
+a session on the final database of 5e59405, with the hold of ``sd0_rx_data[5]`` (a port wired straight to
+lane 0's pin) tightened to -7.6 ps, ``repair_timing -hold -hold_margin 5`` put one buffer on that net and
+read +24.5 ps. So at global route the path must have read at least 5 ps with the port margin, and lost
+over 13 ps by the extracted wires of the final stage; where that was lost (the routed clock to lane 4,
+the port's wire, or the register that the mean-arrival budget refers to, chosen again in each session)
+was not traced, since the database of bf90517's global route is gone.
+
+The lanes' scan ports were the only ports into a lane with their pins away from the lanes (on the north
+die edge, with the top's rows between), so commit 5e59405 gives them port buffers like the other ports
+(``flow/smc_top/detail_place.tcl``); the buffer's own delay, not the repair, moves the path. The same
+commit has the ECO keep 8 ps of hold, not 2, on paths that end on a lane pin, for the gap between the
+view and the lane that this record found. The top was routed again from its placement in ``make signoff`` on that commit
 (``release_signoff.rst``).
 
 Before and after (flat: ``make flat-timing`` sessions; sign-off: the top's sign-off run, FF):

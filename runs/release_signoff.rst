@@ -61,9 +61,11 @@ What changed from the run on bf90517
 
 * The lanes' scan ports (``scan_in`` and ``scan_out`` 0 to 23) now get a port buffer at the top like the
   other ports. Their pins stand on the north die edge and their wires cross the top's rows to the lanes'
-  north edges. With none, ``scan_in[12]`` drove lane 4's pin directly, and the top's hold repair, which
-  adds no delay to a net that a port drives, left that path at +1.9 ps at FF (flat: -2.3 ps). The flow's
-  own session at the final stage of bf90517 read it at -8.1 ps with the 10 ps port margin of the repair.
+  north edges. With none, ``scan_in[12]`` drove lane 4's pin directly, and that path ended at +1.9 ps at
+  FF (flat: -2.3 ps); the flow's own session at the final stage of bf90517 read it at -8.1 ps with the
+  repair's 10 ps port margin. The buffer's own delay takes it to +21.3 ps. The commit message of 5e59405
+  gives as the cause that hold repair adds no delay to a net that a port drives; a later probe showed
+  that to be wrong (``closure_flat_timing.rst``, fifth attempt).
 * The RVT-swap ECO keeps 8 ps of hold on paths that end on a lane pin (2 ps elsewhere): 119 cells swapped,
   against 57 on bf90517.
 * The sign-off runs use 6 (lane) and 12 (top) cores in place of 4: the top's run took 51 minutes, where

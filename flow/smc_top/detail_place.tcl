@@ -8,9 +8,9 @@ source flow/smc_top/load_timing.tcl
 # dont_touch while it runs. scan_en and test_mode are held by case analysis in the functional SDC, which
 # buffer_ports skips, so they are freed first.
 # The lanes' scan ports are the exception: their pins stand on the north die edge, and their wires cross the
-# top's rows to the lanes' north edges. They are buffered like the rest, since hold repair adds no delay to
-# a net that a port drives: with none, scan_in[12] into lane 4's first core-chain flop kept +1.9 ps of hold
-# at FF at the top and missed by 2.3 ps in flat timing.
+# top's rows to the lanes' north edges. They are buffered like the rest. With none, scan_in[12] into lane
+# 4's first core-chain flop kept +1.9 ps of hold at FF at the top after routing and missed by 2.3 ps in flat
+# timing; the buffer's own delay takes that path to over 20 ps.
 set lane_only_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]

@@ -72,8 +72,8 @@ Closed:
 - Flat timing passes at SS, TT and FF in both modes (`runs/closure_flat_timing.rst`): the flat script's
   own fault was mended; the row aligner's hold misses went with lane views that leave out the output load
   and an early derate on the lanes in the top's hold repair; the last miss (lane 4's first core-chain
-  scan flop, -2.3 ps at FF) went once the lanes' scan ports got port buffers that the hold repair can
-  delay.
+  scan flop, -2.3 ps at FF) went once the lanes' scan ports got port buffers, whose own delay moved
+  that path from +1.9 to +21.3 ps of hold at FF in the top's own timing.
 - Hand-off views of both levels with read-back checks (`make handoff handoff-check`), the pin order tables,
   the SerDes interface view and the integration notes.
 - Every stage depends on the content of its inputs through a stamp, and `make signoff` runs both levels,
