@@ -21,7 +21,10 @@ since it reads each lane as its abstract; that row starts with `tool:` in `signo
 `make port-buffers`, which reads both levels' databases, stands in for it and passes. Every own check
 passed, flat timing of the whole hierarchy among them (SS, TT and FF, both modes). The RTL is frozen at
 commit d20cdb1. Figures come from the runs named in the table, all of `make signoff` on 5e59405 unless
-the row says otherwise; `runs/README.rst` lists every run that decided something.
+the row says otherwise; `runs/README.rst` lists every run that decided something. The commits after
+5e59405 change documents and run records, a comment in `flow/smc_top/detail_place.tcl` (its content
+stamp then runs the top's stages from placement on again) and the `ir-maps` recipe (the same four maps,
+byte for byte); `make signoff` was not run on them.
 
 ## Targets and measured results
 
