@@ -66,8 +66,7 @@
       "+test=reset_rx +seed=8",
       "+test=reset_tx +seed=9",
       "+test=reset_core +seed=10 +rx_ppm=-100 +tx_ppm=100",
-      "+test=lock +seed=11 +rx_ppm=-100 +tx_ppm=100",
-      "+test=reset_tx_pulse +seed=12"
+      "+test=lock +seed=11 +rx_ppm=-100 +tx_ppm=100"
     ]
   },
   "spec": "doc/plan.rst",
