@@ -238,3 +238,82 @@ against 1 needed); a 64-frame replay window holding 192 requests (240 ns of
 acknowledgement round trip); 256 tags; TX launch (about 320 of 410 ps,
 *plan*); core clock insertion (about 400 of 595 ps, *plan*); north-edge pin
 count; partition area.
+
+TX reset ECO
+------------
+
+The change of release 1.1 (specification, section TX reset ECO) was reviewed
+before its RTL was placed, against the requirements, the interface
+specification's section Resets and the change alone. The review worked the
+cases below edge by edge and in a model of the credit logic, the TX FIFO, its
+handshake, the synchronizers and the top's stalled-lane rule, with
+synchronizers that resolve either way. The first proposal had the
+synchronized reset catcher drive the credit logic directly and a hold-off of
+7 cycles; rows E1 and E5 changed that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The TX reset falls just before a core edge. The catcher's output
+       falls asynchronously into the D inputs of ``txq_credit`` and the
+       hold-off count, in a domain that is not in reset: the credit can go
+       metastable and reach the TX FIFO's write pointer and the top's credit
+       check in the same cycle.
+     - medium
+     - A two-flop synchronizer (``u_tx_core_sync``) after the catcher; only
+       its output reaches the credit logic.
+     - sign-off crossings check of the ECO lane; lane bench
+       ``test=reset_tx_pulse`` (falls at random phase)
+   * - E2
+     - The interface still let the lane accept a word while the TX logic
+       was in reset (at the first edges after the fall), against "no port
+       accepts a transfer while the logic behind it is in reset".
+     - medium
+     - The interface states the edge at which a reset through a
+       synchronizer takes effect at a port (E5 for the TX reset), and that
+       words accepted before it are replayed by the top.
+     - lane bench ``test=reset_tx_pulse`` (no word accepted from E5 on);
+       ``smc_top bench run test=reset_tx_short`` (every transaction once, in
+       order)
+   * - E3
+     - "TRAIN for any pulse" holds only while the link is UP: in DOWN the
+       link ignores a stalled lane, and after a short pulse TRAIN can last
+       two core cycles, which a STATUS poll can miss.
+     - low
+     - The interface says a link that is UP goes to TRAIN and names
+       IRQ_STATUS[0] as the record of the event.
+     - ``smc_top bench run test=reset_tx_short`` (IRQ_STATUS[0] after every
+       pulse)
+   * - E4
+     - The first proposal's edge numbers were bounds on mixed references, and
+       gave no bound for a release that resolves late.
+     - low
+     - One reference (edges counted from the pin's fall and rise), the late
+       release named (F13), and the handshake named as what can make the
+       credit-0 run longer.
+     - lane bench ``test=reset_tx_pulse`` (first and last credit-0 edges
+       against the interface)
+   * - E5
+     - Two synchronizers now take the same pin, so a runt pulse could clear
+       one and not the other. With the two-flop synchronizer added, a pulse
+       inside the first edge's setup window shows low at one edge only, and a
+       hold-off of 7 then gives exactly 8 cycles of credit 0, the top's limit.
+     - low
+     - A minimum pulse of 300 ps at the pin in the interface (the kit's
+       reset flops need about 30 ps at SS); a hold-off of 8 cycles.
+     - lane bench ``test=reset_tx_pulse`` (0.3 ns pulses; the shortest
+       credit-0 run is printed)
+
+Checked and found sound: a pulse overlapping a core reset, released in
+either order; a TX reset while the credit is already 0 (FIFO full); a second
+pulse inside the hold-off (the count reloads, one run of credit 0) and just
+after it (a second run and a second stall); RX and TX reset of one lane
+together; a flush handshake that outlasts the hold-off; scan shift and the
+four-state start.

@@ -388,7 +388,8 @@ Lane word interface rules:
   in ``txq_credit`` after edge t. Freed entries return through the Gray
   pointer synchronizer, so credit comes back some cycles after the lane read
   them. ``txq_credit`` is 0 while the TX domain is in reset or the TX FIFO
-  flushes.
+  flushes, and through the TX reset's hold-off in the core domain (section
+  Resets).
 * TX words: a token gives a marker and then the diagnostic word
   ``{28'hD1A6_C0D, count[3:0], lane_crc[31:0]}``, with the count from the
   token's ``txq_data[3:0]``; a data entry gives a scrambled data word; an
@@ -638,18 +639,27 @@ Resets
      - Same as a core reset for the packet-engine ports: the link goes DOWN,
        transactions in flight are dropped, ``pe_req_ready`` = 0. Writing 1
        starts the 512-cycle DOWN hold and training.
-   * - ``sdN_rx_rst_n`` or ``sdN_tx_rst_n``
-     - Lane N stops, STATUS shows the link in TRAIN (and lane N unlocked for
-       an RX reset), IRQ_STATUS[0] sets. Requests are still accepted while
-       tags and table entries last. After the link is UP again every
-       transaction completes once, in order. A TX reset must be held for at
-       least 8 core cycles for the link to leave UP: the top sees a TX reset
-       only as a lane whose credit stays 0 for 8 cycles. A shorter TX reset
-       pulse flushes the lane's TX FIFO while the top may keep writing to
-       it. The device then realigns: the link may stay UP, or leave UP with
-       IRQ_STATUS[0] set (3 of 8 pulses of 0.3 to 8.7 ns in the bench run
-       ``test=reset_tx_short``). Either way the NAK replay recovers every
-       transaction once, in order.
+   * - ``sdN_rx_rst_n``
+     - Lane N stops, STATUS shows the link in TRAIN and lane N unlocked,
+       IRQ_STATUS[0] sets. Requests are still accepted while tags and table
+       entries last. After the link is UP again every transaction completes
+       once, in order.
+   * - ``sdN_tx_rst_n``
+     - The lane's core side takes the TX reset through its own reset
+       synchronizer and a two-flop synchronizer, and then holds
+       ``txq_credit`` at 0 for a hold-off of eight more core cycles. Edges
+       below are rising ``clk_core`` edges counted from the pin's fall (E1 is
+       the first) and from its rise (F1 is the first). ``txq_credit`` is 0
+       after edge E4 at the latest, so no TX word is accepted from E5 on. It
+       stays 0 up to and including edge F12 (F13 when the release resolves
+       late), and longer while the TX FIFO's flush handshake runs, so every
+       pulse shows credit 0 for at least 9 cycles. The top therefore sees a
+       stalled lane (credit 0 for 8 cycles): a link that is UP goes to TRAIN
+       and IRQ_STATUS[0] sets, for a pulse of any length of at least 300 ps
+       at the pin. Words accepted at edges E1 to E4 are lost with the TX FIFO
+       and belong to frames that the top replays. Requests are still accepted
+       while tags and table entries last. After the link is UP again every
+       transaction completes once, in order.
    * - ``ahb_hresetn``
      - ``ahb_hreadyout`` = 1 and no transfer is taken while low (it rises
        through the reset synchronizer as ``ahb_hresetn`` falls; at power-up,
@@ -660,7 +670,10 @@ Resets
        before the synchronized reset ends waits in its data phase and then
        completes normally. Packet-engine traffic does not notice.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A reset that
+reaches a port through a synchronizer takes effect there at the edge given
+above; a transfer accepted before that edge belongs to the reset's outcome
+(for the TX reset, frames that the top replays).
 
 Device obligations
 ------------------

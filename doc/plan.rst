@@ -466,9 +466,11 @@ cycle apart from the top's.
        both sides replay every unacknowledged frame, and sequence numbers
        continue. No transaction is lost or duplicated.
    * - ``sdN_tx_rst_n``
-     - Lane N's TX FIFO flushes and returns no credit. After eight cycles
-       without credit the link leaves UP, and the rest is as for an RX
-       reset.
+     - Lane N's TX FIFO flushes and returns no credit. The lane also takes
+       the TX reset into its core domain, where it holds the credit at 0 for
+       at least 9 cycles whatever the pulse length (section TX reset ECO).
+       After eight cycles without credit the link leaves UP, and the rest is
+       as for an RX reset.
    * - ``ahb_hresetn``
      - Fabric registers (IRQ status and mask, the fabric copies of CTRL and
        REPLAY_TIMEOUT, the AHB state) return to reset values. The core keeps
@@ -972,3 +974,40 @@ first synchronizer stage) + 1.28 (phase to the next ``tx_clk`` edge) + 3 x 1.28
 diagnostic word) = 14.5 ns = 12 lane cycles (*plan*). The bench reports the
 measured figure as ``tx_latency_cycles``. Waiting behind a replay, a full
 window or a full TX FIFO is queueing, not latency.
+
+TX reset ECO
+------------
+
+Release 1.0 learned of a TX reset on the core side only through the TX FIFO's
+flush handshake. A pulse shorter than about 8 core cycles flushed the FIFO
+while the credit stayed up for fewer than 8 cycles, so the top kept writing
+words that were lost and the link left UP after only some pulses (3 of 8 in
+``test=reset_tx_short``). Release 1.1 changes the lane alone, as an ECO on the
+released lane's routed database, and keeps its pins, outline and pin order,
+so that the top's layout is unchanged.
+
+The lane now catches ``tx_rst_n`` in the core domain with a reset
+synchronizer (``u_tx_core_reset``, asynchronous assertion). Its output falls
+asynchronously while the core logic runs, so a two-flop synchronizer
+(``u_tx_core_sync``) follows it, and only that output reaches the credit
+logic. The credit register is 0 while the synchronized reset is low and for
+a hold-off of ``HOLD_OFF`` = 8 cycles after it rises (``u_tx_credit.hold_off``,
+four bits, reloaded while the reset is low, so a second pulse starts it
+again). The shortest credit-0 run comes from a pulse that falls inside the
+setup window of the first core edge: the two-flop synchronizer then shows it
+low at one edge only, and the run is ``HOLD_OFF`` + 1 = 9 cycles, one more than
+the top's stalled-lane rule of 8. A hold-off of 7 would leave that case at
+exactly 8. The edges at the port are given in the interface specification,
+section Resets.
+
+The ECO follows the release's own flow. The patched RTL is synthesized with
+the lane's settings, the fan-in cones of the changed register
+(``u_tx_credit.txq_credit``) and of the eight new registers are copied from
+that netlist into the released database, the old cone is swept, only the new
+cells are placed (every released cell is locked meanwhile), the touched nets
+are routed again, and the lane's final stage writes fill, GDS and views. The
+new flip-flops without an asynchronous reset are scan flops, stitched into
+the core chain after ``u_tx_credit.txq_credit[0]``. The two flops of
+``u_tx_core_reset`` have an asynchronous reset and no scan twin in the kit,
+like the lane's other reset synchronizers, so they stay off the chains.
+

@@ -92,3 +92,68 @@ $(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp)
 $(ECO_LANE_VIEWS)/smc_lane.lef: $(ECO_LANE)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
 	cp $(ECO_LANE)/6_final.lef $@
+
+# THE TOP WITH THE NEW LANES
+# The top's layout is the released one: its database is copied as it is, and its GDS is streamed again
+# with the new lane layout in each lane's place.
+ECO_TOP := $(ECO_TX)/smc_top
+ECO_RELEASE_TOP := build/smc_top
+
+.PHONY: eco-tx-reset-top
+
+eco-tx-reset-top: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.odb.stamp | $(ECO_RELEASE_TOP)/6_final.odb
+	mkdir -p $(ECO_TOP)/logs
+	for file in 6_final.odb 6_final.def 6_final.spef 6_final.lef; do cp $(ECO_RELEASE_TOP)/$$file $(ECO_TOP)/$$file.partial || exit 1; done
+	for file in 6_final.def 6_final.spef 6_final.lef 6_final.odb; do mv $(ECO_TOP)/$$file.partial $(ECO_TOP)/$$file; done
+$(ECO_TOP)/6_final.odb.stamp: $(ECO_RELEASE_TOP)/6_final.odb.stamp
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.gds.stamp | $(ECO_TOP)/6_final.odb
+	python3 flow/common/stream.py smc_top $(ECO_TOP)/6_final.def $@ \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(ECO_LANE_VIEWS)/smc_lane.lef $(ECO_LANE)/6_final.gds \
+	  > $(ECO_TOP)/logs/6_stream.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_stream.log; exit 1; }
+$(ECO_TOP)/6_final.gds.stamp: $(ECO_TOP)/6_final.odb.stamp flow/common/stream.py $(ECO_LANE)/6_final.gds.stamp \
+                              $(ECO_LANE_VIEWS)/smc_lane.lef
+
+# THE PROJECT'S OWN CHECKS ON THE ECO
+# The same checks as on release 1.0, each with its inputs pointed at the patched sources, the ECO's
+# databases or its sign-off runs, and its outputs in the ECO's folder.
+ECO_TOP_RTL = $(shell $(PYTHON) -c "import json,glob;d=json.load(open('designs/smc_top_tx_reset.json'));print(' '.join(f for p in d['files'] for f in sorted(glob.glob(p))))")
+ECO_TOP_BENCH = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/smc_top_tx_reset.json'))['bench']['files']))")
+
+.PHONY: eco-tx-reset-xcheck eco-tx-reset-long-run eco-tx-reset-scan-flush eco-tx-reset-vt-share \
+        eco-tx-reset-port-buffers eco-tx-reset-flat-timing eco-tx-reset-handoff-check
+
+eco-tx-reset-xcheck: $(ECO_TX_SRC)/applied
+	$(PYTHON) scripts/xcheck --rtl $(ECO_TX_SRC)/rtl --build $(ECO_TX)/checks/xcheck
+
+eco-tx-reset-long-run: $(ECO_TX_SRC)/applied
+	$(MAKE) long-run LONG_BUILD=$(ECO_TX)/long TOP_RTL="$(ECO_TOP_RTL)" TOP_BENCH="$(ECO_TOP_BENCH)"
+
+eco-tx-reset-scan-flush:
+	$(MAKE) scan-flush SCAN_DIR=$(ECO_TX)/scanflush SCAN_LANE_DB=$(ECO_LANE)/6_final.odb SCAN_TOP_DB=$(ECO_TOP)/6_final.odb
+
+eco-tx-reset-vt-share:
+	$(MAKE) vt-share CHECKS_DIR=$(ECO_TX)/checks VT_LANE_DB=$(ECO_LANE)/6_final.odb VT_TOP_DB=$(ECO_TOP)/6_final.odb
+
+eco-tx-reset-port-buffers:
+	$(MAKE) port-buffers CHECKS_DIR=$(ECO_TX)/checks PORT_LANE_DB=$(ECO_LANE)/6_final.odb PORT_TOP_DB=$(ECO_TOP)/6_final.odb
+
+eco-tx-reset-flat-timing:
+	$(MAKE) flat-timing FLAT_DIR=$(ECO_TX)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_tx_reset \
+	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_tx_reset FLAT_LANE_DB=$(ECO_LANE)/6_final.odb FLAT_TOP_DB=$(ECO_TOP)/6_final.odb \
+	  FLAT_LANE_VIEW=$(ECO_LANE_VIEWS)/smc_lane_slow.lib
+
+eco-tx-reset-handoff-check:
+	$(MAKE) handoff-check HANDOFF=$(ECO_TX)/handoff HANDOFF_LANE_BUILD=$(ECO_LANE) HANDOFF_TOP_BUILD=$(ECO_TOP)
+
+# FUNCTION OF THE PATCHED RTL
+# The function checks of both ECO configurations (bench, coverage, mutants), as CI runs them on the release
+.PHONY: eco-tx-reset-function
+
+eco-tx-reset-function: $(ECO_TX_SRC)/applied
+	$(SIGNOFF) run signoff/smc_lane_tx_reset.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/ci_smc_lane_tx_reset
+	$(SIGNOFF) run signoff/smc_top_tx_reset.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/ci_smc_top_tx_reset
