@@ -1,0 +1,184 @@
+diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
+--- a/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.720315944 +0000
++++ b/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.723454398 +0000
+@@ -578,6 +578,7 @@
+   logic        tx_flush_pending;
+   logic        tx_flush_seen;
+   int          tx_first_writes;
++  int          tx_flush_wait;
+   int          tx_token_gap;
+   int          tx_cycles_since_token;
+   logic [63:0] tx_random;
+@@ -604,7 +605,11 @@
+     tx_random = next_random(tx_random);
+ 
+     // End of a flush
+-    if (tx_flush_pending && rst_core_n && txq_credit == 0)
++    // Short TX reset pulses set tx_flush_wait: a credit of 0 at the first two edges after the fall may still be a
++    // full FIFO, so it does not count as the flush
++    if (tx_flush_wait > 0)
++      tx_flush_wait--;
++    else if (tx_flush_pending && rst_core_n && txq_credit == 0)
+       tx_flush_seen = 1'b1;
+     if (tx_flush_pending && rst_core_n && tx_flush_seen && txq_credit != 0) begin
+       tx_flush_pending = 1'b0;
+@@ -740,6 +745,51 @@
+     end
+   end
+ 
++  // TX RESET PULSE MONITOR
++  // Port rule of the TX reset ECO (doc/plan.rst, section on the TX reset ECO): from the third rising clk_core edge
++  // after tx_rst_n falls no word is accepted and txq_credit reads 0, while tx_rst_n is low and up to and including
++  // the ninth edge after it rises. Edge k after an event is the k-th rising edge after it; the bench never moves
++  // tx_rst_n at an edge.
++  logic pulse_fell;
++  logic pulse_window;
++  int   pulse_edges_fall;
++  int   pulse_edges_rise;
++  int   pulse_zero_run;
++  int   pulse_last_run;
++  int   pulse_closed;
++
++  always @(posedge clk_core) begin : tx_pulse_monitor
++    if (pulse_fell) begin
++      pulse_fell = 1'b0;
++      pulse_window = 1'b1;
++      pulse_edges_fall = 0;
++      pulse_edges_rise = 0;
++      pulse_zero_run = 0;
++    end
++    if (pulse_window) begin
++      pulse_edges_fall++;
++      pulse_edges_rise = tx_rst_n ? pulse_edges_rise + 1 : 0;
++      if (pulse_edges_fall >= 3 && pulse_edges_rise <= 9) begin
++        if (txq_valid && txq_credit != 0)
++          fail($sformatf("reset_tx_pulse: a word was accepted at edge %0d after tx_rst_n fell (credit %0d)",
++                         pulse_edges_fall, txq_credit));
++        if (txq_credit != 0)
++          fail($sformatf("reset_tx_pulse: credit %0d at edge %0d after tx_rst_n fell, edge %0d after it rose",
++                         txq_credit, pulse_edges_fall, pulse_edges_rise));
++      end
++      // The credit-0 run counts from the first edge after the fall; it ends when credit returns after the window
++      if (txq_credit == 0) begin
++        pulse_zero_run++;
++      end else if (pulse_edges_fall < 3) begin
++        pulse_zero_run = 0;
++      end else if (pulse_edges_rise > 9) begin
++        pulse_last_run = pulse_zero_run;
++        pulse_closed++;
++        pulse_window = 1'b0;
++      end
++    end
++  end
++
+   // RESET MONITOR
+   // Ports are checked from the second edge of a core reset until it ends. A lane reset reaches the core side
+   // through synchronizers, so its checks start later.
+@@ -1195,6 +1245,84 @@
+     wait_core(2000);
+   endtask
+ 
++  // TX reset pulses from 0.3 ns to 12.5 ns at random phase in mid-traffic; the writer writes whenever credit allows
++  task automatic test_reset_tx_pulse();
++    int pulses;
++    int length_ps;
++    int delay_ps;
++    int shortest_ps;
++    int longest_ps;
++    int shortest_run;
++    int closed;
++    int waited;
++    int first_writes;
++    int unsigned observed;
++    pulses = 24;
++    shortest_ps = 1000000;
++    longest_ps = 0;
++    shortest_run = 1000000;
++    rx_threshold_vary = 1'b1;
++    tx_write_percent = 100;
++    wait_core(200);
++    for (int pulse = 0; pulse < pulses; pulse++) begin
++      // Half the pulses are shorter than one core cycle, many shorter than one tx_clk period
++      if (pulse == 0)
++        length_ps = 300;
++      else if (pulse == 1)
++        length_ps = 12500;
++      else if (pulse % 2 == 0)
++        length_ps = 300 + below(next_random(tx_random), 950);
++      else
++        length_ps = 1250 + below(next_random(tx_random), 11251);
++      tx_random = next_random(tx_random);
++      delay_ps = below(tx_random, 5000);
++      // Neither edge of the pulse may fall on a clk_core edge, where the order of events would decide the count
++      while (delay_ps % 625 == 0 || (delay_ps + length_ps) % 625 == 0)
++        delay_ps++;
++      if (length_ps < shortest_ps)
++        shortest_ps = length_ps;
++      if (length_ps > longest_ps)
++        longest_ps = length_ps;
++      first_writes = tx_first_writes;
++      closed = pulse_closed;
++      @(posedge clk_core);
++      #(real'(delay_ps) / 1000.0);
++      tx_rst_n = 1'b0;
++      pulse_fell = 1'b1;
++      tx_reset_request = 1'b1;
++      tx_flush_pending = 1'b1;
++      tx_flush_seen = 1'b0;
++      tx_flush_wait = 2;
++      #(real'(length_ps) / 1000.0);
++      tx_rst_n = 1'b1;
++
++      // RECOVERY
++      waited = 0;
++      while (pulse_closed == closed && waited < 200) begin
++        @(posedge clk_core);
++        waited++;
++      end
++      if (pulse_closed == closed) begin
++        fail($sformatf("reset_tx_pulse: credit did not come back within 200 cycles of a %0d ps pulse", length_ps));
++      end else begin
++        if (verbose)
++          $display("reset_tx_pulse: %0d ps at %0d ps after an edge, credit 0 for %0d cycles", length_ps, delay_ps,
++                   pulse_last_run);
++        if (pulse_last_run < shortest_run)
++          shortest_run = pulse_last_run;
++      end
++      first_write_after_reset("TX reset pulse", first_writes);
++      observed = tx_observed;
++      wait_core(150 + below(next_random(tx_random), 200));
++      if (tx_observed - observed < 50)
++        fail($sformatf("reset_tx_pulse: %0d words at tx_data in the cycles after a %0d ps pulse",
++                       tx_observed - observed, length_ps));
++    end
++    wait_core(500);
++    $display("reset_tx_pulse: %0d pulses from %0d ps to %0d ps, shortest credit-0 run %0d cycles", pulses,
++             shortest_ps, longest_ps, shortest_run);
++  endtask
++
+   task automatic test_vectors();
+     wait_core(int'(count_vectors[0]) * 2 + 1500);
+     if (rx_check_state != CHECK_SYNCED)
+@@ -1394,6 +1522,14 @@
+     tx_flush_pending = 1'b0;
+     tx_flush_seen = 1'b0;
+     tx_first_writes = 0;
++    tx_flush_wait = 0;
++    pulse_fell = 1'b0;
++    pulse_window = 1'b0;
++    pulse_edges_fall = 0;
++    pulse_edges_rise = 0;
++    pulse_zero_run = 0;
++    pulse_last_run = 0;
++    pulse_closed = 0;
+ 
+     // Clocks start at unrelated phases
+     core_phase_fs = 64'd1000000 + 1000 * longint'(below(next_random(tx_random), 700));
+@@ -1462,6 +1598,7 @@
+         end
+         wait_core(1000);
+       end
++      "reset_tx_pulse": test_reset_tx_pulse();
+       "reset_tx": begin
+         rx_threshold_vary = 1'b1;
+         for (int round = 0; round < 12; round++) begin
