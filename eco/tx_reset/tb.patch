@@ -1,6 +1,6 @@
 diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
---- a/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.720315944 +0000
-+++ b/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.723454398 +0000
+--- a/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.375418307 +0000
++++ b/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.379224168 +0000
 @@ -578,6 +578,7 @@
    logic        tx_flush_pending;
    logic        tx_flush_seen;
@@ -182,3 +182,95 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
        "reset_tx": begin
          rx_threshold_vary = 1'b1;
          for (int round = 0; round < 12; round++) begin
+diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
+--- a/tb/smc_top_tb.sv	2026-12-21 22:51:08.375714408 +0000
++++ b/tb/smc_top_tb.sv	2026-12-21 22:51:08.379005399 +0000
+@@ -1431,45 +1431,82 @@
+   endtask
+ 
+   // TX RESETS SHORTER THAN 8 CORE CYCLES
+-  // The top sees a TX reset only as a lane whose credit stays 0 for 8 cycles (interface, Resets). A
+-  // shorter pulse flushes the lane's TX FIFO while the top keeps writing, so the device loses words on
+-  // that lane alone, realigns and NAKs; every transaction must still complete once, in order.
++  // With the TX reset ECO (doc/plan.rst, section on the TX reset ECO) the lane holds its credit at 0 long enough
++  // for the top to see a stalled lane for every pulse, however short: the link leaves UP for TRAIN and
++  // IRQ_STATUS[0] sets. The words written at the first two edges are lost with
++  // the lane's TX FIFO; the device realigns and NAKs, and every transaction must still complete once, in order.
++  // The link can leave UP for DOWN only when it is disabled, so a link that left UP with no DOWN header at the
++  // device went to TRAIN.
+   task automatic run_reset_tx_short();
+     int lane;
+     int pulse_ps;
+     int drops;
+     logic [31:0] irq;
+     int link_left;
++    int device_train;
++    bit saw_train;
++    bit saw_down;
++    bit watching;
++    int restarts;
+     configure_lanes(1'b0, 4);
+     bring_up(1'b0);
+     stream_on = 1'b1;
+     gap_percent = 10;
+     wait_cycles(300);
+     link_left = 0;
++    device_train = 0;
+     for (int round = 0; round < 8; round++) begin
+       lane = (1 + 5 * round) % 8;
+       pulse_ps = (round % 4 == 0) ? 300 : (round % 4 == 1) ? 1600 : (round % 4 == 2) ? 5000 : 8700;
+       drops = u_device.link_drops;
++      restarts = u_device.restart_count;
+       u_ahb.write(REG_IRQ_STATUS, 32'hF);
+       relax_checks(5000);
++      saw_train = 1'b0;
++      saw_down = 1'b0;
++      watching = 1'b1;
++      // The link state in the controller's headers, as the device receives them
++      fork
++        while (watching) begin
++          @(negedge clk_core);
++          if (u_device.peer_state == LINK_TRAIN)
++            saw_train = 1'b1;
++          if (u_device.peer_state == LINK_DOWN)
++            saw_down = 1'b1;
++        end
++      join_none
+       #0.4;
+       tx_rst_n[lane] = 1'b0;
+       #(real'(pulse_ps) / 1000.0);
+       tx_rst_n[lane] = 1'b1;
+       wait_cycles(400);
+       wait_link_up(6000, $sformatf("after a TX reset of %0d ps on lane %0d", pulse_ps, lane));
++      watching = 1'b0;
+       u_ahb.read(REG_IRQ_STATUS, irq);
+       if (irq[0])
+         link_left++;
+-      $display("short TX reset: lane %0d, %0d ps, device realigned %0d times in all, the device's link left UP %0d times, IRQ_STATUS %h, %0d responses so far",
+-               lane, pulse_ps, u_device.realigns, u_device.link_drops - drops, irq[3:0], responses_total);
++      if (saw_train)
++        device_train++;
++      $display("short TX reset: lane %0d, %0d ps, device realigned %0d times in all, the device's link left UP %0d times, the device saw TRAIN %0d, IRQ_STATUS %h, %0d responses so far",
++               lane, pulse_ps, u_device.realigns, u_device.link_drops - drops, saw_train, irq[3:0], responses_total);
++      if (!irq[0])
++        fail($sformatf("short TX reset: the controller's link stayed UP through a %0d ps TX reset on lane %0d (IRQ_STATUS %h)",
++                       pulse_ps, lane, irq[3:0]));
++      if (saw_down || u_device.restart_count != restarts)
++        fail($sformatf("short TX reset: the controller's link went DOWN for a %0d ps TX reset on lane %0d", pulse_ps,
++                       lane));
+       wait_cycles(200);
+       resume_checks();
+     end
+     stream_on = 1'b0;
+     gap_percent = 0;
+     drain();
+-    $display("short TX reset: the controller's link left UP after %0d of 8 pulses", link_left);
++    // check_response takes each response in order against its request and drain leaves none outstanding; a
++    // read that the device executed twice would change no memory word, so the device's count is checked too
++    if (u_device.executed != accepted_total)
++      fail($sformatf("short TX reset: the device executed %0d requests of %0d", u_device.executed, accepted_total));
++    $display("short TX reset: the controller's link left UP for TRAIN after %0d of 8 pulses (the device saw TRAIN after %0d); %0d requests, %0d responses, %0d executed",
++             link_left, device_train, accepted_total, responses_total, u_device.executed);
+     if (u_device.restart_count != 0)
+       fail("device restarted its numbering after a TX reset");
+     finish_test();
