@@ -1,6 +1,6 @@
 diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
---- a/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.375418307 +0000
-+++ b/tb/lane/smc_lane_tb.sv	2026-12-21 22:51:08.379224168 +0000
+--- a/tb/lane/smc_lane_tb.sv	2026-12-21 23:04:42.799858450 +0000
++++ b/tb/lane/smc_lane_tb.sv	2026-12-21 23:04:42.804339414 +0000
 @@ -578,6 +578,7 @@
    logic        tx_flush_pending;
    logic        tx_flush_seen;
@@ -74,11 +74,12 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
    // RESET MONITOR
    // Ports are checked from the second edge of a core reset until it ends. A lane reset reaches the core side
    // through synchronizers, so its checks start later.
-@@ -1195,6 +1245,84 @@
+@@ -1195,6 +1245,93 @@
      wait_core(2000);
    endtask
  
-+  // TX reset pulses from 0.3 ns to 12.5 ns at random phase in mid-traffic; the writer writes whenever credit allows
++  // TX reset pulses from 0.3 ns to 12.5 ns at random phase in mid-traffic; the writer writes whenever credit allows,
++  // at every edge or at a random rate
 +  task automatic test_reset_tx_pulse();
 +    int pulses;
 +    int length_ps;
@@ -107,6 +108,9 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +        length_ps = 300 + below(next_random(tx_random), 950);
 +      else
 +        length_ps = 1250 + below(next_random(tx_random), 11251);
++      // At every credit the writer fills the FIFO, and the credit at the fall is mostly 0 or 1; at a lower rate
++      // the FIFO has room and the credit that the pulse takes away is larger
++      tx_write_percent = (pulse % 4 < 2) ? 100 : 20 + below(next_random(tx_random), 61);
 +      tx_random = next_random(tx_random);
 +      delay_ps = below(tx_random, 5000);
 +      // Neither edge of the pulse may fall on a clk_core edge, where the order of events would decide the count
@@ -141,13 +145,18 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +        if (verbose)
 +          $display("reset_tx_pulse: %0d ps at %0d ps after an edge, credit 0 for %0d cycles", length_ps, delay_ps,
 +                   pulse_last_run);
++        // The top takes a lane whose credit stays 0 for 8 cycles as stalled (doc/interface.rst, Resets), and the
++        // ECO is there so that every pulse does that
++        if (pulse_last_run < 8)
++          fail($sformatf("reset_tx_pulse: credit 0 for only %0d cycles after a %0d ps pulse", pulse_last_run,
++                         length_ps));
 +        if (pulse_last_run < shortest_run)
 +          shortest_run = pulse_last_run;
 +      end
 +      first_write_after_reset("TX reset pulse", first_writes);
 +      observed = tx_observed;
 +      wait_core(150 + below(next_random(tx_random), 200));
-+      if (tx_observed - observed < 50)
++      if (tx_observed - observed < 20)
 +        fail($sformatf("reset_tx_pulse: %0d words at tx_data in the cycles after a %0d ps pulse",
 +                       tx_observed - observed, length_ps));
 +    end
@@ -159,7 +168,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
    task automatic test_vectors();
      wait_core(int'(count_vectors[0]) * 2 + 1500);
      if (rx_check_state != CHECK_SYNCED)
-@@ -1394,6 +1522,14 @@
+@@ -1394,6 +1531,14 @@
      tx_flush_pending = 1'b0;
      tx_flush_seen = 1'b0;
      tx_first_writes = 0;
@@ -174,7 +183,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
  
      // Clocks start at unrelated phases
      core_phase_fs = 64'd1000000 + 1000 * longint'(below(next_random(tx_random), 700));
-@@ -1462,6 +1598,7 @@
+@@ -1462,6 +1607,7 @@
          end
          wait_core(1000);
        end
@@ -183,8 +192,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
          rx_threshold_vary = 1'b1;
          for (int round = 0; round < 12; round++) begin
 diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
---- a/tb/smc_top_tb.sv	2026-12-21 22:51:08.375714408 +0000
-+++ b/tb/smc_top_tb.sv	2026-12-21 22:51:08.379005399 +0000
+--- a/tb/smc_top_tb.sv	2026-12-21 23:04:42.800294555 +0000
++++ b/tb/smc_top_tb.sv	2026-12-21 23:04:42.804068571 +0000
 @@ -1431,45 +1431,82 @@
    endtask
  
