@@ -1,6 +1,6 @@
 diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
---- a/tb/lane/smc_lane_tb.sv	2026-12-21 23:04:42.799858450 +0000
-+++ b/tb/lane/smc_lane_tb.sv	2026-12-21 23:04:42.804339414 +0000
+--- a/tb/lane/smc_lane_tb.sv	2026-12-21 23:42:19.687568488 +0000
++++ b/tb/lane/smc_lane_tb.sv	2026-12-21 23:42:19.695322842 +0000
 @@ -578,6 +578,7 @@
    logic        tx_flush_pending;
    logic        tx_flush_seen;
@@ -9,22 +9,9 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
    int          tx_token_gap;
    int          tx_cycles_since_token;
    logic [63:0] tx_random;
-@@ -604,7 +605,11 @@
-     tx_random = next_random(tx_random);
- 
-     // End of a flush
--    if (tx_flush_pending && rst_core_n && txq_credit == 0)
-+    // Short TX reset pulses set tx_flush_wait: a credit of 0 at the first two edges after the fall may still be a
-+    // full FIFO, so it does not count as the flush
-+    if (tx_flush_wait > 0)
-+      tx_flush_wait--;
-+    else if (tx_flush_pending && rst_core_n && txq_credit == 0)
-       tx_flush_seen = 1'b1;
-     if (tx_flush_pending && rst_core_n && tx_flush_seen && txq_credit != 0) begin
-       tx_flush_pending = 1'b0;
-@@ -740,6 +745,51 @@
-     end
-   end
+@@ -593,6 +594,56 @@
+   int          tx_credit_previous;
+   logic        tx_valid_previous;
  
 +  // TX RESET PULSE MONITOR
 +  // Port rule of the TX reset ECO (doc/plan.rst, section on the TX reset ECO): from the third rising clk_core edge
@@ -32,6 +19,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +  // the ninth edge after it rises. Edge k after an event is the k-th rising edge after it; the bench never moves
 +  // tx_rst_n at an edge.
 +  logic pulse_fell;
++  logic pulse_offer;
++  int   pulse_offered;
 +  logic pulse_window;
 +  int   pulse_edges_fall;
 +  int   pulse_edges_rise;
@@ -39,7 +28,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +  int   pulse_last_run;
 +  int   pulse_closed;
 +
-+  always @(posedge clk_core) begin : tx_pulse_monitor
++  // Called by the writer at every rising clk_core edge, before it decides the next write
++  task automatic tx_pulse_edge();
 +    if (pulse_fell) begin
 +      pulse_fell = 1'b0;
 +      pulse_window = 1'b1;
@@ -69,12 +59,43 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +        pulse_window = 1'b0;
 +      end
 +    end
-+  end
++    // Whether the next edge lies where the credit must be 0: a word offered there must be dropped
++    pulse_offer = pulse_window && pulse_edges_fall >= 2 && (!tx_rst_n || pulse_edges_rise <= 8);
++  endtask
 +
-   // RESET MONITOR
-   // Ports are checked from the second edge of a core reset until it ends. A lane reset reaches the core side
-   // through synchronizers, so its checks start later.
-@@ -1195,6 +1245,93 @@
+   // TRANSMIT WORD INTERFACE
+   // A write is issued only when the credit seen, less the write already on the port, is above zero. After a
+   // core or TX reset the credit must fall to 0 for the flush and come back; the first write after that is a token.
+@@ -601,10 +652,15 @@
+     logic token;
+     logic [63:0] token_data;
+     int returned;
++    tx_pulse_edge();
+     tx_random = next_random(tx_random);
+ 
+     // End of a flush
+-    if (tx_flush_pending && rst_core_n && txq_credit == 0)
++    // Short TX reset pulses set tx_flush_wait: a credit of 0 at the first two edges after the fall may still be a
++    // full FIFO, so it does not count as the flush
++    if (tx_flush_wait > 0)
++      tx_flush_wait--;
++    else if (tx_flush_pending && rst_core_n && txq_credit == 0)
+       tx_flush_seen = 1'b1;
+     if (tx_flush_pending && rst_core_n && tx_flush_seen && txq_credit != 0) begin
+       tx_flush_pending = 1'b0;
+@@ -659,6 +715,11 @@
+         tx_cycles_since_token = 0;
+         tx_token_gap = 16 + below(next_random(tx_random), 44);
+       end
++    end else if (pulse_offer) begin
++      txq_valid <= 1'b1;
++      txq_token <= token_data[8];
++      txq_data <= next_random(tx_random);
++      pulse_offered++;
+     end else begin
+       txq_valid <= 1'b0;
+       txq_token <= 1'b0;
+@@ -1195,6 +1256,93 @@
      wait_core(2000);
    endtask
  
@@ -161,19 +182,21 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +                       tx_observed - observed, length_ps));
 +    end
 +    wait_core(500);
-+    $display("reset_tx_pulse: %0d pulses from %0d ps to %0d ps, shortest credit-0 run %0d cycles", pulses,
-+             shortest_ps, longest_ps, shortest_run);
++    $display("reset_tx_pulse: %0d pulses from %0d ps to %0d ps, shortest credit-0 run %0d cycles, %0d words offered at credit 0",
++             pulses, shortest_ps, longest_ps, shortest_run, pulse_offered);
 +  endtask
 +
    task automatic test_vectors();
      wait_core(int'(count_vectors[0]) * 2 + 1500);
      if (rx_check_state != CHECK_SYNCED)
-@@ -1394,6 +1531,14 @@
+@@ -1394,6 +1542,16 @@
      tx_flush_pending = 1'b0;
      tx_flush_seen = 1'b0;
      tx_first_writes = 0;
 +    tx_flush_wait = 0;
 +    pulse_fell = 1'b0;
++    pulse_offer = 1'b0;
++    pulse_offered = 0;
 +    pulse_window = 1'b0;
 +    pulse_edges_fall = 0;
 +    pulse_edges_rise = 0;
@@ -183,7 +206,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
  
      // Clocks start at unrelated phases
      core_phase_fs = 64'd1000000 + 1000 * longint'(below(next_random(tx_random), 700));
-@@ -1462,6 +1607,7 @@
+@@ -1462,6 +1620,7 @@
          end
          wait_core(1000);
        end
@@ -192,8 +215,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
          rx_threshold_vary = 1'b1;
          for (int round = 0; round < 12; round++) begin
 diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
---- a/tb/smc_top_tb.sv	2026-12-21 23:04:42.800294555 +0000
-+++ b/tb/smc_top_tb.sv	2026-12-21 23:04:42.804068571 +0000
+--- a/tb/smc_top_tb.sv	2026-12-21 23:42:19.688188555 +0000
++++ b/tb/smc_top_tb.sv	2026-12-21 23:42:19.694946084 +0000
 @@ -1431,45 +1431,82 @@
    endtask
  
