@@ -51,7 +51,8 @@ include flow/common/stamp.mk
 # NAME.status, and a line with that status is printed when it ends. The summary gives one line for each
 # level and each check, in build/signoff/summary.txt as well, and fails if any of them failed. The IR drop
 # of each level is judged by sign-off's ir check alone; the summary reads it from the level's report.
-# Steps that read nothing of each other's run side by side, in three phases:
+# The ECO's patched sources are made first, since several steps read them. Steps that read nothing of each
+# other's run side by side, in three phases:
 #  1. the lane's build and then the ECO's (FLOW_THREADS), beside the top's synthesis and the checks that
 #     read only sources;
 #  2. the two lane sign-off runs one after the other and the lane's floorplan check, beside the top's build
@@ -66,7 +67,7 @@ SIGNOFF_DB_CHECKS := scan-flush vt-share port-buffers check-floorplan-top top-ch
   eco-tx-reset-vt-share eco-tx-reset-port-buffers
 SIGNOFF_FLAT_CHECKS := flat-timing eco-tx-reset-flat-timing
 SIGNOFF_LATE_CHECKS := ir-maps handoff-check eco-tx-reset-handoff-check
-SIGNOFF_CHECKS := $(SIGNOFF_RTL_CHECKS) check-floorplan-lane $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) \
+SIGNOFF_CHECKS := eco-tx-reset-src $(SIGNOFF_RTL_CHECKS) check-floorplan-lane $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) \
   $(SIGNOFF_LATE_CHECKS)
 
 # $(call signoff_step,name,command)
@@ -78,6 +79,7 @@ signoff_checks = { $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) $(c
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
+	$(call signoff_step,eco-tx-reset-src,$(MAKE) eco-tx-reset-src)
 	{ $(call signoff_step,smc_lane.build,$(MAKE) lane-final lane-views); \
 	  $(call signoff_step,smc_lane_tx_reset.build,$(MAKE) eco-tx-reset-lane eco-tx-reset-lane-views); } & \
 	{ $(call signoff_step,smc_top.synth,$(MAKE) top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \

@@ -1,4 +1,4 @@
-# TX reset ECO on release 1.0 (doc/plan.rst, section on the TX reset ECO).
+# TX reset ECO on release 1.0 (specification, section TX reset ECO).
 # The committed RTL, bench and flow scripts build release 1.0. This ECO's RTL and bench changes are patches
 # in eco/tx_reset/, applied to a copy of rtl/ and tb/ under build/eco/tx_reset/src, and its stages work on
 # a copy of the lane's released database.
@@ -9,15 +9,15 @@ ECO_TX_PATCHES := eco/tx_reset/rtl.patch $(wildcard eco/tx_reset/tb.patch)
 .PHONY: eco-tx-reset-src
 
 # PATCHED SOURCES
-eco-tx-reset-src: $(ECO_TX_SRC)/applied
+eco-tx-reset-src: $(ECO_TX)/src.applied
 
-$(ECO_TX_SRC)/applied: $(ECO_TX_SRC)/applied.stamp
+$(ECO_TX)/src.applied: $(ECO_TX)/src.applied.stamp
 	rm -rf $(ECO_TX_SRC)
 	mkdir -p $(ECO_TX_SRC)
 	cp -r rtl tb $(ECO_TX_SRC)/
 	for patch in $(ECO_TX_PATCHES); do patch -s -d $(ECO_TX_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	echo $(ECO_TX_PATCHES) > $@
-$(ECO_TX_SRC)/applied.stamp: $(ECO_TX_PATCHES) $(wildcard rtl/*.sv) $(shell find tb -type f)
+$(ECO_TX)/src.applied.stamp: $(ECO_TX_PATCHES) $(wildcard rtl/*.sv) $(shell find tb -type f)
 
 # SYNTHESIS OF THE PATCHED LANE
 # The lane's own settings (flow/smc_lane/config.mk) on the patched copy. The netlist gives the new
@@ -30,14 +30,14 @@ ECO_RELEASE_LANE := build/smc_lane
 
 eco-tx-reset-synth: $(ECO_LANE)/1_synth.v
 
-$(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.v.stamp | $(ECO_TX_SRC)/applied
+$(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.v.stamp | $(ECO_TX)/src.applied
 	rm -rf $(ECO_LANE_ORFS)
 	mkdir -p $(ECO_LANE)/logs $(ECO_LANE)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/eco_tx_reset/config.mk WORK_HOME=$(CURDIR)/$(ECO_LANE_ORFS) \
 	  $(LANE_SYNTH_SETTINGS) synth > $(ECO_LANE)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_LANE)/logs/1_synth.log; exit 1; }
 	cp $(ECO_LANE_ORFS)/reports/asap7/smc_lane/base/synth_stat.txt $(ECO_LANE)/reports/1_synth_stat.txt
 	cp $(ECO_LANE_ORFS)/results/asap7/smc_lane/base/1_2_yosys.v $@
-$(ECO_LANE)/1_synth.v.stamp: $(ECO_TX_SRC)/applied.stamp flow/eco_tx_reset/config.mk flow/smc_lane/config.mk $(LANE_SDC)
+$(ECO_LANE)/1_synth.v.stamp: eco/tx_reset/rtl.patch $(LANE_RTL) flow/eco_tx_reset/config.mk flow/smc_lane/config.mk $(LANE_SDC)
 $(ECO_LANE)/1_synth.v.stamp: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME) $(LANE_SYNTH_SETTINGS)
 
 # EDIT, PLACEMENT AND ROUTING
@@ -45,7 +45,10 @@ $(ECO_LANE)/1_synth.v.stamp: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME) $(L
 # the old cones are swept, only the new cells are placed, and the touched nets are routed again.
 ECO_CHANGED := u_tx_credit.txq_credit*
 
-$(ECO_LANE)/%.stamp $(ECO_LANE)/views/%.stamp: private STAMP_SETTINGS = $(OPENROAD_BACKEND) $(ECO_CHANGED)
+# Every stage of the ECO runs the lane's scripts on the ECO's folder
+ECO_OPENROAD = LANE_BUILD=$(ECO_LANE) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+$(ECO_LANE)/%.stamp $(ECO_LANE)/views/%.stamp: private STAMP_SETTINGS = $(ECO_OPENROAD) $(ECO_CHANGED)
 
 .PHONY: eco-tx-reset-lane eco-tx-reset-lane-views
 
@@ -54,20 +57,31 @@ $(ECO_LANE)/cones.tcl: $(ECO_LANE)/cones.tcl.stamp | $(ECO_LANE)/1_synth.v
 	  $(addprefix --changed ,$(ECO_CHANGED)) --prefix eco_tx_reset_ --out $@
 $(ECO_LANE)/cones.tcl.stamp: $(ECO_LANE)/1_synth.v.stamp $(ECO_RELEASE_LANE)/1_synth.v.stamp flow/eco_tx_reset/cones.py
 
-$(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.odb.stamp | $(ECO_LANE)/cones.tcl $(ECO_RELEASE_LANE)/6_final.odb
+$(ECO_LANE)/5_route.odb: $(ECO_LANE)/5_route.odb.stamp | $(ECO_LANE)/cones.tcl $(ECO_RELEASE_LANE)/6_final.odb
 	mkdir -p $(ECO_LANE)/logs $(ECO_LANE)/reports
-	ECO_RELEASE_DB=$(ECO_RELEASE_LANE)/6_final.odb ECO_CONES=$(ECO_LANE)/cones.tcl LANE_BUILD=$(ECO_LANE) \
-	  openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit -log $(ECO_LANE)/logs/5_3_eco.log flow/eco_tx_reset/edit.tcl
-$(ECO_LANE)/5_3_eco.odb.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/6_final.odb.stamp flow/eco_tx_reset/edit.tcl \
+	ECO_RELEASE_DB=$(ECO_RELEASE_LANE)/6_final.odb ECO_CONES=$(ECO_LANE)/cones.tcl \
+	  $(ECO_OPENROAD) -log $(ECO_LANE)/logs/5_2_edit.log flow/eco_tx_reset/edit.tcl
+$(ECO_LANE)/5_route.odb.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/6_final.odb.stamp flow/eco_tx_reset/edit.tcl \
                                $(LANE_BACKEND_COMMON)
+
+# HOLD OF THE SCAN CONNECTIONS
+# The lane's own hold ECO (flow/smc_lane/eco_find.tcl and eco.tcl) on the rerouted database: a scan
+# connection with under 2 ps of hold at the fast corner gets the RVT twin of its launching flop.
+$(ECO_LANE)/reports/5_3_eco_swaps.txt: $(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp | $(ECO_LANE)/5_route.odb
+	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/5_3_eco_find.log flow/smc_lane/eco_find.tcl
+$(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp: $(ECO_LANE)/5_route.odb.stamp $(LANE_SDC) flow/smc_lane/eco_find.tcl \
+                                             $(LANE_BACKEND_COMMON)
+
+$(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.odb.stamp | $(ECO_LANE)/reports/5_3_eco_swaps.txt
+	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/5_3_eco.log flow/smc_lane/eco.tcl
+$(ECO_LANE)/5_3_eco.odb.stamp: $(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp flow/smc_lane/eco.tcl $(LANE_BACKEND_COMMON)
 
 # FINAL LAYOUT AND VIEWS
 # The lane's own final stage and view script, in the ECO's folder
 eco-tx-reset-lane: $(ECO_LANE)/6_final.gds $(ECO_LANE)/6_final.png
 
 $(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.odb.stamp | $(ECO_LANE)/5_3_eco.odb
-	LANE_BUILD=$(ECO_LANE) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit -log $(ECO_LANE)/logs/6_1_finish.log \
-	  flow/smc_lane/finish.tcl
+	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/6_1_finish.log flow/smc_lane/finish.tcl
 $(ECO_LANE)/6_final.odb.stamp: $(ECO_LANE)/5_3_eco.odb.stamp $(LANE_SDC) flow/smc_lane/finish.tcl $(LANE_BACKEND_COMMON)
 
 $(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.gds.stamp | $(ECO_LANE)/6_final.odb
@@ -84,8 +98,7 @@ eco-tx-reset-lane-views: $(ECO_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_
 $(ECO_LANE_VIEWS)/smc_lane_%.lib: $(ECO_LANE_VIEWS)/smc_lane_%.lib.stamp | $(ECO_LANE)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
 	VIEW_DB=$(ECO_LANE)/6_final.odb VIEW_SPEF=$(ECO_LANE)/6_final.spef VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
-	  LANE_BUILD=$(ECO_LANE) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit \
-	  -log $(ECO_LANE)/logs/7_views_$*.log flow/common/timing_view.tcl
+	  $(ECO_OPENROAD) -log $(ECO_LANE)/logs/7_views_$*.log flow/common/timing_view.tcl
 $(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(ECO_LANE)/6_final.odb.stamp $(LANE_SDC) \
   flow/common/timing_view.tcl $(FLOW_COMMON)
 
@@ -125,10 +138,10 @@ ECO_TOP_BENCH = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 .PHONY: eco-tx-reset-xcheck eco-tx-reset-long-run eco-tx-reset-scan-flush eco-tx-reset-vt-share \
         eco-tx-reset-port-buffers eco-tx-reset-flat-timing eco-tx-reset-handoff-check
 
-eco-tx-reset-xcheck: $(ECO_TX_SRC)/applied
+eco-tx-reset-xcheck: $(ECO_TX)/src.applied
 	$(PYTHON) scripts/xcheck --rtl $(ECO_TX_SRC)/rtl --build $(ECO_TX)/checks/xcheck
 
-eco-tx-reset-long-run: $(ECO_TX_SRC)/applied
+eco-tx-reset-long-run: $(ECO_TX)/src.applied
 	$(MAKE) long-run LONG_BUILD=$(ECO_TX)/long TOP_RTL="$(ECO_TOP_RTL)" TOP_BENCH="$(ECO_TOP_BENCH)"
 
 eco-tx-reset-scan-flush:
@@ -152,7 +165,7 @@ eco-tx-reset-handoff-check:
 # The function checks of both ECO configurations (bench, coverage, mutants), as CI runs them on the release
 .PHONY: eco-tx-reset-function
 
-eco-tx-reset-function: $(ECO_TX_SRC)/applied
+eco-tx-reset-function: $(ECO_TX)/src.applied
 	$(SIGNOFF) run signoff/smc_lane_tx_reset.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/ci_smc_lane_tx_reset
 	$(SIGNOFF) run signoff/smc_top_tx_reset.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \

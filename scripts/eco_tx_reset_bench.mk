@@ -1,4 +1,4 @@
-# TX reset ECO bench runs (doc/plan.rst, section on the TX reset ECO).
+# TX reset ECO bench runs (specification, section TX reset ECO).
 # The patched bench is built with Verilator as sign-off builds a bench (--binary --timing, 1ns/1ps, warnings
 # stop nothing, run from the project root with +period_ns=1.25 added last), once on the release RTL and once
 # on the patched RTL. A run passes when its last line is BENCH PASS and no line says BENCH FAIL. On the

@@ -1,7 +1,7 @@
 include = "signoff/smc_lane.limits.toml"
 design = "designs/smc_lane_tx_reset.json"
 
-# The TX reset ECO on the released lane (doc/plan.rst, section on the TX reset ECO)
+# The TX reset ECO on the released lane (specification, section TX reset ECO)
 [files]
 synth = "build/eco/tx_reset/smc_lane/1_synth.v"
 odb = "build/eco/tx_reset/smc_lane/6_final.odb"

@@ -2,7 +2,7 @@ include = "signoff/smc_top.limits.toml"
 design = "designs/smc_top_tx_reset.json"
 patience = 4
 
-# The released top with the lanes of the TX reset ECO (doc/plan.rst, section on the TX reset ECO)
+# The released top with the lanes of the TX reset ECO (specification, section TX reset ECO)
 [files]
 synth = "build/synth-top/1_synth.v"
 odb = "build/eco/tx_reset/smc_top/6_final.odb"

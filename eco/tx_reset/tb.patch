@@ -1,6 +1,5 @@
-diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
---- a/tb/lane/smc_lane_tb.sv	2026-12-21 23:42:19.687568488 +0000
-+++ b/tb/lane/smc_lane_tb.sv	2026-12-21 23:42:19.695322842 +0000
+--- a/tb/lane/smc_lane_tb.sv
++++ b/tb/lane/smc_lane_tb.sv
 @@ -578,6 +578,7 @@
    logic        tx_flush_pending;
    logic        tx_flush_seen;
@@ -9,15 +8,16 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
    int          tx_token_gap;
    int          tx_cycles_since_token;
    logic [63:0] tx_random;
-@@ -593,6 +594,56 @@
+@@ -593,6 +594,57 @@
    int          tx_credit_previous;
    logic        tx_valid_previous;
  
 +  // TX RESET PULSE MONITOR
-+  // Port rule of the TX reset ECO (doc/plan.rst, section on the TX reset ECO): from the third rising clk_core edge
-+  // after tx_rst_n falls no word is accepted and txq_credit reads 0, while tx_rst_n is low and up to and including
-+  // the ninth edge after it rises. Edge k after an event is the k-th rising edge after it; the bench never moves
-+  // tx_rst_n at an edge.
++  // Port rule of the TX reset ECO (interface specification, section Resets): txq_credit is 0 after every rising
++  // clk_core edge from the fourth after tx_rst_n falls to the twelfth after it rises, so that no word is accepted
++  // from the fifth edge after the fall, and every pulse shows credit 0 for at least 9 cycles. Edge k after an event
++  // is the k-th rising edge after it, and the value checked at an edge is the one before it; the bench never
++  // moves tx_rst_n at an edge.
 +  logic pulse_fell;
 +  logic pulse_offer;
 +  int   pulse_offered;
@@ -40,7 +40,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +    if (pulse_window) begin
 +      pulse_edges_fall++;
 +      pulse_edges_rise = tx_rst_n ? pulse_edges_rise + 1 : 0;
-+      if (pulse_edges_fall >= 3 && pulse_edges_rise <= 9) begin
++      if (pulse_edges_fall >= 5 && pulse_edges_rise <= 13) begin
 +        if (txq_valid && txq_credit != 0)
 +          fail($sformatf("reset_tx_pulse: a word was accepted at edge %0d after tx_rst_n fell (credit %0d)",
 +                         pulse_edges_fall, txq_credit));
@@ -51,22 +51,22 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +      // The credit-0 run counts from the first edge after the fall; it ends when credit returns after the window
 +      if (txq_credit == 0) begin
 +        pulse_zero_run++;
-+      end else if (pulse_edges_fall < 3) begin
++      end else if (pulse_edges_fall < 5) begin
 +        pulse_zero_run = 0;
-+      end else if (pulse_edges_rise > 9) begin
++      end else if (pulse_edges_rise > 13) begin
 +        pulse_last_run = pulse_zero_run;
 +        pulse_closed++;
 +        pulse_window = 1'b0;
 +      end
 +    end
 +    // Whether the next edge lies where the credit must be 0: a word offered there must be dropped
-+    pulse_offer = pulse_window && pulse_edges_fall >= 2 && (!tx_rst_n || pulse_edges_rise <= 8);
++    pulse_offer = pulse_window && pulse_edges_fall >= 4 && (!tx_rst_n || pulse_edges_rise <= 12);
 +  endtask
 +
    // TRANSMIT WORD INTERFACE
    // A write is issued only when the credit seen, less the write already on the port, is above zero. After a
    // core or TX reset the credit must fall to 0 for the flush and come back; the first write after that is a token.
-@@ -601,10 +652,15 @@
+@@ -601,10 +653,15 @@
      logic token;
      logic [63:0] token_data;
      int returned;
@@ -75,7 +75,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
  
      // End of a flush
 -    if (tx_flush_pending && rst_core_n && txq_credit == 0)
-+    // Short TX reset pulses set tx_flush_wait: a credit of 0 at the first two edges after the fall may still be a
++    // Short TX reset pulses set tx_flush_wait: a credit of 0 at the first four edges after the fall may still be a
 +    // full FIFO, so it does not count as the flush
 +    if (tx_flush_wait > 0)
 +      tx_flush_wait--;
@@ -83,7 +83,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
        tx_flush_seen = 1'b1;
      if (tx_flush_pending && rst_core_n && tx_flush_seen && txq_credit != 0) begin
        tx_flush_pending = 1'b0;
-@@ -659,6 +715,11 @@
+@@ -659,6 +716,11 @@
          tx_cycles_since_token = 0;
          tx_token_gap = 16 + below(next_random(tx_random), 44);
        end
@@ -95,7 +95,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
      end else begin
        txq_valid <= 1'b0;
        txq_token <= 1'b0;
-@@ -1195,6 +1256,93 @@
+@@ -1195,6 +1257,92 @@
      wait_core(2000);
    endtask
  
@@ -150,7 +150,7 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +      tx_reset_request = 1'b1;
 +      tx_flush_pending = 1'b1;
 +      tx_flush_seen = 1'b0;
-+      tx_flush_wait = 2;
++      tx_flush_wait = 4;
 +      #(real'(length_ps) / 1000.0);
 +      tx_rst_n = 1'b1;
 +
@@ -166,9 +166,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
 +        if (verbose)
 +          $display("reset_tx_pulse: %0d ps at %0d ps after an edge, credit 0 for %0d cycles", length_ps, delay_ps,
 +                   pulse_last_run);
-+        // The top takes a lane whose credit stays 0 for 8 cycles as stalled (doc/interface.rst, Resets), and the
-+        // ECO is there so that every pulse does that
-+        if (pulse_last_run < 8)
++        // The top takes a lane whose credit stays 0 for 8 cycles as stalled; the interface gives 9, one to spare
++        if (pulse_last_run < 9)
 +          fail($sformatf("reset_tx_pulse: credit 0 for only %0d cycles after a %0d ps pulse", pulse_last_run,
 +                         length_ps));
 +        if (pulse_last_run < shortest_run)
@@ -214,9 +213,8 @@ diff -ruN a/tb/lane/smc_lane_tb.sv b/tb/lane/smc_lane_tb.sv
        "reset_tx": begin
          rx_threshold_vary = 1'b1;
          for (int round = 0; round < 12; round++) begin
-diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
---- a/tb/smc_top_tb.sv	2026-12-21 23:42:19.688188555 +0000
-+++ b/tb/smc_top_tb.sv	2026-12-21 23:42:19.694946084 +0000
+--- a/tb/smc_top_tb.sv
++++ b/tb/smc_top_tb.sv
 @@ -1431,45 +1431,82 @@
    endtask
  
@@ -224,9 +222,9 @@ diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
 -  // The top sees a TX reset only as a lane whose credit stays 0 for 8 cycles (interface, Resets). A
 -  // shorter pulse flushes the lane's TX FIFO while the top keeps writing, so the device loses words on
 -  // that lane alone, realigns and NAKs; every transaction must still complete once, in order.
-+  // With the TX reset ECO (doc/plan.rst, section on the TX reset ECO) the lane holds its credit at 0 long enough
++  // With the TX reset ECO (specification, section TX reset ECO) the lane holds its credit at 0 long enough
 +  // for the top to see a stalled lane for every pulse, however short: the link leaves UP for TRAIN and
-+  // IRQ_STATUS[0] sets. The words written at the first two edges are lost with
++  // IRQ_STATUS[0] sets. The words written at the first four edges are lost with
 +  // the lane's TX FIFO; the device realigns and NAKs, and every transaction must still complete once, in order.
 +  // The link can leave UP for DOWN only when it is disabled, so a link that left UP with no DOWN header at the
 +  // device went to TRAIN.

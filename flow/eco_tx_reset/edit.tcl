@@ -293,6 +293,17 @@ puts $report [format "summary: %d cells added, %d removed, %d nets rerouted" [ll
 close $report
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+
+# Detailed routing around the released wires took 18 minutes an iteration and left 405 violations after
+# the first, against 3 minutes for the whole lane from its guides. So the wires of every signal net are
+# removed, and the router follows this session's global routes, in which only the touched nets were routed
+# again after the edits.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 detailed_route \
   -output_drc $build_dir/reports/5_3_eco_drc.rpt \
   -drc_report_iter_step 5 \
@@ -303,4 +314,4 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $build_dir/reports/5_3_eco_antennas.txt
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_route.odb
