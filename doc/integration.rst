@@ -445,10 +445,12 @@ domain only, and the other domains go on.
        every unacknowledged frame when UP again, and no transaction is lost
        or duplicated.
    * - ``sdN_tx_rst_n``
-     - Lane N's TX FIFO, which flushes and returns no credit. Held for at
-       least 8 core cycles, the link leaves UP and recovers as for an RX
-       reset; a shorter pulse flushes the lane without the link leaving UP,
-       and the NAK replay recovers every transaction.
+     - Lane N's TX FIFO, which flushes and returns no credit. From release
+       1.1 the lane also holds its credit at 0 for at least 9 core cycles
+       for a pulse of any length of at least 300 ps, so the link leaves UP
+       and recovers as for an RX reset. With the lanes of release 1.0 a
+       pulse shorter than 8 core cycles could flush the lane without the
+       link leaving UP; the NAK replay still recovered every transaction.
 
 No port takes a transfer while the logic behind it is in reset. A pulse of any
 width resets its domain while the domain's clock runs, because the

@@ -9,6 +9,12 @@ read_db $release_db
 apply_design_settings
 set block [ord::get_db_block]
 remove_fillers
+
+# The lane's routing stage sets the same adjustment and pin access (flow/smc_lane/route.tcl). Without them
+# the global routes crowded the tracks, and detailed routing had 5,969 violations after its first pass,
+# against 504 in the release.
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
 global_route -start_incremental
 
 # RELEASED DESIGN
