@@ -64,47 +64,66 @@ $(ECO_LANE)/5_route.odb: $(ECO_LANE)/5_route.odb.stamp | $(ECO_LANE)/cones.tcl $
 $(ECO_LANE)/5_route.odb.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/6_final.odb.stamp flow/eco_tx_reset/edit.tcl \
                                $(LANE_BACKEND_COMMON)
 
+# NAMES OF THE NEW REGISTERS
+# The rest of the ECO works in a folder of its own, from a copy of the routed database in which the new
+# registers carry their names as the netlist reader writes them (flow/eco_tx_reset/names.tcl).
+ECO_FINAL := $(ECO_TX)/smc_lane_final
+ECO_LANE_SDC := constraints/smc_lane.func.sdc
+ECO_BACKEND_READS := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/smc_lane/rvt_flops.tcl \
+  $(wildcard flow/common/*.tcl flow/common/*.py)
+ECO_FINAL_OPENROAD = LANE_BUILD=$(ECO_FINAL) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+$(ECO_FINAL)/%.stamp $(ECO_FINAL)/views/%.stamp: private STAMP_SETTINGS = $(ECO_FINAL_OPENROAD)
+
+$(ECO_FINAL)/5_route.odb: $(ECO_FINAL)/5_route.odb.stamp | $(ECO_LANE)/5_route.odb
+	mkdir -p $(ECO_FINAL)/logs $(ECO_FINAL)/reports
+	ECO_EDIT_DB=$(ECO_LANE)/5_route.odb $(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/5_2_names.log flow/eco_tx_reset/names.tcl
+$(ECO_FINAL)/5_route.odb.stamp: $(ECO_LANE)/5_route.odb.stamp flow/eco_tx_reset/names.tcl
+
 # HOLD OF THE SCAN CONNECTIONS
 # The lane's own hold ECO (flow/smc_lane/eco_find.tcl and eco.tcl) on the rerouted database: a scan
 # connection with under 2 ps of hold at the fast corner gets the RVT twin of its launching flop.
-$(ECO_LANE)/reports/5_3_eco_swaps.txt: $(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp | $(ECO_LANE)/5_route.odb
-	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/5_3_eco_find.log flow/smc_lane/eco_find.tcl
-$(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp: $(ECO_LANE)/5_route.odb.stamp $(LANE_SDC) flow/smc_lane/eco_find.tcl \
-                                             $(LANE_BACKEND_COMMON)
+$(ECO_FINAL)/reports/5_3_eco_swaps.txt: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp | $(ECO_FINAL)/5_route.odb
+	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/5_3_eco_find.log flow/smc_lane/eco_find.tcl
+$(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp: $(ECO_FINAL)/5_route.odb.stamp $(ECO_LANE_SDC) flow/smc_lane/eco_find.tcl \
+                                             $(ECO_BACKEND_READS)
 
-$(ECO_LANE)/5_3_eco.odb: $(ECO_LANE)/5_3_eco.odb.stamp | $(ECO_LANE)/reports/5_3_eco_swaps.txt
-	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/5_3_eco.log flow/smc_lane/eco.tcl
-$(ECO_LANE)/5_3_eco.odb.stamp: $(ECO_LANE)/reports/5_3_eco_swaps.txt.stamp flow/smc_lane/eco.tcl $(LANE_BACKEND_COMMON)
+$(ECO_FINAL)/5_3_eco.odb: $(ECO_FINAL)/5_3_eco.odb.stamp | $(ECO_FINAL)/reports/5_3_eco_swaps.txt
+	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/5_3_eco.log flow/smc_lane/eco.tcl
+$(ECO_FINAL)/5_3_eco.odb.stamp: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp flow/smc_lane/eco.tcl $(ECO_BACKEND_READS)
 
 # FINAL LAYOUT AND VIEWS
 # The lane's own final stage and view script, in the ECO's folder
-eco-tx-reset-lane: $(ECO_LANE)/6_final.gds $(ECO_LANE)/6_final.png
+eco-tx-reset-lane: $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/6_final.png
 
-$(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.odb.stamp | $(ECO_LANE)/5_3_eco.odb
-	$(ECO_OPENROAD) -log $(ECO_LANE)/logs/6_1_finish.log flow/smc_lane/finish.tcl
-$(ECO_LANE)/6_final.odb.stamp: $(ECO_LANE)/5_3_eco.odb.stamp $(LANE_SDC) flow/smc_lane/finish.tcl $(LANE_BACKEND_COMMON)
+$(ECO_FINAL)/6_final.odb: $(ECO_FINAL)/6_final.odb.stamp | $(ECO_FINAL)/5_3_eco.odb
+	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/6_1_finish.log flow/smc_lane/finish.tcl
+$(ECO_FINAL)/6_final.odb.stamp: $(ECO_FINAL)/5_3_eco.odb.stamp $(ECO_LANE_SDC) flow/smc_lane/finish.tcl $(ECO_BACKEND_READS)
 
-$(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.gds.stamp | $(ECO_LANE)/6_final.odb
-	$(PYTHON_EXE) flow/common/stream.py smc_lane $(ECO_LANE)/6_final.def $@ > $(ECO_LANE)/logs/6_2_stream.log
-$(ECO_LANE)/6_final.gds.stamp: $(ECO_LANE)/6_final.odb.stamp flow/common/stream.py
+$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.gds.stamp | $(ECO_FINAL)/6_final.odb
+	$(PYTHON_EXE) flow/common/stream.py smc_lane $(ECO_FINAL)/6_final.def $@ > $(ECO_FINAL)/logs/6_2_stream.log
+$(ECO_FINAL)/6_final.gds.stamp: $(ECO_FINAL)/6_final.odb.stamp flow/common/stream.py
 
-$(ECO_LANE)/6_final.png: $(ECO_LANE)/6_final.png.stamp | $(ECO_LANE)/6_final.gds
+$(ECO_FINAL)/6_final.png: $(ECO_FINAL)/6_final.png.stamp | $(ECO_FINAL)/6_final.gds
 	$(PYTHON_EXE) flow/common/layout_picture.py smc_lane $| $@ 400
-$(ECO_LANE)/6_final.png.stamp: $(ECO_LANE)/6_final.gds.stamp flow/common/layout_picture.py
+$(ECO_FINAL)/6_final.png.stamp: $(ECO_FINAL)/6_final.gds.stamp flow/common/layout_picture.py
 
-ECO_LANE_VIEWS := $(ECO_LANE)/views
-eco-tx-reset-lane-views: $(ECO_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib)
+# This file is read before flow/lane.mk and flow/lane_backend.mk, so the corner list and the view's inputs
+# are named here
+ECO_LANE_VIEWS := $(ECO_FINAL)/views
+ECO_VIEW_CORNERS := slow typical fast
+eco-tx-reset-lane-views: $(ECO_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib)
 
-$(ECO_LANE_VIEWS)/smc_lane_%.lib: $(ECO_LANE_VIEWS)/smc_lane_%.lib.stamp | $(ECO_LANE)/6_final.odb
+$(ECO_LANE_VIEWS)/smc_lane_%.lib: $(ECO_LANE_VIEWS)/smc_lane_%.lib.stamp | $(ECO_FINAL)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
-	VIEW_DB=$(ECO_LANE)/6_final.odb VIEW_SPEF=$(ECO_LANE)/6_final.spef VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
-	  $(ECO_OPENROAD) -log $(ECO_LANE)/logs/7_views_$*.log flow/common/timing_view.tcl
-$(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(ECO_LANE)/6_final.odb.stamp $(LANE_SDC) \
-  flow/common/timing_view.tcl $(FLOW_COMMON)
+	VIEW_DB=$(ECO_FINAL)/6_final.odb VIEW_SPEF=$(ECO_FINAL)/6_final.spef VIEW_SDC=constraints/smc_lane.func.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	  $(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/7_views_$*.log flow/common/timing_view.tcl
+$(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(ECO_FINAL)/6_final.odb.stamp \
+  constraints/smc_lane.func.sdc flow/common/timing_view.tcl $(wildcard flow/common/*.tcl flow/common/*.py)
 
-$(ECO_LANE_VIEWS)/smc_lane.lef: $(ECO_LANE)/6_final.odb
+$(ECO_LANE_VIEWS)/smc_lane.lef: $(ECO_FINAL)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
-	cp $(ECO_LANE)/6_final.lef $@
+	cp $(ECO_FINAL)/6_final.lef $@
 
 # THE TOP WITH THE NEW LANES
 # The top's layout is the released one: its database is copied as it is, and its GDS is streamed again
@@ -124,9 +143,9 @@ $(ECO_TOP)/6_final.odb.stamp: $(ECO_RELEASE_TOP)/6_final.odb.stamp
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.gds.stamp | $(ECO_TOP)/6_final.odb
 	python3 flow/common/stream.py smc_top $(ECO_TOP)/6_final.def $@ \
-	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(ECO_LANE_VIEWS)/smc_lane.lef $(ECO_LANE)/6_final.gds \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(ECO_LANE_VIEWS)/smc_lane.lef $(ECO_FINAL)/6_final.gds \
 	  > $(ECO_TOP)/logs/6_stream.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_stream.log; exit 1; }
-$(ECO_TOP)/6_final.gds.stamp: $(ECO_TOP)/6_final.odb.stamp flow/common/stream.py $(ECO_LANE)/6_final.gds.stamp \
+$(ECO_TOP)/6_final.gds.stamp: $(ECO_TOP)/6_final.odb.stamp flow/common/stream.py $(ECO_FINAL)/6_final.gds.stamp \
                               $(ECO_LANE_VIEWS)/smc_lane.lef
 
 # THE PROJECT'S OWN CHECKS ON THE ECO
@@ -145,21 +164,21 @@ eco-tx-reset-long-run: $(ECO_TX)/src.applied
 	$(MAKE) long-run LONG_BUILD=$(ECO_TX)/long TOP_RTL="$(ECO_TOP_RTL)" TOP_BENCH="$(ECO_TOP_BENCH)"
 
 eco-tx-reset-scan-flush:
-	$(MAKE) scan-flush SCAN_DIR=$(ECO_TX)/scanflush SCAN_LANE_DB=$(ECO_LANE)/6_final.odb SCAN_TOP_DB=$(ECO_TOP)/6_final.odb
+	$(MAKE) scan-flush SCAN_DIR=$(ECO_TX)/scanflush SCAN_LANE_DB=$(ECO_FINAL)/6_final.odb SCAN_TOP_DB=$(ECO_TOP)/6_final.odb
 
 eco-tx-reset-vt-share:
-	$(MAKE) vt-share CHECKS_DIR=$(ECO_TX)/checks VT_LANE_DB=$(ECO_LANE)/6_final.odb VT_TOP_DB=$(ECO_TOP)/6_final.odb
+	$(MAKE) vt-share CHECKS_DIR=$(ECO_TX)/checks VT_LANE_DB=$(ECO_FINAL)/6_final.odb VT_TOP_DB=$(ECO_TOP)/6_final.odb
 
 eco-tx-reset-port-buffers:
-	$(MAKE) port-buffers CHECKS_DIR=$(ECO_TX)/checks PORT_LANE_DB=$(ECO_LANE)/6_final.odb PORT_TOP_DB=$(ECO_TOP)/6_final.odb
+	$(MAKE) port-buffers CHECKS_DIR=$(ECO_TX)/checks PORT_LANE_DB=$(ECO_FINAL)/6_final.odb PORT_TOP_DB=$(ECO_TOP)/6_final.odb
 
 eco-tx-reset-flat-timing:
 	$(MAKE) flat-timing FLAT_DIR=$(ECO_TX)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_tx_reset \
-	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_tx_reset FLAT_LANE_DB=$(ECO_LANE)/6_final.odb FLAT_TOP_DB=$(ECO_TOP)/6_final.odb \
+	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_tx_reset FLAT_LANE_DB=$(ECO_FINAL)/6_final.odb FLAT_TOP_DB=$(ECO_TOP)/6_final.odb \
 	  FLAT_LANE_VIEW=$(ECO_LANE_VIEWS)/smc_lane_slow.lib
 
 eco-tx-reset-handoff-check:
-	$(MAKE) handoff-check HANDOFF=$(ECO_TX)/handoff HANDOFF_LANE_BUILD=$(ECO_LANE) HANDOFF_TOP_BUILD=$(ECO_TOP)
+	$(MAKE) handoff-check HANDOFF=$(ECO_TX)/handoff HANDOFF_LANE_BUILD=$(ECO_FINAL) HANDOFF_TOP_BUILD=$(ECO_TOP)
 
 # FUNCTION OF THE PATCHED RTL
 # The function checks of both ECO configurations (bench, coverage, mutants), as CI runs them on the release

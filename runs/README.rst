@@ -249,3 +249,23 @@ that the run did not measure the figure.
      - 0 routing at both levels, DRC pass
      - 17,471 / 49,441 cells
      - ``release_signoff.rst``
+   * - TX reset ECO on the released lane, first route: wires of the untouched nets kept (stopped)
+     - smc_lane (ECO)
+     - detailed routing, second pass at 80%
+     - -
+     - -
+     - -
+     - -
+     - 405 after the first pass (18.6 minutes a pass)
+     - 82 cells added, 42 removed
+     - ``eco_tx_reset.rst``
+   * - TX reset ECO, every signal wire removed, routed from the global routes
+     - smc_lane (ECO)
+     - see ``eco_tx_reset.rst``
+     - -
+     - -
+     - -
+     - -
+     - 5,969 after the first pass, 645, 482 after the next
+     - 82 cells added, 42 removed
+     - ``eco_tx_reset.rst``

@@ -52,9 +52,9 @@ Summary
    handoff-check: pass
    signoff summary: 16 of 17 pass, 1 FAIL
 
-The run started at 15:10 and ended at 18:17. ``make signoff`` exits 1, as it must while a level is not
-signed off: the summary counts ``smc_top``'s SIGNOFF OPEN as its one FAIL, since only SIGNOFF PASS is
-signed off.
+The run started at 15:10 and ended at 18:17. The summary script exits 1 while a level is not signed off,
+and ``make signoff`` then exits with make's status 2 (this record first said 1): the summary counts
+``smc_top``'s SIGNOFF OPEN as its one FAIL, since only SIGNOFF PASS is signed off.
 
 What changed from the run on bf90517
 ------------------------------------

@@ -134,3 +134,31 @@ These change nothing that the ports show in any case we found:
 * 101 (control), lane 7's marker check also takes the word right after a
   marker. That word is the marker's diagnostic word, which no run brings within
   two bits of the marker pattern.
+
+TX reset ECO (patched RTL)
+--------------------------
+
+The function checks of ``signoff/smc_top_tx_reset.toml`` on the patched RTL
+(``make eco-tx-reset-function``, in the clean-clone CI run on commit 3d6cbf6,
+8 cores) gave the same scores as release 1.0: 86.7% (26 of 30) of the
+all-modules draw and 95% (19 of 20) of the control draw, bar 85% and 70%. The
+draw comes from the patched sources, so its numbers name other mutations than
+the release's. The survivors:
+
+* 1, 17 and 101 (control) are the mutations of release 1.0's survivors 1, 17
+  and 101, with the same reasons as above.
+* 11, lane 2 writes without credit (``smc_lane_tx_credit.sv`` line 20 of the
+  patched file). With the ECO the top can still drive ``txq_valid`` in the
+  cycle after a lane's credit falls, since it reads the credit one cycle late;
+  such a word reaches a FIFO that is flushing, so the top's ports show nothing.
+  The lane bench's ``test=reset_tx_pulse`` offers words where the credit must
+  be 0, so it fails on the patched lane with this mutation applied (one run of
+  that case with the edited source, outside the sign-off draw).
+
+The lane's draw on the patched RTL (``signoff/smc_lane_tx_reset.toml``, same
+CI run) gave 96.7% (29 of 30) and 85% (17 of 20); its survivors 29, 95, 104 and
+108 are the mutations of the release draw's 29, 95, 104 and 107 (marker check,
+and the FIFO reset handshakes), none in the ECO's new logic. The draw took five
+mutations of the new logic (7 and 15 of the all-modules draw, 105, 110 and 112
+of the control draw: the hold-off term of the credit, the hold-off count, one
+bit of it, and both stages of ``u_tx_core_reset``), and every one was killed.

@@ -4,14 +4,21 @@ design = "designs/smc_lane_tx_reset.json"
 # The TX reset ECO on the released lane (specification, section TX reset ECO)
 [files]
 synth = "build/eco/tx_reset/smc_lane/1_synth.v"
-odb = "build/eco/tx_reset/smc_lane/6_final.odb"
-gds = "build/eco/tx_reset/smc_lane/6_final.gds"
+odb = "build/eco/tx_reset/smc_lane_final/6_final.odb"
+gds = "build/eco/tx_reset/smc_lane_final/6_final.gds"
 
 [frozen]
 start = "build/smc_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco_tx_reset_*", "u_tx_core_reset.*", "u_tx_core_sync.*", "u_tx_credit.hold_off*", "FILLER*"]
-reason = "the ECO adds the cones of the new and changed registers (eco_tx_reset_*, the core-domain TX reset synchronizers and the hold-off count), removes the old cone of the credit register, and places the fill again around the new cells"
+# The old cone of u_tx_credit.txq_credit, as the ECO's edit report lists it
+except = [
+  "_20181_", "_20182_", "_20183_", "_20184_", "_20185_", "_20186_", "_20187_", "_20188_", "_20189_",
+  "_20190_", "_20191_", "_20192_", "_20193_", "_20194_", "_20195_", "_20196_", "_20198_", "_20199_",
+  "_20200_", "_20201_", "_20202_", "_20203_", "_20205_", "_20206_", "_20207_", "_20208_", "_20209_",
+  "_20210_", "_20211_", "_24639_", "_24641_", "_24642_", "_24643_", "_24644_", "_24645_", "_24646_",
+  "_24647_", "_24648_", "_24649_", "_24650_", "_24651_", "_24652_"
+]
+reason = "the ECO removes the old cone of the credit register, whose next state the patched RTL changes; the cells that it adds are no change to the placement of the start cells"
 
 [[goal]]
 figure = "cells_added"

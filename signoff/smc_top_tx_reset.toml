@@ -9,7 +9,7 @@ odb = "build/eco/tx_reset/smc_top/6_final.odb"
 gds = "build/eco/tx_reset/smc_top/6_final.gds"
 
 [frozen]
-start = "build/smc_top/6_final.odb"
+start = "build/smc_top/6_final.def"
 keep = ["netlist", "clock_tree", "ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the ECO changes only the inside of the lanes; every top cell and wire stays as released"
@@ -32,9 +32,9 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "smc_lane"
-lef = "build/eco/tx_reset/smc_lane/views/smc_lane.lef"
-gds = "build/eco/tx_reset/smc_lane/6_final.gds"
-lib = { slow = "build/eco/tx_reset/smc_lane/views/smc_lane_slow.lib", fast = "build/eco/tx_reset/smc_lane/views/smc_lane_fast.lib", typical = "build/eco/tx_reset/smc_lane/views/smc_lane_typical.lib" }
+lef = "build/eco/tx_reset/smc_lane_final/views/smc_lane.lef"
+gds = "build/eco/tx_reset/smc_lane_final/6_final.gds"
+lib = { slow = "build/eco/tx_reset/smc_lane_final/views/smc_lane_slow.lib", fast = "build/eco/tx_reset/smc_lane_final/views/smc_lane_fast.lib", typical = "build/eco/tx_reset/smc_lane_final/views/smc_lane_typical.lib" }
 
 
 [[inserted]]

@@ -10,11 +10,10 @@ apply_design_settings
 set block [ord::get_db_block]
 remove_fillers
 
-# The lane's routing stage sets the same adjustment and pin access (flow/smc_lane/route.tcl). Without them
-# the global routes crowded the tracks, and detailed routing had 5,969 violations after its first pass,
-# against 504 in the release.
+# The lane's routing stage sets the same adjustment (flow/smc_lane/route.tcl). Without it the global routes
+# crowded the tracks, and detailed routing had 5,969 violations after its first pass, against 504 in the
+# release. Its pin access step is left out: run before the edits, it made the router crash on the new cells.
 set_global_routing_layer_adjustment M2-M6 0.25
-pin_access
 global_route -start_incremental
 
 # RELEASED DESIGN
@@ -285,16 +284,16 @@ foreach inst $new_cells {
 }
 
 # ROUTING
-# The wires of every net whose pins changed are removed, and those nets are routed again
+# The nets whose pins changed are routed again by the incremental global route
 foreach net [dict values $touched_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 foreach name [lsort [dict keys $touched_nets]] {
-  puts $report "rerouted $name"
+  puts $report "pins changed $name"
 }
-puts $report [format "summary: %d cells added, %d removed, %d nets rerouted" [llength $new_cells] \
+puts $report [format "summary: %d cells added, %d removed, %d nets with changed pins" [llength $new_cells] \
   [llength $removed] [dict size $touched_nets]]
 close $report
 

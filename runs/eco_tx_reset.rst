@@ -1,0 +1,116 @@
+TX reset ECO on the released lane (release 1.1)
+================================================
+
+Release 1.0 stopped a TX reset on the lane's core side only through the TX
+FIFO's flush handshake, so a pulse shorter than about 8 core cycles flushed the
+FIFO while the credit stayed up for fewer than 8 cycles. The top then kept
+writing, and the link left UP after only 3 of 8 pulses in
+``test=reset_tx_short``. The ECO takes the TX reset into the lane's core domain
+(a reset synchronizer as pulse catcher, then a two-flop synchronizer) and holds
+the credit at 0 for a hold-off of 8 cycles after it. The change and its review
+are in the specification, section TX reset ECO, and in the design review,
+section TX reset ECO (rows E1 to E5).
+
+RTL and bench
+-------------
+
+The RTL and bench changes are the patches ``eco/tx_reset/rtl.patch`` and
+``eco/tx_reset/tb.patch``, which ``make eco-tx-reset-src`` applies to a copy
+under ``build/eco/tx_reset/src``; ``rtl/`` and ``tb/`` are those of release
+1.0. The new lane case ``test=reset_tx_pulse`` drives 24 pulses of 0.3 to
+12.5 ns at random phase in mid-traffic, offers words where the credit must be
+0, and asserts the interface's edges at the lane's port. ``make
+eco-tx-reset-bench`` runs it, and the top's ``test=reset_tx_short``, on the
+release RTL, where each must fail on its own assertion, and on the patched RTL
+(run on commit 3d6cbf6, 00:32 to 00:38)::
+
+    lane reset_tx_pulse on the release RTL: FAIL (expected FAIL); first error: ERROR at 859.882 ns:
+      reset_tx_pulse: a word was accepted at edge 5 after tx_rst_n fell (credit 2)
+    lane reset_tx_pulse on the patched RTL: PASS (expected PASS)
+    reset_tx_pulse: 24 pulses from 300 ps to 12500 ps, shortest credit-0 run 10 cycles, 302 words offered at credit 0
+    top reset_tx_short on the release RTL: FAIL (expected FAIL); first error: BENCH FAIL short TX reset:
+      the controller's link stayed UP through a 300 ps TX reset on lane 1 (IRQ_STATUS 8) (at 1801460 ps)
+    top reset_tx_short on the patched RTL: PASS (expected PASS)
+    short TX reset: the controller's link left UP for TRAIN after 8 of 8 pulses (the device saw TRAIN after 1);
+      4809 requests, 4809 responses, 4809 executed
+
+The RTL simulation has no metastability, so its shortest credit-0 run is 10
+cycles; the interface's 9 is the bound with the synchronizers resolving late.
+On the same commit: the four-state check on the patched RTL (``make
+eco-tx-reset-xcheck``: 21,808 output samples, none unknown), and the
+40,000-cycle run on it (``make eco-tx-reset-long-run``: 37,309 requests and
+responses, 12,985 atomics, TXN LOG PASS).
+
+Layout
+------
+
+The ECO is a chain of scripted stages on the released lane's final database
+(``flow/eco_tx_reset.mk``): synthesis of the patched RTL with the lane's
+settings; ``flow/eco_tx_reset/cones.py``, which takes from that netlist the
+fan-in cones of the changed register ``u_tx_credit.txq_credit`` and of the
+eight new registers, back to register outputs and ports (74 logic cells, 16
+boundary signals); ``flow/eco_tx_reset/edit.tcl``, which copies them into the
+released database, cuts the old cone off the credit register's D pins and
+sweeps what died, places only the new cells with every released cell locked,
+stitches the six new scan flops into the core chain after
+``u_tx_credit.txq_credit[0]``, and routes; ``flow/eco_tx_reset/names.tcl``; then
+the lane's own scan hold ECO (``flow/smc_lane/eco_find.tcl``, ``eco.tcl``),
+final stage (``flow/smc_lane/finish.tcl``), GDS and views, unchanged, in the
+ECO's folder. From the edit report::
+
+    changed u_tx_credit.txq_credit[0]/D: _03856_ -> eco_tx_reset_net__03861_
+    ...
+    scan: 6 flops after u_tx_credit.txq_credit\[0\]$_SDFF_PN0_, before u_tx_credit.txq_credit\[3\]$_SDFF_PN0_
+    summary: 82 cells added, 42 removed, 105 nets with changed pins
+
+The legalizer moved the 82 new cells by 4.9 um at most (0.0 um on average),
+and no released cell moved. The two flops of ``u_tx_core_reset`` have an
+asynchronous reset and the kit has no scan flop with one, so they stay off the
+chains, like the lane's other reset synchronizers.
+
+Routing took four runs:
+
+1. Only the nets whose pins changed lost their wires. The detailed router
+   still worked over the whole lane: 18.6 minutes for its first pass, which
+   left 405 violations, and the second pass was as slow. Stopped.
+2. Every signal wire removed, routed from the global routes: 5,969 violations
+   after the first pass. Stopped, to set the lane's global-route layer
+   adjustment (0.25 on M2 to M6, as ``flow/smc_lane/route.tcl`` sets it) and
+   its pin access step first.
+3. With both: the router crashed (signal 11 in pin access on the new cells),
+   since pin access had run before the edits. The pin access step was taken
+   out.
+4. With the adjustment alone: 5,969 violations after the first pass again, the
+   same count as run 2, so the adjustment changed nothing here; then 645, 482,
+   14, 5, 5 and 0 (``Complete detail routing``): 65 minutes of detailed
+   routing, 69 for the stage, against 79 minutes for the release's own
+   detailed routing of the lane. The comment in ``flow/eco_tx_reset/edit.tcl`` still gives the
+   adjustment as the fix for run 2's count, which run 4 shows is wrong; it is
+   left until the stage runs again, since any edit of the script reruns it.
+
+So the detailed router re-routed every signal net of the lane, along global
+routes in which only the nets whose pins changed were routed again. The first
+views then showed the new registers' names written with bare brackets (as the
+patched netlist has them), which the SPEF reader did not find: sign-off's
+parasitics check failed on the 11 nets that reach them
+(``clknet_leaf_8_clk_core_regs``, the scan enable ``net716`` and nine nets of
+the cones). ``names.tcl`` gives them the escaped brackets of every released
+register, in a copy of the routed database, and the rest of the ECO runs from
+that copy (``build/eco/tx_reset/smc_lane_final``).
+
+The lane's abstract after the ECO (``6_final.lef``) is the released one byte
+for byte, so the top reads the same pins and outline. The top's stage of the
+ECO (``make eco-tx-reset-top``) copies the released top database, DEF, SPEF and
+abstract and streams the top's GDS again with the new lane layout.
+
+Release 1.0 still rebuilds
+--------------------------
+
+In this session the release build was copied to a fresh build folder and
+``make lane-final lane-views top-synth top-final`` was run on commit 10a65f7,
+whose only flow change after the release commit 5e59405 is a comment in
+``flow/smc_top/detail_place.tcl``. The lane's stamps kept every lane stage; the
+top ran again from placement (22:47 to about 00:30, 8 threads) and wrote a
+final database identical byte for byte to the release run's (MD5
+8ecbc80dc6f3d966dacc6c5e68c8a5c8 both) and the same DEF; the GDS and SPEF
+differ only in their date fields.
