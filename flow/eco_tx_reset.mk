@@ -64,6 +64,15 @@ $(ECO_LANE)/5_route.odb: $(ECO_LANE)/5_route.odb.stamp | $(ECO_LANE)/cones.tcl $
 $(ECO_LANE)/5_route.odb.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/6_final.odb.stamp flow/eco_tx_reset/edit.tcl \
                                $(LANE_BACKEND_COMMON)
 
+# NETLIST FOR THE EQUIVALENCE CHECK
+# The released synthesis netlist with the same cones applied. Against a whole new synthesis of the patched
+# RTL, sign-off's equivalence check left 16 registers of the RX CRC undecided: that synthesis had mapped
+# their XOR trees apart from the released one.
+$(ECO_LANE)/1_synth_patched.v: $(ECO_LANE)/1_synth_patched.v.stamp | $(ECO_LANE)/cones.tcl
+	$(PYTHON) flow/eco_tx_reset/patch_netlist.py $(ECO_RELEASE_LANE)/1_synth.v --cones $(ECO_LANE)/cones.tcl --out $@
+$(ECO_LANE)/1_synth_patched.v.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/1_synth.v.stamp \
+                                     flow/eco_tx_reset/patch_netlist.py flow/eco_tx_reset/cones.py
+
 # NAMES OF THE NEW REGISTERS
 # The rest of the ECO works in a folder of its own, from a copy of the routed database in which the new
 # registers carry their names as the netlist reader writes them (flow/eco_tx_reset/names.tcl).
@@ -94,7 +103,7 @@ $(ECO_FINAL)/5_3_eco.odb.stamp: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp flo
 
 # FINAL LAYOUT AND VIEWS
 # The lane's own final stage and view script, in the ECO's folder
-eco-tx-reset-lane: $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/6_final.png
+eco-tx-reset-lane: $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/6_final.png $(ECO_LANE)/1_synth_patched.v
 
 $(ECO_FINAL)/6_final.odb: $(ECO_FINAL)/6_final.odb.stamp | $(ECO_FINAL)/5_3_eco.odb
 	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/6_1_finish.log flow/smc_lane/finish.tcl

@@ -12,6 +12,19 @@ smc_lane,setup_slack_ns,0.153172
 smc_lane,synth_cells,15566
 smc_lane,timed_endpoints,15524
 smc_lane,wire_length_um,79010.2
+smc_lane_tx_reset,cell_area_um2,2779.49
+smc_lane_tx_reset,core_area_um2,4199.04
+smc_lane_tx_reset,die_area_um2,4220.91
+smc_lane_tx_reset,excepted_endpoints,1176
+smc_lane_tx_reset,exceptions,24
+smc_lane_tx_reset,hold_slack_ns,0.00112
+smc_lane_tx_reset,max_delays_ns,0.6
+smc_lane_tx_reset,period_ns,1.25
+smc_lane_tx_reset,power_mw,7.29943
+smc_lane_tx_reset,setup_slack_ns,0.159647
+smc_lane_tx_reset,synth_cells,15606
+smc_lane_tx_reset,timed_endpoints,15554
+smc_lane_tx_reset,wire_length_um,79800.2
 smc_top,bench_cycles,11670
 smc_top,bench_req_per_kcycle,1000
 smc_top,bench_rsp_per_kcycle,1000

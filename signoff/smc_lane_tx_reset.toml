@@ -3,7 +3,7 @@ design = "designs/smc_lane_tx_reset.json"
 
 # The TX reset ECO on the released lane (specification, section TX reset ECO)
 [files]
-synth = "build/eco/tx_reset/smc_lane/1_synth.v"
+synth = "build/eco/tx_reset/smc_lane/1_synth_patched.v"
 odb = "build/eco/tx_reset/smc_lane_final/6_final.odb"
 gds = "build/eco/tx_reset/smc_lane_final/6_final.gds"
 
