@@ -45,7 +45,7 @@ include flow/common/stamp.mk
 
 # SIGN-OFF
 # Both levels of release 1.0 from their sources to GDS, the TX reset ECO on the released lane (flow/
-# eco_tx_reset.mk) with the top's layout taken as released, the lane's views, all four sign-off runs (the
+# tx_reset_eco.mk) with the top's layout taken as released, the lane's views, all four sign-off runs (the
 # release's two and the ECO's two), then the project's own checks on both hierarchies. Every step runs,
 # whatever the steps before it gave: its output goes to build/signoff/steps/NAME.log and its exit status to
 # NAME.status, and a line with that status is printed when it ends. The summary gives one line for each

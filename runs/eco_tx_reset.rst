@@ -45,7 +45,7 @@ Layout
 ------
 
 The ECO is a chain of scripted stages on the released lane's final database
-(``flow/eco_tx_reset.mk``): synthesis of the patched RTL with the lane's
+(``flow/tx_reset_eco.mk``): synthesis of the patched RTL with the lane's
 settings; ``flow/eco_tx_reset/cones.py``, which takes from that netlist the
 fan-in cones of the changed register ``u_tx_credit.txq_credit`` and of the
 eight new registers, back to register outputs and ports (74 logic cells, 16

@@ -10,9 +10,8 @@ apply_design_settings
 set block [ord::get_db_block]
 remove_fillers
 
-# The lane's routing stage sets the same adjustment (flow/smc_lane/route.tcl). Without it the global routes
-# crowded the tracks, and detailed routing had 5,969 violations after its first pass, against 504 in the
-# release. Its pin access step is left out: run before the edits, it made the router crash on the new cells.
+# The adjustment of the lane's routing stage (flow/smc_lane/route.tcl). Its pin access step is left out: run
+# before the edits, it made the router crash on the new cells.
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 

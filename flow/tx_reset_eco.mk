@@ -1,7 +1,8 @@
 # TX reset ECO on release 1.0 (specification, section TX reset ECO).
 # The committed RTL, bench and flow scripts build release 1.0. This ECO's RTL and bench changes are patches
 # in eco/tx_reset/, applied to a copy of rtl/ and tb/ under build/eco/tx_reset/src, and its stages work on
-# a copy of the lane's released database.
+# a copy of the lane's released database. This file uses the lane's flow variables (flow/lane.mk,
+# flow/lane_backend.mk), so its name sorts after theirs.
 ECO_TX := build/eco/tx_reset
 ECO_TX_SRC := $(ECO_TX)/src
 ECO_TX_PATCHES := eco/tx_reset/rtl.patch $(wildcard eco/tx_reset/tb.patch)
@@ -68,9 +69,6 @@ $(ECO_LANE)/5_route.odb.stamp: $(ECO_LANE)/cones.tcl.stamp $(ECO_RELEASE_LANE)/6
 # The rest of the ECO works in a folder of its own, from a copy of the routed database in which the new
 # registers carry their names as the netlist reader writes them (flow/eco_tx_reset/names.tcl).
 ECO_FINAL := $(ECO_TX)/smc_lane_final
-ECO_LANE_SDC := constraints/smc_lane.func.sdc
-ECO_BACKEND_READS := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/smc_lane/rvt_flops.tcl \
-  $(wildcard flow/common/*.tcl flow/common/*.py)
 ECO_FINAL_OPENROAD = LANE_BUILD=$(ECO_FINAL) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 $(ECO_FINAL)/%.stamp $(ECO_FINAL)/views/%.stamp: private STAMP_SETTINGS = $(ECO_FINAL_OPENROAD)
@@ -85,12 +83,12 @@ $(ECO_FINAL)/5_route.odb.stamp: $(ECO_LANE)/5_route.odb.stamp flow/eco_tx_reset/
 # connection with under 2 ps of hold at the fast corner gets the RVT twin of its launching flop.
 $(ECO_FINAL)/reports/5_3_eco_swaps.txt: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp | $(ECO_FINAL)/5_route.odb
 	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/5_3_eco_find.log flow/smc_lane/eco_find.tcl
-$(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp: $(ECO_FINAL)/5_route.odb.stamp $(ECO_LANE_SDC) flow/smc_lane/eco_find.tcl \
-                                             $(ECO_BACKEND_READS)
+$(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp: $(ECO_FINAL)/5_route.odb.stamp $(LANE_SDC) flow/smc_lane/eco_find.tcl \
+                                             $(LANE_BACKEND_COMMON)
 
 $(ECO_FINAL)/5_3_eco.odb: $(ECO_FINAL)/5_3_eco.odb.stamp | $(ECO_FINAL)/reports/5_3_eco_swaps.txt
 	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/5_3_eco.log flow/smc_lane/eco.tcl
-$(ECO_FINAL)/5_3_eco.odb.stamp: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp flow/smc_lane/eco.tcl $(ECO_BACKEND_READS)
+$(ECO_FINAL)/5_3_eco.odb.stamp: $(ECO_FINAL)/reports/5_3_eco_swaps.txt.stamp flow/smc_lane/eco.tcl $(LANE_BACKEND_COMMON)
 
 # FINAL LAYOUT AND VIEWS
 # The lane's own final stage and view script, in the ECO's folder
@@ -98,7 +96,7 @@ eco-tx-reset-lane: $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/6_final.png
 
 $(ECO_FINAL)/6_final.odb: $(ECO_FINAL)/6_final.odb.stamp | $(ECO_FINAL)/5_3_eco.odb
 	$(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/6_1_finish.log flow/smc_lane/finish.tcl
-$(ECO_FINAL)/6_final.odb.stamp: $(ECO_FINAL)/5_3_eco.odb.stamp $(ECO_LANE_SDC) flow/smc_lane/finish.tcl $(ECO_BACKEND_READS)
+$(ECO_FINAL)/6_final.odb.stamp: $(ECO_FINAL)/5_3_eco.odb.stamp $(LANE_SDC) flow/smc_lane/finish.tcl $(LANE_BACKEND_COMMON)
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.gds.stamp | $(ECO_FINAL)/6_final.odb
 	$(PYTHON_EXE) flow/common/stream.py smc_lane $(ECO_FINAL)/6_final.def $@ > $(ECO_FINAL)/logs/6_2_stream.log
@@ -108,18 +106,15 @@ $(ECO_FINAL)/6_final.png: $(ECO_FINAL)/6_final.png.stamp | $(ECO_FINAL)/6_final.
 	$(PYTHON_EXE) flow/common/layout_picture.py smc_lane $| $@ 400
 $(ECO_FINAL)/6_final.png.stamp: $(ECO_FINAL)/6_final.gds.stamp flow/common/layout_picture.py
 
-# This file is read before flow/lane.mk and flow/lane_backend.mk, so the corner list and the view's inputs
-# are named here
 ECO_LANE_VIEWS := $(ECO_FINAL)/views
-ECO_VIEW_CORNERS := slow typical fast
-eco-tx-reset-lane-views: $(ECO_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib)
+eco-tx-reset-lane-views: $(ECO_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib)
 
 $(ECO_LANE_VIEWS)/smc_lane_%.lib: $(ECO_LANE_VIEWS)/smc_lane_%.lib.stamp | $(ECO_FINAL)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
-	VIEW_DB=$(ECO_FINAL)/6_final.odb VIEW_SPEF=$(ECO_FINAL)/6_final.spef VIEW_SDC=constraints/smc_lane.func.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_DB=$(ECO_FINAL)/6_final.odb VIEW_SPEF=$(ECO_FINAL)/6_final.spef VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
 	  $(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/logs/7_views_$*.log flow/common/timing_view.tcl
-$(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(ECO_FINAL)/6_final.odb.stamp \
-  constraints/smc_lane.func.sdc flow/common/timing_view.tcl $(wildcard flow/common/*.tcl flow/common/*.py)
+$(foreach corner,$(LANE_CORNERS),$(ECO_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(ECO_FINAL)/6_final.odb.stamp $(LANE_SDC) \
+  flow/common/timing_view.tcl $(FLOW_COMMON)
 
 $(ECO_LANE_VIEWS)/smc_lane.lef: $(ECO_FINAL)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
