@@ -84,9 +84,10 @@ Routing took four runs:
    same count as run 2, so the adjustment changed nothing here; then 645, 482,
    14, 5, 5 and 0 (``Complete detail routing``): 65 minutes of detailed
    routing, 69 for the stage, against 79 minutes for the release's own
-   detailed routing of the lane. The comment in ``flow/eco_tx_reset/edit.tcl`` still gives the
-   adjustment as the fix for run 2's count, which run 4 shows is wrong; it is
-   left until the stage runs again, since any edit of the script reruns it.
+   detailed routing of the lane. The comment that the edit stage had for the
+   adjustment, written after run 2, gave it as the fix for run 2's count,
+   which run 4 shows is wrong; commit 92dc0f5 corrects it, and so changes the
+   stage's stamp.
 
 So the detailed router re-routed every signal net of the lane, along global
 routes in which only the nets whose pins changed were routed again. The first
@@ -114,3 +115,69 @@ top ran again from placement (22:47 to about 00:30, 8 threads) and wrote a
 final database identical byte for byte to the release run's (MD5
 8ecbc80dc6f3d966dacc6c5e68c8a5c8 both) and the same DEF; the GDS and SPEF
 differ only in their date fields.
+
+Equivalence
+-----------
+
+The first whole sign-off run of the ECO lane (02:02, files.synth the netlist
+synthesized from the patched RTL) passed 27 checks and left ``equiv`` undecided
+on 16 of 3,798 registers, all of the RX CRC (``u_rx_parser.crc[18]`` and
+others): that synthesis had mapped the CRC's XOR trees apart from the
+released one, which the layout keeps. ``flow/eco_tx_reset/patch_netlist.py``
+now applies the same cones to the released synthesis netlist (82 cells added,
+42 removed, the same as in the layout), and ``files.synth`` names that
+netlist: ``equiv`` passed in 37 s, and ``rtl`` proves the layout against the
+patched RTL. A first version of that script wrote escaped net names such as
+``\elastic_data[0]`` as bits of a bus, and ``equiv`` found 902 registers
+different; it now leaves every released cell's text as it is.
+
+Sign-off of the ECO lane
+------------------------
+
+``signoff run signoff/smc_lane_tx_reset.toml --record -j 3`` (02:27 to 02:57,
+``runs/excerpts/smc_lane_tx_reset_signoff.txt``)::
+
+    PASS  frozen       6 of 6 items passed, 101 s
+    PASS  equiv        5 of 5 items passed, 447 s
+    PASS  slack        36 of 36 items passed, 504 s
+    PASS  crossings    9 of 9 items passed, 236 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS smc_lane_tx_reset: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 lane (``make signoff`` on 5e59405)
+     - ECO lane
+   * - setup slack, SS (worst group)
+     - +153.2 ps
+     - +159.6 ps
+   * - hold slack, FF
+     - +1.1 ps
+     - +1.1 ps
+   * - hold slack, SS / TT
+     - +5.7 / +4.5 ps
+     - +5.8 / +4.6 ps
+   * - wire length
+     - 79,010 um
+     - 79,800 um
+   * - cells placed
+     - 17,471
+     - 17,511 (82 added, 42 removed, 28 resized to RVT by the scan hold ECO)
+   * - nets rerouted (sign-off's frozen figure)
+     - -
+     - 7,763 of 17,342
+   * - power, IR drop
+     - 7.28 mW, 0.23%
+     - 7.30 mW, 0.23% (VSS), 0.22% (VDD)
+   * - die
+     - 4,220.9 um2
+     - 4,220.9 um2, pins and pin order unchanged
+
+The ``frozen`` items (ports, pins, pin order, outline, placement) each found
+0 changes outside the 42 removed cells that ``except`` lists, and the goals on
+the ECO held: 82 cells added (at most 90) and 42 removed (at most 50). The
+flow's own final report gave setup +172.0 ps (clk_core, SS) and hold +2.0 ps
+(clk_core, FF) and +1.1 ps (rx_clk, FF), against +171.2, +1.2 and +1.0 ps for
+the release lane.

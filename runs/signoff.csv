@@ -42,3 +42,20 @@ smc_top,setup_slack_ns,0.02447
 smc_top,synth_cells,43266
 smc_top,timed_endpoints,47156
 smc_top,wire_length_um,537739
+smc_top_tx_reset,bench_cycles,11723
+smc_top_tx_reset,bench_req_per_kcycle,1000
+smc_top_tx_reset,bench_rsp_per_kcycle,1000
+smc_top_tx_reset,bench_tx_latency_cycles,10
+smc_top_tx_reset,cell_area_um2,8103.67
+smc_top_tx_reset,core_area_um2,70130.8
+smc_top_tx_reset,die_area_um2,72586.6
+smc_top_tx_reset,excepted_endpoints,1072
+smc_top_tx_reset,exceptions,16
+smc_top_tx_reset,hold_slack_ns,0.002031
+smc_top_tx_reset,max_delays_ns,0.6
+smc_top_tx_reset,period_ns,1.25
+smc_top_tx_reset,power_mw,80.8438
+smc_top_tx_reset,setup_slack_ns,0.02447
+smc_top_tx_reset,synth_cells,43266
+smc_top_tx_reset,timed_endpoints,47156
+smc_top_tx_reset,wire_length_um,537739

@@ -35,6 +35,7 @@ name = "smc_lane"
 lef = "build/eco/tx_reset/smc_lane_final/views/smc_lane.lef"
 gds = "build/eco/tx_reset/smc_lane_final/6_final.gds"
 lib = { slow = "build/eco/tx_reset/smc_lane_final/views/smc_lane_slow.lib", fast = "build/eco/tx_reset/smc_lane_final/views/smc_lane_fast.lib", typical = "build/eco/tx_reset/smc_lane_final/views/smc_lane_typical.lib" }
+report = "build/signoff/smc_lane_tx_reset/report.json"  # the ECO lane's own sign-off run
 
 
 [[inserted]]
