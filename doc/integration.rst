@@ -653,6 +653,40 @@ What the integrator provides
   arrival queue sent again; and DOWN headers (never TRAIN headers) answered
   by a restart and its echo in header bit 27.
 
+Release 1.1: what the TX reset ECO changes
+------------------------------------------
+
+Release 1.1 changes the inside of ``smc_lane`` only (specification, section
+TX reset ECO). For the chip:
+
+* Ports, pins, pin order and outline of both levels are those of release 1.0.
+  The lane's abstract from the ECO's final database is the released one byte
+  for byte, and both ECO sign-off runs keep ports, pins, pin order and outline
+  in their ``[frozen]`` tables; the top's also keeps every top cell, wire and
+  fill shape (``signoff/smc_top_tx_reset.toml``).
+* Behaviour: a TX reset of any length of at least 300 ps at a pin takes a
+  link that is UP to TRAIN with IRQ_STATUS[0] set, and the lane accepts no TX
+  word from the fifth core edge after the fall (interface specification,
+  section Resets). Release 1.0 could leave the link UP after a pulse shorter
+  than 8 core cycles.
+* New views: the lane's GDS, netlist, SPEF and Liberty at SS, TT and FF, and
+  the top's GDS (which holds the lane layouts) and Liberty. The top's
+  database, netlist, SPEF and abstract are those of release 1.0. ``make
+  eco-tx-reset-handoff-check`` writes the release 1.1 views into
+  ``build/eco/tx_reset/handoff`` and reads them back as for release 1.0.
+* Scan: the lane's core chain (chain 0 of each lane, ``scan_in[0]``) has 6
+  more flops, 2,295 in all; the RX and TX chains are unchanged (1,185 and
+  310). The two new reset-synchronizer flops have an asynchronous reset and
+  are on no chain.
+* Timing at the lane's ports: the credit outputs ``txq_credit`` leave up to
+  40 ps later at SS and 19 ps later at FF than in release 1.0, since each now
+  also feeds the new cone; ``txq_valid``'s setup at FF is 21.6 ps smaller. The
+  other port arcs moved by less (the lane's views of both releases, read back
+  by ``make handoff-check`` and ``make eco-tx-reset-handoff-check``). The top's
+  sign-off run with the new lane views kept its slack (setup +24.5 ps at SS,
+  hold +2.0 ps at FF); its whole run still has ``levels`` failed, from a
+  configuration fault since mended (run record: TX reset ECO).
+
 What was not run
 ----------------
 

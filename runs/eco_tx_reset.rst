@@ -107,7 +107,7 @@ abstract and streams the top's GDS again with the new lane layout.
 Release 1.0 still rebuilds
 --------------------------
 
-In this session the release build was copied to a fresh build folder and
+The release build was copied to a fresh build folder and
 ``make lane-final lane-views top-synth top-final`` was run on commit 10a65f7,
 whose only flow change after the release commit 5e59405 is a comment in
 ``flow/smc_top/detail_place.tcl``. The lane's stamps kept every lane stage; the
@@ -181,3 +181,98 @@ the ECO held: 82 cells added (at most 90) and 42 removed (at most 50). The
 flow's own final report gave setup +172.0 ps (clk_core, SS) and hold +2.0 ps
 (clk_core, FF) and +1.1 ps (rx_clk, FF), against +171.2, +1.2 and +1.0 ps for
 the release lane.
+
+Sign-off of the top with the new lanes
+--------------------------------------
+
+``signoff run signoff/smc_top_tx_reset.toml --record -j 9`` (02:13 to 03:13,
+``runs/excerpts/smc_top_tx_reset_signoff.txt``): 28 checks passed, among them
+``frozen`` (25 of 25 items: every top cell, wire, via and fill shape as
+released, from the released DEF), ``slack`` 42 of 42, ``drc``, ``lvs``,
+``gatesim``, ``equiv`` and ``rtl``, and the goals (1000 requests and 1000
+responses a kilocycle, 10 cycles to the TX pins, 72,587 um2). Two failed:
+
+* ``electrical`` ``port_buffers`` (1,040 ports), the ``tool:`` row that release
+  1.0 has. The check reads the lanes as abstracts, as on release 1.0, and
+  signoff 1.6d counts the same 1,040 ports. Its pending row for this
+  configuration was added while the run was under way.
+* ``levels``: "smc_lane: no run of its own has judged this GDS". The check
+  looks for the lane's own run under ``build/signoff/smc_lane`` unless the
+  macro names a report; the configuration now names
+  ``build/signoff/smc_lane_tx_reset/report.json``, and ``signoff run
+  signoff/smc_top_tx_reset.toml --only levels`` then passed (1 of 1). With
+  ``levels`` failed, the run counted no power for the lanes: its power figure
+  (80.8 mW, recorded in ``runs/signoff.csv``) leaves them out, against 139.1
+  mW with them on release 1.0, and is not a figure of the design.
+
+So the top with the new lanes has no whole run yet in which only the ``tool:``
+row is open. Its slack is that of release 1.0 (setup +24.5 ps at SS, hold
++2.0 ps at FF in both modes), its IR drop 1.14% (VDD) and 1.42% (VSS), and its
+mutants 90% (27 of 30, two more proved equivalent) and 95% (19 of 20).
+
+Own checks on release 1.1
+-------------------------
+
+Each of the project's checks ran on the ECO's inputs through its
+``make eco-tx-reset-*`` target (the release target with its inputs pointed at
+the patched sources, the ECO's databases or its sign-off runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset check on the patched RTL
+     - 21,808 output samples after reset, none unknown
+   * - 40,000-cycle run on the patched RTL
+     - 37,309 requests and responses, 12,985 atomics, TXN LOG PASS
+   * - scan shift, ECO lane alone and the top with eight ECO lanes
+     - 3 and 32 chains pass; the lane's core chain is 2,295 flops (2,289 in
+       release 1.0), its RX and TX chains 1,185 and 310
+   * - SLVT share
+     - 7.24% of 189,529 cells (lane 8.40% of 17,511); limit 25%
+   * - port buffers
+     - 372 ports buffered at the top, 1,041 run only to lane pins that the
+       lane buffers or registers, 42 never switch: pass
+   * - hand-off views and read-back (``build/eco/tx_reset/handoff``)
+     - LEF pass at both levels; Liberty SS, TT and FF: 92 rows a corner for the
+       lane and 240 for the top, none failed
+   * - flat timing, SS, TT and FF in both modes
+     - FLAT TIMING PASS in all six sessions (``runs/excerpts/flat_timing_tx_reset.txt``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - release 1.0 (``make signoff`` on 5e59405)
+     - release 1.1
+   * - clk_core setup, SS
+     - +24.5 ps
+     - +24.5 ps
+   * - hold, SS / TT / FF
+     - +9.2 / +5.2 / +1.3 ps
+     - +10.1 / +6.3 / +2.0 ps
+   * - core clock insertion / skew, SS
+     - 449.1 / 81.4 ps
+     - 449.1 / 81.4 ps
+   * - Gray pointers, worst delay / spread, SS
+     - 161.7 / 64.1 ps
+     - 160.5 / 62.4 ps
+
+The floorplan checks were not run again: they read the placed databases of
+both levels, which the ECO does not change, and the ECO's new cells came after
+placement. The IR maps were not drawn for release 1.1; each sign-off run's
+``ir`` check judged its drop.
+
+What is open
+------------
+
+* One whole sign-off run of the top with the new lanes in which only the
+  ``tool:`` row is open; and one ``make signoff`` on a clean checkout with all
+  four runs, which will redo the ECO from its synthesis, since commit 92dc0f5
+  mended the ECO stages' stamps (they had not listed the lane's constraints
+  and common scripts, because the ECO's make file was read before the lane's).
+* The detailed router re-routed 7,763 of the lane's 17,342 nets, not only the
+  105 whose pins changed.
+* The bench never drives a core reset inside the hold-off without a TX reset
+  at power-up, so the hold-off's clear by the core reset is not exercised.

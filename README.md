@@ -10,21 +10,29 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 
 ![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on 5e59405)](runs/smc_top_final.png)
 
-**Status: `smc_lane` signed off; `smc_top` SIGNOFF OPEN on one `tool:` row.** Release `v1.0` is commit
-5e59405. `make signoff` ran on a clean clone of it (`runs/release_signoff.rst`): it built both levels to
-GDS with their ECOs and views (keeping, by their content stamps, the stages whose inputs had not changed
-since the run on bf90517, which had started from an empty build folder), ran both sign-off runs with
-`--record` and every own check, and printed a summary line for each. `smc_lane`: SIGNOFF PASS, 27 checks.
-`smc_top`: SIGNOFF OPEN, 28 checks passed; its one open item is `electrical` `port_buffers`, which counts
-the 1,040 ports that run straight to lane pins (the SerDes data and the lanes' resets) as unbuffered,
-since it reads each lane as its abstract; that row starts with `tool:` in `signoff/pending`, and
-`make port-buffers`, which reads both levels' databases, stands in for it and passes. Every own check
-passed, flat timing of the whole hierarchy among them (SS, TT and FF, both modes). The RTL is frozen at
-commit d20cdb1. Figures come from the runs named in the table, all of `make signoff` on 5e59405 unless
-the row says otherwise; `runs/README.rst` lists every run that decided something. The commits after
-5e59405 change documents and run records, a comment in `flow/smc_top/detail_place.tcl` (its content
-stamp then runs the top's stages from placement on again) and the `ir-maps` recipe (the same four maps,
-byte for byte); `make signoff` was not run on them.
+**Status: release `v1.0` (commit 5e59405): `smc_lane` signed off; `smc_top` SIGNOFF OPEN on one `tool:` row.
+Release 1.1 (the TX reset ECO of the lane): the ECO lane SIGNOFF PASS; the top with the new lanes not yet signed off (no whole run with only the `tool:` row open); not tagged.**
+
+Release 1.0: `make signoff` ran on a clean clone of 5e59405 (`runs/release_signoff.rst`): it built both levels
+to GDS with their ECOs and views, ran both sign-off runs with `--record` and every own check, and printed a
+summary line for each. `smc_lane`: SIGNOFF PASS, 27 checks. `smc_top`: SIGNOFF OPEN, 28 checks passed; its
+one open item is `electrical` `port_buffers`, which counts the 1,040 ports that run straight to lane pins
+(the SerDes data and the lanes' resets) as unbuffered, since it reads each lane as its abstract; that row
+starts with `tool:` in `signoff/pending`, and `make port-buffers`, which reads both levels' databases, stands
+in for it and passes. Every own check passed, flat timing of the whole hierarchy among them. The top's stages,
+run again from placement on commit 10a65f7, gave a database identical byte for byte to the release run's
+(`runs/eco_tx_reset.rst`).
+
+Release 1.1 changes only the lane: a TX reset of any length now holds the lane's credit at 0 long enough for
+the top to see a stalled lane and retrain (interface specification, section Resets). It is an ECO on the
+released lane's routed database (`runs/eco_tx_reset.rst`): the RTL and bench changes are patches in
+`eco/tx_reset/`, the frozen RTL, bench and flow scripts still build release 1.0, and the lane keeps its pins,
+outline and pin order (its abstract is the released one byte for byte), so the top's layout is the released
+one with the new lane layout in its GDS. Its sign-off configurations are `signoff/smc_lane_tx_reset.toml` and
+`signoff/smc_top_tx_reset.toml`, each with a `[frozen]` table against the release. The figures of release 1.1
+come from the ECO's stages, sign-off runs and checks run one by one on the files of commits 3d6cbf6 to
+bcf30c8 (named in each row). `make signoff` with all four runs has not run yet; commit 92dc0f5, which mends
+the ECO stages' stamps, makes it redo the ECO from its synthesis (about 70 minutes of detailed routing).
 
 ## Targets and measured results
 
@@ -54,6 +62,18 @@ byte for byte); `make signoff` was not run on them.
 | Mutants | 85% of 30, 70% of 20 in control logic | lane 96.7% and 85%; top 86.7% (26 of 30) and 95% (19 of 20), by the design's own bench | sign-off runs (mutants; `runs/top_mutants.rst`) | met |
 | Size | about 187,000 instances | 8 x 15,566 + 43,266 = 167,794 cells at synthesis; 8 x 17,471 + 49,441 = 189,209 placed and routed | synthesis; `make vt-share` | met |
 
+### Release 1.1 (TX reset ECO)
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| TX reset of any length at the lane port | no TX word accepted from the fifth core edge after the fall; credit 0 up to the twelfth edge after the rise, at least 9 cycles (interface specification, Resets) | 24 pulses of 0.3 to 12.5 ns: shortest credit-0 run 10 cycles, 302 words offered at credit 0 all dropped; the release RTL fails at edge 5 | `make eco-tx-reset-bench` on 3d6cbf6 | met |
+| Every TX reset pulse retrains the link | link leaves UP for TRAIN, IRQ_STATUS[0] set, every transaction once, in order | 8 of 8 pulses of 0.3 to 8.7 ns; 4,809 requests, responses and executions; the release RTL fails on the first pulse | `make eco-tx-reset-bench` on 3d6cbf6 | met |
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +159.6 ps (SS), hold +1.1 ps (FF); IR 0.23%; 7.30 mW | `signoff run signoff/smc_lane_tx_reset.toml` on cef9647's files | met |
+| ECO lane frozen against release 1.0 | ports, pins, pin order, outline, placement of every start cell | 0 changes but the 42 cells of the old cone; 82 cells added (goal at most 90), 42 removed (at most 50), 7,763 nets rerouted | same run | met |
+| Top with the new lanes | only release 1.0's `tool:` row open | 28 checks passed, every top cell and wire frozen; `levels` failed on a configuration fault, since mended (`--only levels` passes); no whole run yet | `signoff run signoff/smc_top_tx_reset.toml` on 3bb4353's files | open |
+| Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 90% / 95% (whole run), 86.7% / 95% (CI) | the two runs above; CI on 3d6cbf6 | met |
+| Own checks on release 1.1 | pass | flat timing PASS in all six sessions (clk_core setup +24.5 ps SS; hold +10.1 / +6.3 / +2.0 ps SS / TT / FF; core insertion and skew 449.1 / 81.4 ps SS; Gray worst 160.5 / 62.4 ps SS); scan shift through 35 chains; SLVT 7.24% of 189,529 cells; port buffers; hand-off views read back (lane 92, top 240 rows a corner); four-state check and 40,000-cycle run on the patched RTL | `make eco-tx-reset-*` targets on the files of 3d6cbf6 to bcf30c8 | met |
+
 ## What is closed and what is open
 
 Closed:
@@ -82,6 +102,14 @@ Closed:
 - Every stage depends on the content of its inputs through a stamp, and `make signoff` runs both levels,
   both sign-off runs and the project's own checks with one summary line each.
 
+- Release 1.1, the TX reset ECO (`runs/eco_tx_reset.rst`): the change reviewed before layout (design review
+  rows E1 to E5), the lane case `test=reset_tx_pulse` and the stricter `test=reset_tx_short`, each failing
+  on the release RTL and passing on the patched one (`make eco-tx-reset-bench`), and the ECO as scripted
+  stages on the released lane database; the ECO lane's whole sign-off run gave SIGNOFF PASS (28 checks,
+  frozen against release 1.0), and every own check passed on release 1.1's hierarchy (table above).
+  Open for release 1.1: a whole sign-off run of the top with the new lanes, one `make signoff` on a clean
+  checkout with all four runs, and the tag.
+
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
 - `smc_top` electrical `port_buffers` (`tool:` row): the check cannot see the lanes' own boundary cells, so it
   counts the 1,040 ports that run straight to lane pins. Buffering the SerDes ports at the top overflowed
@@ -90,8 +118,18 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
 - The design review's "rated skew plus one word must fail to align" is not met as written: at full frame
   density the link held on all 20 seeds one word over the rating and failed on all of them from two words over
   (`tests/deskew_sweep.py`; design review row R8).
-- A TX reset shorter than 8 core cycles flushes the lane while the top keeps writing to it: every transaction
-  still completes once, in order (`test=reset_tx_short`), but the link may leave UP (3 of 8 pulses).
+- Release 1.0's lanes: a TX reset shorter than 8 core cycles flushes the lane while the top keeps writing to
+  it; every transaction still completes once, in order, but the link may leave UP (3 of 8 pulses in
+  `test=reset_tx_short`). Release 1.1 mends it (below).
+- Release 1.1: the top with the new lanes had `levels` fail in its whole run (its configuration did not name
+  the ECO lane's report; mended, `--only levels` passes), so its run also counted no lane power (80.8 mW
+  recorded, not a figure of the design). `make signoff` with all four runs has not run; it will redo the
+  ECO from its synthesis (commit 92dc0f5 changed the stages' stamps).
+- Release 1.1's ECO re-routed every signal net of the lane (7,763 nets changed), not only the 105 whose pins
+  changed: the detailed router took 18.6 minutes a pass around the released wires and was stopped
+  (`runs/eco_tx_reset.rst`).
+- The lane bench never exercises the hold-off's clear by a core reset (`hold_off <= 0` under `rst_n`): the
+  TX reset is always low at power-up in both benches.
 - The lanes' views carry no on-chip variation and one clock-to-output table per output (`runs/handoff_views.rst`).
 - Five top mutants survive (1, 11, 17, 31 and control 101); each row of `runs/top_mutants.rst` gives why
   no port shows it in the cases found.
@@ -102,7 +140,8 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and on both ECO configurations,
 synthesis and placement of `smc_lane`, synthesis of `smc_top`, `signoff run --early` on both, the
 floorplan and scan check of the placed lane and the four-state reset check.
 
@@ -120,12 +159,14 @@ Other targets:
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 | `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
-| `make signoff` | both levels from their sources to GDS and the lane's views, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, the floorplan checks of both levels, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check, since no project target judges it) |
+| `make signoff` | both levels of release 1.0 from their sources to GDS and the lane's views, the TX reset ECO of release 1.1 (lane and top), all four sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, the floorplan checks of both levels, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, each on release 1.0 and, where the ECO changes its input, on release 1.1 as well; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check, since no project target judges it). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2 |
+| `make eco-tx-reset-lane eco-tx-reset-lane-views eco-tx-reset-top` | the TX reset ECO's stages (`flow/tx_reset_eco.mk`): patched sources, synthesis, cones, edit and route, the lane's scan hold ECO, final stage, GDS, views, and the top's GDS with the new lanes |
+| `make eco-tx-reset-bench eco-tx-reset-function` | the ECO's new bench cases on the release RTL (must fail) and the patched RTL (must pass); the function checks of both ECO configurations |
 | `make handoff handoff-check` | hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back against the routed databases (`flow/handoff.mk`, `runs/handoff_views.rst`) |
 | `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
 | `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane` (6) and `SIGNOFF_THREADS_smc_top` (12) set the cores of the two sign-off runs in `make signoff`, and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane` and `SIGNOFF_THREADS_smc_lane_tx_reset` (6 each, one after the other) and `SIGNOFF_THREADS_smc_top` and `SIGNOFF_THREADS_smc_top_tx_reset` (7 each, side by side) set the cores of the four sign-off runs in `make signoff` (release 1.0's own run of `make signoff` had 12 for the top), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
 
 ## Tools
 
@@ -141,6 +182,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, and for `make mod
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the two kit SRAM macros |
 | `tb/` | top bench (`smc_top_tb`), lane bench (`tb/lane/`), four-state check bench (`tb/xcheck/`) |
+| `eco/` | the RTL and bench patches of release 1.1's TX reset ECO |
 | `model/` | Python reference model (`smc_model`) and the Murphi models (`model/murphi/`) |
 | `tests/` | pytest tests of the model and of the project's own checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
