@@ -259,13 +259,23 @@ that the run did not measure the figure.
      - 405 after the first pass (18.6 minutes a pass)
      - 82 cells added, 42 removed
      - ``eco_tx_reset.rst``
-   * - TX reset ECO, every signal wire removed, routed from the global routes
+   * - TX reset ECO, every signal wire removed, routed from the global routes (fourth routing run)
      - smc_lane (ECO)
-     - see ``eco_tx_reset.rst``
+     - GDS, views, whole sign-off run: SIGNOFF PASS (28 checks)
+     - +159.6 (sign-off)
+     - 0
+     - +1.1 (FF)
      - -
+     - 5,969 after the first pass, then 645, 482, 14, 5, 5, 0; DRC pass
+     - 17,511 cells (82 added, 42 removed)
+     - ``eco_tx_reset.rst``
+   * - the released top with the ECO lanes
+     - smc_top (ECO)
+     - GDS, whole sign-off run: 28 passed, failed the tool row and levels (configuration, mended)
+     - +24.5 (sign-off and flat)
+     - 0
+     - +2.0 (FF); flat +2.0 (FF)
      - -
-     - -
-     - -
-     - 5,969 after the first pass, 645, 482 after the next
-     - 82 cells added, 42 removed
+     - 0 routing, DRC pass
+     - 49,441 cells, frozen
      - ``eco_tx_reset.rst``
