@@ -43,7 +43,8 @@ $(ECO_LANE)/1_synth.v.stamp: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME) $(L
 
 # EDIT, PLACEMENT AND ROUTING
 # The cones of the changed and new registers (flow/eco_tx_reset/cones.py) go into the released database,
-# the old cones are swept, only the new cells are placed, and the touched nets are routed again.
+# the old cones are swept, only the new cells are placed, the touched nets are routed again globally, and
+# detailed routing redoes every signal net along those routes (flow/eco_tx_reset/edit.tcl says why).
 ECO_CHANGED := u_tx_credit.txq_credit*
 
 # Every stage of the ECO runs the lane's scripts on the ECO's folder
