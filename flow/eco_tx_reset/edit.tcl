@@ -298,10 +298,10 @@ close $report
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 
-# Detailed routing around the released wires took 18 minutes an iteration and left 405 violations after
-# the first, against 3 minutes for the whole lane from its guides. So the wires of every signal net are
-# removed, and the router follows this session's global routes, in which only the touched nets were routed
-# again after the edits.
+# Detailed routing around the released wires took 18 minutes a pass and left 405 violations after the
+# first. So the wires of every signal net are removed, and the router follows this session's global routes,
+# in which only the touched nets were routed again after the edits: 65 minutes to no violation, against 79
+# for the release's own detailed routing of the lane.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
