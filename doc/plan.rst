@@ -1005,7 +1005,10 @@ the lane's settings, the fan-in cones of the changed register
 (``u_tx_credit.txq_credit``) and of the eight new registers are copied from
 that netlist into the released database, the old cone is swept, only the new
 cells are placed (every released cell is locked meanwhile), the touched nets
-are routed again, and the lane's final stage writes fill, GDS and views. The
+are routed again globally and every signal net is routed again in detail
+along those routes, and the lane's own scan hold ECO and final stage write
+fill, GDS and views. The same cones applied to the released synthesis netlist
+give the netlist that the equivalence check compares with the layout. The
 new flip-flops without an asynchronous reset are scan flops, stitched into
 the core chain after ``u_tx_credit.txq_credit[0]``. The two flops of
 ``u_tx_core_reset`` have an asynchronous reset and no scan twin in the kit,
