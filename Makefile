@@ -55,9 +55,10 @@ include flow/common/stamp.mk
 # other's run side by side, in three phases:
 #  1. the lane's build and then the ECO's (FLOW_THREADS), beside the top's synthesis and the checks that
 #     read only sources;
-#  2. the two lane sign-off runs one after the other and the lane's floorplan check, beside the top's build
-#     (FLOW_THREADS), the ECO's top stage, and then the two top sign-off runs together with the checks that
-#     read the final databases;
+#  2. the two lane sign-off runs side by side and the lane's floorplan check, beside the top's build
+#     (FLOW_THREADS), the ECO's top stage, the checks that read the final databases and then the two top
+#     sign-off runs together; these wait for both lane runs to end, since a top's levels check reads its
+#     lane's report, and a sign-off run empties its folder when it starts;
 #  3. the checks that read the sign-off runs' outputs: flat timing of both hierarchies one after the other,
 #     beside the rest.
 SIGNOFF_STEPS := build/signoff/steps
@@ -84,12 +85,14 @@ signoff:
 	  $(call signoff_step,smc_lane_tx_reset.build,$(MAKE) eco-tx-reset-lane eco-tx-reset-lane-views); } & \
 	{ $(call signoff_step,smc_top.synth,$(MAKE) top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
 	wait
-	{ $(call signoff_run,smc_lane); $(call signoff_run,smc_lane_tx_reset); } & \
+	$(call signoff_run,smc_lane) & $(call signoff_run,smc_lane_tx_reset) & \
 	$(call signoff_checks,check-floorplan-lane) & \
 	{ $(call signoff_step,smc_top.build,$(MAKE) top-synth top-final); \
 	  $(call signoff_step,smc_top_tx_reset.build,$(MAKE) eco-tx-reset-top); \
-	  $(call signoff_run,smc_top) & $(call signoff_run,smc_top_tx_reset) & \
-	  $(call signoff_checks,$(SIGNOFF_DB_CHECKS)) & wait; } & \
+	  $(call signoff_checks,$(SIGNOFF_DB_CHECKS)) & \
+	  until [ -f $(SIGNOFF_STEPS)/smc_lane.signoff.status ] && \
+	        [ -f $(SIGNOFF_STEPS)/smc_lane_tx_reset.signoff.status ]; do sleep 20; done; \
+	  $(call signoff_run,smc_top) & $(call signoff_run,smc_top_tx_reset) & wait; } & \
 	wait
 	$(call signoff_checks,$(SIGNOFF_FLAT_CHECKS)) & \
 	$(call signoff_checks,$(SIGNOFF_LATE_CHECKS)) & \
