@@ -166,7 +166,7 @@ Other targets:
 | `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
 | `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane` and `SIGNOFF_THREADS_smc_lane_tx_reset` (6 each, one after the other) and `SIGNOFF_THREADS_smc_top` and `SIGNOFF_THREADS_smc_top_tx_reset` (7 each, side by side) set the cores of the four sign-off runs in `make signoff` (release 1.0's own run of `make signoff` had 12 for the top), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane` and `SIGNOFF_THREADS_smc_lane_tx_reset` (6 each) and `SIGNOFF_THREADS_smc_top` and `SIGNOFF_THREADS_smc_top_tx_reset` (7 each) set the cores of the four sign-off runs in `make signoff`, where the two lane runs go side by side and the two top runs side by side after them (a top's `levels` check reads its lane's report) (release 1.0's own run of `make signoff` had 12 for the top), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
 
 ## Tools
 
