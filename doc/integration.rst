@@ -684,8 +684,9 @@ TX reset ECO). For the chip:
   other port arcs moved by less (the lane's views of both releases, read back
   by ``make handoff-check`` and ``make eco-tx-reset-handoff-check``). The top's
   sign-off run with the new lane views kept its slack (setup +24.5 ps at SS,
-  hold +2.0 ps at FF); its whole run still has ``levels`` failed, from a
-  configuration fault since mended (run record: TX reset ECO).
+  hold +2.0 ps at FF) and, in ``make signoff`` on commit 80013f8, was open
+  only on the ``tool:`` row of ``port_buffers``, as release 1.0's top is; the
+  ECO lane's run gave SIGNOFF PASS (run record: TX reset ECO).
 
 What was not run
 ----------------

@@ -205,10 +205,12 @@ responses a kilocycle, 10 cycles to the TX pins, 72,587 um2). Two failed:
   (80.8 mW, recorded in ``runs/signoff.csv``) leaves them out, against 139.1
   mW with them on release 1.0, and is not a figure of the design.
 
-So the top with the new lanes has no whole run yet in which only the ``tool:``
-row is open. Its slack is that of release 1.0 (setup +24.5 ps at SS, hold
-+2.0 ps at FF in both modes), its IR drop 1.14% (VDD) and 1.42% (VSS), and its
-mutants 90% (27 of 30, two more proved equivalent) and 95% (19 of 20).
+That run had no whole result with only the ``tool:`` row open. The run of
+``make signoff`` on commit 80013f8 (below) has one: 29 checks passed, open
+only on the ``tool:`` row, with the lanes' power counted (139.24 mW). Its slack
+is that of release 1.0 (setup +24.5 ps at SS, hold +2.0 ps at FF in both
+modes), its IR drop 1.14% (VDD) and 1.42% (VSS), and its mutants in the run on
+3bb4353's files 90% (27 of 30, two more proved equivalent) and 95% (19 of 20).
 
 Own checks on release 1.1
 -------------------------
@@ -264,14 +266,97 @@ both levels, which the ECO does not change, and the ECO's new cells came after
 placement. The IR maps were not drawn for release 1.1; each sign-off run's
 ``ir`` check judged its drop.
 
+make signoff on a clean checkout (commit 80013f8)
+-------------------------------------------------
+
+``make signoff`` on a fresh clone of commit 80013f8, with the pinned thread
+counts (``FLOW_THREADS`` 8 for every stage; 6 cores for each lane sign-off run,
+the two side by side; 7 for each top run, the two side by side after them),
+from 05:39 to 09:17. ``build/`` was a link to the build folder of the runs
+above: each stage compares a hash of its inputs' content with its stamp, so
+the release's lane and top stages were kept, and the ECO ran again from its
+synthesis, since commit 92dc0f5 changed its stages' stamps. Every sign-off run
+and own check ran again.
+
+The run's build folder was on the machine that ran it and was not kept when
+that machine was replaced, so its report files are not excerpted here; what
+stands below was read off its step lines and ``build/signoff/summary.txt`` when
+it ended, and ``runs/signoff.csv`` holds the figures that its four
+``--record`` runs wrote (the one row that changed: the top's power with the
+ECO lanes, 80.8438 to 139.239 mW).
+
+Step times (the line that ``make signoff`` prints as each step ends):
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - step
+   * - 05:50
+     - ``eco-tx-reset-bench`` (the release RTL fails both cases, the patched
+       RTL passes both)
+   * - 06:54
+     - ``smc_lane_tx_reset.build``: synthesis, edit with detailed routing
+       (about 65 minutes; 645 violations after the second pass, 0 at the end),
+       names, scan hold ECO, final stage, GDS, views
+   * - 06:55
+     - the checks on the final databases
+   * - 07:07, 07:08
+     - ``smc_lane.signoff``, ``smc_lane_tx_reset.signoff``
+   * - 08:17
+     - ``smc_top.signoff``, ``smc_top_tx_reset.signoff`` (started 07:08)
+   * - 08:26, 08:35
+     - ``flat-timing``, ``eco-tx-reset-flat-timing``
+   * - 08:47, 09:17
+     - ``handoff-check``, ``eco-tx-reset-handoff-check``
+
+The summary: 30 of 32 lines pass, 2 FAIL, and ``make signoff`` exited with
+make's status 2. The two failing lines are ``smc_top signoff: SIGNOFF OPEN``
+and ``smc_top_tx_reset signoff: SIGNOFF OPEN``; each run is open only on the
+``electrical`` ``port_buffers`` item, the ``tool:`` row (1,040 ports; signoff
+1.6d, tried again on this run, still counts them). Every other line passed:
+the build and ``ir`` lines of the four levels, ``smc_lane`` and
+``smc_lane_tx_reset`` SIGNOFF PASS, and every own check (``eco-tx-reset-src``,
+``xcheck``, ``long-run``, ``eco-tx-reset-xcheck``, ``eco-tx-reset-long-run``,
+``eco-tx-reset-bench``, ``check-floorplan-lane``, ``scan-flush``,
+``vt-share``, ``port-buffers``, ``check-floorplan-top``, ``top-check``, the
+three ``eco-tx-reset-*`` database checks, both flat-timing checks,
+``ir-maps`` and both hand-off checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``smc_lane``
+     - SIGNOFF PASS, 27 passed
+     - setup +153.2 ps (SS), hold +1.1 ps (FF), 7.28 mW
+   * - ``smc_lane_tx_reset``
+     - SIGNOFF PASS, 28 passed
+     - setup +159.6 ps (SS), hold +1.1 ps (FF), 79,800 um of wire, 7.30 mW,
+       15,606 cells at synthesis; mutants 96.7%, 85.0% in control logic;
+       the same figures as the run on cef9647's files, and ``runs/signoff.csv``
+       rows unchanged
+   * - ``smc_top``
+     - SIGNOFF OPEN, 28 passed, open: ``electrical`` (``tool:`` row)
+     - 139.07 mW; mutants 86.7%
+   * - ``smc_top_tx_reset``
+     - SIGNOFF OPEN, 29 passed, open: ``electrical`` (``tool:`` row)
+     - ``frozen`` 25 of 25; ``slack`` 42 of 42 (setup +24.5 ps at SS, hold
+       +2.0 ps at FF); ``lvs``; ``drc``; ``levels`` 1 of 1; ``goals`` 4 of 4
+       (10 cycles to the TX pins); ``ir``; mutants 86.7% (survivors 1, 11 and
+       17, and 101 in control logic); 139.24 mW
+
+Flat timing of the ECO'd hierarchy printed FLAT TIMING PASS in all six
+sessions, as in the runs above.
+
 What is open
 ------------
 
-* One whole sign-off run of the top with the new lanes in which only the
-  ``tool:`` row is open; and one ``make signoff`` on a clean checkout with all
-  four runs, which will redo the ECO from its synthesis, since commit 92dc0f5
-  mended the ECO stages' stamps (they had not listed the lane's constraints
-  and common scripts, because the ECO's make file was read before the lane's).
+* The run of ``make signoff`` on 80013f8 has no report files kept (see above);
+  a rebuild of the stages from an empty build folder, on commit 1834139, was
+  started and had not ended when this record was written.
 * The detailed router re-routed 7,763 of the lane's 17,342 nets, not only the
   105 whose pins changed.
 * The bench never drives a core reset inside the hold-off without a TX reset

@@ -54,7 +54,7 @@ smc_top_tx_reset,exceptions,16
 smc_top_tx_reset,hold_slack_ns,0.002031
 smc_top_tx_reset,max_delays_ns,0.6
 smc_top_tx_reset,period_ns,1.25
-smc_top_tx_reset,power_mw,80.8438
+smc_top_tx_reset,power_mw,139.239
 smc_top_tx_reset,setup_slack_ns,0.02447
 smc_top_tx_reset,synth_cells,43266
 smc_top_tx_reset,timed_endpoints,47156

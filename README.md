@@ -10,8 +10,7 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 
 ![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on 5e59405)](runs/smc_top_final.png)
 
-**Status: release `v1.0` (commit 5e59405): `smc_lane` signed off; `smc_top` SIGNOFF OPEN on one `tool:` row.
-Release 1.1 (the TX reset ECO of the lane): the ECO lane SIGNOFF PASS; the top with the new lanes not yet signed off (no whole run with only the `tool:` row open); not tagged.**
+**Status: release `v1.1` (records commit tagged `v1.1`; its run: `make signoff` on a clean clone of 80013f8): `smc_lane` and the ECO lane SIGNOFF PASS; `smc_top` and the top with the ECO lanes SIGNOFF OPEN on one `tool:` row each; 30 of 32 summary lines pass, and `make signoff` exits with make's status 2. Release `v1.0` (commit 5e59405) stays as released.**
 
 Release 1.0: `make signoff` ran on a clean clone of 5e59405 (`runs/release_signoff.rst`): it built both levels
 to GDS with their ECOs and views, ran both sign-off runs with `--record` and every own check, and printed a
@@ -30,9 +29,11 @@ released lane's routed database (`runs/eco_tx_reset.rst`): the RTL and bench cha
 outline and pin order (its abstract is the released one byte for byte), so the top's layout is the released
 one with the new lane layout in its GDS. Its sign-off configurations are `signoff/smc_lane_tx_reset.toml` and
 `signoff/smc_top_tx_reset.toml`, each with a `[frozen]` table against the release. The figures of release 1.1
-come from the ECO's stages, sign-off runs and checks run one by one on the files of commits 3d6cbf6 to
-bcf30c8 (named in each row). `make signoff` with all four runs has not run yet; commit 92dc0f5, which mends
-the ECO stages' stamps, makes it redo the ECO from its synthesis (about 70 minutes of detailed routing).
+come from `make signoff` on a clean clone of commit 80013f8 (05:39 to 09:17 on 2026-12-22), where the tables
+name it, and otherwise from the ECO's stages, sign-off runs and checks run one by one on the files of commits
+3d6cbf6 to bcf30c8 (named in each row). That run's report files were not kept (its build folder was on the
+machine that ran it); `runs/eco_tx_reset.rst` gives its step lines, summary and verdicts as read when it
+ended, and `runs/signoff.csv` the figures that its `--record` runs wrote.
 
 ## Targets and measured results
 
@@ -68,10 +69,10 @@ the ECO stages' stamps, makes it redo the ECO from its synthesis (about 70 minut
 |---|---|---|---|---|
 | TX reset of any length at the lane port | no TX word accepted from the fifth core edge after the fall; credit 0 up to the twelfth edge after the rise, at least 9 cycles (interface specification, Resets) | 24 pulses of 0.3 to 12.5 ns: shortest credit-0 run 10 cycles, 302 words offered at credit 0 all dropped; the release RTL fails at edge 5 | `make eco-tx-reset-bench` on 3d6cbf6 | met |
 | Every TX reset pulse retrains the link | link leaves UP for TRAIN, IRQ_STATUS[0] set, every transaction once, in order | 8 of 8 pulses of 0.3 to 8.7 ns; 4,809 requests, responses and executions; the release RTL fails on the first pulse | `make eco-tx-reset-bench` on 3d6cbf6 | met |
-| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +159.6 ps (SS), hold +1.1 ps (FF); IR 0.23%; 7.30 mW | `signoff run signoff/smc_lane_tx_reset.toml` on cef9647's files | met |
-| ECO lane frozen against release 1.0 | ports, pins, pin order, outline, placement of every start cell | 0 changes but the 42 cells of the old cone; 82 cells added (goal at most 90), 42 removed (at most 50), 7,763 nets rerouted | same run | met |
-| Top with the new lanes | only release 1.0's `tool:` row open | 28 checks passed, every top cell and wire frozen; `levels` failed on a configuration fault, since mended (`--only levels` passes); no whole run yet | `signoff run signoff/smc_top_tx_reset.toml` on 3bb4353's files | open |
-| Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 90% / 95% (whole run), 86.7% / 95% (CI) | the two runs above; CI on 3d6cbf6 | met |
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +159.6 ps (SS), hold +1.1 ps (FF); IR 0.23%; 7.30 mW | `make signoff` on 80013f8 (the same figures on cef9647's files) | met |
+| ECO lane frozen against release 1.0 | ports, pins, pin order, outline, placement of every start cell | 0 changes but the 42 cells of the old cone; 82 cells added (goal at most 90), 42 removed (at most 50), 7,763 nets rerouted | `signoff run signoff/smc_lane_tx_reset.toml` on cef9647's files | met |
+| Top with the new lanes | only release 1.0's `tool:` row open | SIGNOFF OPEN, 29 checks passed, open only on `electrical` (`tool:` row); every top cell and wire frozen (25 of 25); setup +24.5 ps (SS), hold +2.0 ps (FF); `levels` 1 of 1; 139.24 mW | `make signoff` on 80013f8 | met |
+| Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 86.7% / 95% (`make signoff` on 80013f8 and CI), 90% / 95% (run on 3bb4353's files) | the runs named | met |
 | Own checks on release 1.1 | pass | flat timing PASS in all six sessions (clk_core setup +24.5 ps SS; hold +10.1 / +6.3 / +2.0 ps SS / TT / FF; core insertion and skew 449.1 / 81.4 ps SS; Gray worst 160.5 / 62.4 ps SS); scan shift through 35 chains; SLVT 7.24% of 189,529 cells; port buffers; hand-off views read back (lane 92, top 240 rows a corner); four-state check and 40,000-cycle run on the patched RTL | `make eco-tx-reset-*` targets on the files of 3d6cbf6 to bcf30c8 | met |
 
 ## What is closed and what is open
@@ -107,8 +108,8 @@ Closed:
   on the release RTL and passing on the patched one (`make eco-tx-reset-bench`), and the ECO as scripted
   stages on the released lane database; the ECO lane's whole sign-off run gave SIGNOFF PASS (28 checks,
   frozen against release 1.0), and every own check passed on release 1.1's hierarchy (table above).
-  Open for release 1.1: a whole sign-off run of the top with the new lanes, one `make signoff` on a clean
-  checkout with all four runs, and the tag.
+  `make signoff` on a clean clone of 80013f8 ran all four sign-off runs: both lanes SIGNOFF PASS, both
+  tops open only on the `tool:` row, every own check passed (30 of 32 summary lines).
 
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
 - `smc_top` electrical `port_buffers` (`tool:` row): the check cannot see the lanes' own boundary cells, so it
@@ -120,11 +121,11 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   (`tests/deskew_sweep.py`; design review row R8).
 - Release 1.0's lanes: a TX reset shorter than 8 core cycles flushes the lane while the top keeps writing to
   it; every transaction still completes once, in order, but the link may leave UP (3 of 8 pulses in
-  `test=reset_tx_short`). Release 1.1 mends it (below).
-- Release 1.1: the top with the new lanes had `levels` fail in its whole run (its configuration did not name
-  the ECO lane's report; mended, `--only levels` passes), so its run also counted no lane power (80.8 mW
-  recorded, not a figure of the design). `make signoff` with all four runs has not run; it will redo the
-  ECO from its synthesis (commit 92dc0f5 changed the stages' stamps).
+  `test=reset_tx_short`). Release 1.1 mends it.
+- Release 1.1: the report files of its run of `make signoff` (on 80013f8) were not kept, so `runs/` holds
+  its step lines, summary and verdicts as read when it ended, and no excerpt of its tool's lines; the
+  excerpts in `runs/excerpts/` for the ECO come from the earlier runs on 3bb4353's and cef9647's files
+  (the top's there with `levels` failed on a configuration fault, since mended).
 - Release 1.1's ECO re-routed every signal net of the lane (7,763 nets changed), not only the 105 whose pins
   changed: the detailed router took 18.6 minutes a pass around the released wires and was stopped
   (`runs/eco_tx_reset.rst`).
