@@ -289,3 +289,13 @@ that the run did not measure the figure.
      - 0 routing at both levels, DRC pass
      - 17,511 / 49,441 cells
      - ``eco_tx_reset.rst``
+   * - make signoff on f55d714, from a build folder filled from empty (release 1.1)
+     - smc_lane, smc_top, both ECO levels
+     - GDS, four sign-off runs, every own check: the same verdicts and figures as on 80013f8; top database identical to release 1.0's; 30 of 32 summary lines
+     - +159.6 (ECO lane), +24.5 (top)
+     - 0
+     - +1.1 (lane FF), +2.0 (top FF)
+     - -
+     - 0 routing at both levels, DRC pass
+     - 17,511 / 49,441 cells
+     - ``eco_tx_reset.rst``

@@ -351,12 +351,115 @@ three ``eco-tx-reset-*`` database checks, both flat-timing checks,
 Flat timing of the ECO'd hierarchy printed FLAT TIMING PASS in all six
 sessions, as in the runs above.
 
+make signoff on a clean checkout of f55d714, from an empty build folder
+-----------------------------------------------------------------------
+
+The report files of the run on 80013f8 were not kept, so ``make signoff`` ran
+again on a fresh clone of commit f55d714 (which changes only records after
+80013f8), in a build folder that was empty at 14:16. Its stages were first
+built by ``make lane-final lane-views`` and ``make top-synth`` (14:16 to
+14:50), then ``make eco-tx-reset-src eco-tx-reset-lane eco-tx-reset-lane-views``
+beside ``make top-final`` (15:11 to 15:57), with the same pinned threads, on a
+clone of commit 1834139, whose stage inputs are those of f55d714. ``make
+signoff`` then kept every stage by its stamp and ran all four sign-off runs and
+every own check (15:57 to 17:31).
+
+* The lane's detailed routing took 26 minutes and the ECO's 24 on this
+  machine, against 79 and 65 above.
+* The top's final database is identical byte for byte to release 1.0's (MD5
+  8ecbc80dc6f3d966dacc6c5e68c8a5c8, as in the rebuild on 10a65f7 above).
+* Every sign-off figure of the four runs is the one that ``runs/signoff.csv``
+  held: the ``--record`` runs left it unchanged.
+
+Step lines, and the summary (``build/signoff/summary.txt``;
+``runs/excerpts/release11_signoff_summary.txt``)::
+
+   15:57 eco-tx-reset-src: exit 0
+   15:57 smc_top.synth: exit 0
+   15:57 smc_lane.build: exit 0
+   15:57 smc_lane_tx_reset.build: exit 0
+   15:58 xcheck: exit 0
+   15:59 long-run: exit 0
+   16:00 eco-tx-reset-xcheck: exit 0
+   16:01 eco-tx-reset-long-run: exit 0
+   16:04 eco-tx-reset-bench: exit 0
+   16:04 check-floorplan-lane: exit 0
+   16:04 smc_top.build: exit 0
+   16:05 smc_top_tx_reset.build: exit 0
+   16:11 smc_lane.signoff: exit 0
+   16:11 smc_lane_tx_reset.signoff: exit 0
+   16:31 scan-flush: exit 0
+   16:31 vt-share: exit 0
+   16:31 port-buffers: exit 0
+   16:32 check-floorplan-top: exit 0
+   16:32 top-check: exit 0
+   16:48 smc_top.signoff: exit 0
+   16:49 smc_top_tx_reset.signoff: exit 0
+   16:58 eco-tx-reset-scan-flush: exit 0
+   16:58 eco-tx-reset-vt-share: exit 0
+   16:58 eco-tx-reset-port-buffers: exit 0
+   16:58 ir-maps: exit 0
+   17:02 flat-timing: exit 0
+   17:07 eco-tx-reset-flat-timing: exit 0
+   17:14 handoff-check: exit 0
+   17:31 eco-tx-reset-handoff-check: exit 0
+
+   smc_lane build: pass
+   smc_lane signoff: SIGNOFF PASS
+   smc_lane ir: pass (sign-off check ir)
+   smc_top build: pass
+   smc_top signoff: SIGNOFF OPEN
+   smc_top ir: pass (sign-off check ir)
+   smc_lane_tx_reset build: pass
+   smc_lane_tx_reset signoff: SIGNOFF PASS
+   smc_lane_tx_reset ir: pass (sign-off check ir)
+   smc_top_tx_reset build: pass
+   smc_top_tx_reset signoff: SIGNOFF OPEN
+   smc_top_tx_reset ir: pass (sign-off check ir)
+   eco-tx-reset-src: pass
+   xcheck: pass
+   long-run: pass
+   eco-tx-reset-xcheck: pass
+   eco-tx-reset-long-run: pass
+   eco-tx-reset-bench: pass
+   check-floorplan-lane: pass
+   scan-flush: pass
+   vt-share: pass
+   port-buffers: pass
+   check-floorplan-top: pass
+   top-check: pass
+   eco-tx-reset-scan-flush: pass
+   eco-tx-reset-vt-share: pass
+   eco-tx-reset-port-buffers: pass
+   flat-timing: pass
+   eco-tx-reset-flat-timing: pass
+   ir-maps: pass
+   handoff-check: pass
+   eco-tx-reset-handoff-check: pass
+   signoff summary: 30 of 32 pass, 2 FAIL
+
+``make signoff`` exited with make's status 2.
+
+The top with the ECO lanes (``runs/excerpts/smc_top_tx_reset_signoff.txt``)::
+
+    OPEN  electrical   12 of 13 items passed, 650 s
+            fail port_buffers: 1040 ports meet logic with no buffer or pad between: sd0_rx_data[0], ... and 1035 more [open: tool: ...]
+    PASS  frozen       25 of 25 items passed, 282 s
+    PASS  slack        42 of 42 items passed, 653 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN smc_top_tx_reset (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+with setup +24.5 ps (SS), hold +2.0 ps (FF), 139.24 mW and mutant survivors
+1, 11 and 17 (all) and 101 (control), as on 80013f8. ``smc_lane`` and
+``smc_lane_tx_reset`` printed SIGNOFF PASS with 27 and 28 checks, and
+``smc_top`` SIGNOFF OPEN with 28 passed, open on ``electrical`` alone.
+
 What is open
 ------------
 
 * The run of ``make signoff`` on 80013f8 has no report files kept (see above);
-  a rebuild of the stages from an empty build folder, on commit 1834139, was
-  started and had not ended when this record was written.
+  the run on f55d714 stands in for its excerpts.
 * The detailed router re-routed 7,763 of the lane's 17,342 nets, not only the
   105 whose pins changed.
 * The bench never drives a core reset inside the hold-off without a TX reset

@@ -10,7 +10,7 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 
 ![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on 5e59405)](runs/smc_top_final.png)
 
-**Status: release `v1.1` (records commit tagged `v1.1`; its run: `make signoff` on a clean clone of 80013f8): `smc_lane` and the ECO lane SIGNOFF PASS; `smc_top` and the top with the ECO lanes SIGNOFF OPEN on one `tool:` row each; 30 of 32 summary lines pass, and `make signoff` exits with make's status 2. Release `v1.0` (commit 5e59405) stays as released.**
+**Status: release `v1.1` (tagged on the records commit of its runs: `make signoff` on clean clones of 80013f8 and of f55d714, the second from an empty build folder): `smc_lane` and the ECO lane SIGNOFF PASS; `smc_top` and the top with the ECO lanes SIGNOFF OPEN on one `tool:` row each; 30 of 32 summary lines pass, and `make signoff` exits with make's status 2. Release `v1.0` (commit 5e59405) stays as released.**
 
 Release 1.0: `make signoff` ran on a clean clone of 5e59405 (`runs/release_signoff.rst`): it built both levels
 to GDS with their ECOs and views, ran both sign-off runs with `--record` and every own check, and printed a
@@ -33,7 +33,11 @@ come from `make signoff` on a clean clone of commit 80013f8 (05:39 to 09:17 on 2
 name it, and otherwise from the ECO's stages, sign-off runs and checks run one by one on the files of commits
 3d6cbf6 to bcf30c8 (named in each row). That run's report files were not kept (its build folder was on the
 machine that ran it); `runs/eco_tx_reset.rst` gives its step lines, summary and verdicts as read when it
-ended, and `runs/signoff.csv` the figures that its `--record` runs wrote.
+ended, and `runs/signoff.csv` the figures that its `--record` runs wrote. `make signoff` ran again on a clean
+clone of f55d714 (records only after 80013f8) in a build folder filled from empty on the same stage inputs:
+the same verdicts, every sign-off figure the same, and the top's final database identical byte for byte to
+release 1.0's; its step lines, summary and the top ECO run's lines are in `runs/eco_tx_reset.rst` and
+`runs/excerpts/`.
 
 ## Targets and measured results
 
@@ -122,10 +126,8 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
 - Release 1.0's lanes: a TX reset shorter than 8 core cycles flushes the lane while the top keeps writing to
   it; every transaction still completes once, in order, but the link may leave UP (3 of 8 pulses in
   `test=reset_tx_short`). Release 1.1 mends it.
-- Release 1.1: the report files of its run of `make signoff` (on 80013f8) were not kept, so `runs/` holds
-  its step lines, summary and verdicts as read when it ended, and no excerpt of its tool's lines; the
-  excerpts in `runs/excerpts/` for the ECO come from the earlier runs on 3bb4353's and cef9647's files
-  (the top's there with `levels` failed on a configuration fault, since mended).
+- Release 1.1: the report files of its run of `make signoff` on 80013f8 were not kept; the run on f55d714,
+  with the same stage inputs and the same verdicts and figures, stands in for its excerpts.
 - Release 1.1's ECO re-routed every signal net of the lane (7,763 nets changed), not only the 105 whose pins
   changed: the detailed router took 18.6 minutes a pass around the released wires and was stopped
   (`runs/eco_tx_reset.rst`).
