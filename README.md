@@ -76,7 +76,7 @@ release 1.0's; its step lines, summary and the top ECO run's lines are in `runs/
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +159.6 ps (SS), hold +1.1 ps (FF); IR 0.23%; 7.30 mW | `make signoff` on 80013f8 (the same figures on cef9647's files) | met |
 | ECO lane frozen against release 1.0 | ports, pins, pin order, outline, placement of every start cell | 0 changes but the 42 cells of the old cone; 82 cells added (goal at most 90), 42 removed (at most 50), 7,763 nets rerouted | `signoff run signoff/smc_lane_tx_reset.toml` on cef9647's files | met |
 | Top with the new lanes | only release 1.0's `tool:` row open | SIGNOFF OPEN, 29 checks passed, open only on `electrical` (`tool:` row); every top cell and wire frozen (25 of 25); setup +24.5 ps (SS), hold +2.0 ps (FF); `levels` 1 of 1; 139.24 mW | `make signoff` on 80013f8 | met |
-| Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 86.7% / 95% (`make signoff` on 80013f8 and CI), 90% / 95% (run on 3bb4353's files) | the runs named | met |
+| Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 86.7% / 95% (`make signoff` on 80013f8 and on f55d714; CI on 3d6cbf6), 90% / 95% (run on 3bb4353's files) | the runs named | met |
 | Own checks on release 1.1 | pass | flat timing PASS in all six sessions (clk_core setup +24.5 ps SS; hold +10.1 / +6.3 / +2.0 ps SS / TT / FF; core insertion and skew 449.1 / 81.4 ps SS; Gray worst 160.5 / 62.4 ps SS); scan shift through 35 chains; SLVT 7.24% of 189,529 cells; port buffers; hand-off views read back (lane 92, top 240 rows a corner); four-state check and 40,000-cycle run on the patched RTL | `make eco-tx-reset-*` targets on the files of 3d6cbf6 to bcf30c8 | met |
 
 ## What is closed and what is open
