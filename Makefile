@@ -42,6 +42,7 @@ clean:
 include flow/common/stamp.mk
 -include flow/*.mk
 -include scripts/*.mk
+include flow/power/power.mk
 
 # SIGN-OFF
 # Both levels of release 1.0 from their sources to GDS, the TX reset ECO on the released lane (flow/

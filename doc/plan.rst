@@ -818,6 +818,63 @@ Power
   partition (6.3 mV at 0.63 V) and 2% at the top (12.6 mV).
 * Macro power: 8 mW per ``fakeram7_64x256``, 3 mW per ``fakeregfile_128x64``.
 
+Power recovery
+--------------
+
+Release 1.1 signs off at 139.24 mW for the hierarchy (functional mode, typical
+corner, the top bench's ``test=workload``). The power table of its sign-off
+runs (``runs/power_release11.rst``) splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part
+     - mW
+     - note
+   * - SRAM clock pins (Liberty of the eight macros)
+     - 31.22
+     - 1.345 pJ each edge of every port clock, enabled or not: 2.15 mW a
+       clock pin at 800 MHz, two pins a register file
+   * - SRAM fixed figures (specification)
+     - 34.00
+     - added to each macro by the sign-off configuration, not reducible
+   * - eight lanes (their own runs)
+     - 58.40
+     - 7.30 mW each: combinational logic 3.24, register clock pins 1.10,
+       other register pins 1.69, clock buffers 1.25
+   * - top cells
+     - 15.50
+     - clock buffers 4.60, register clock pins 4.08, other register pins
+       2.46, combinational logic 4.33
+
+The SRAMs' enables are low most of the time: on the workload a register
+file's read enable is high in 28% of the cycles, its write enable in 21%, and
+the replay buffer's enable in 14%. Registers that hold their value through an
+enable on a free-running clock draw little (0.26 mW of clock-pin power in a
+lane, 0.59 mW at the top), and most of them load in most cycles. The levers,
+with the gain predicted from the table:
+
+* SRAM clock gating (RTL). Each register-file port clock and each replay
+  buffer clock gets its own ``smc_clock_gate``, enabled by that port's own
+  enable, SE on ``scan_en``. The macro samples its inputs only on an enabled
+  edge, so the function is unchanged cycle for cycle. Predicted gain
+  23.4 mW (the clock-pin power of the disabled cycles).
+* Threshold-voltage recovery in the lane (ECO). On release 1.1's routed
+  lane, every LVT or SLVT cell off the clock trees, the port cones and the
+  Gray pointers' paths steps up to LVT or RVT while setup keeps 40 ps at the
+  slow corner. Twins share footprint and pins, so no cell moves and no wire
+  changes. Predicted gain 0.39 mW a lane, 3.1 mW for eight.
+* Not taken: clock gating of the enable-held registers (under 0.5 mW at best,
+  since their enables are high in most cycles), a lane clock tree of smaller
+  buffers (at most 0.3 mW a lane, and a new tree moves the lane's insertion
+  delay that the top is balanced against), and downsizing of logic (no gain
+  in a trial that resized every cell).
+
+Together the levers predict about 113 mW, 19% below release 1.1. The top is
+built again from the patched RTL with its own flow; the lane keeps its
+layout. Both keep release 1.1's ports, pins, pin order and outline.
+
 Vt policy
 ---------
 

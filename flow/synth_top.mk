@@ -16,7 +16,9 @@ export PLATFORM = asap7
 # clocks of a FIFO into one memory that Yosys cannot map.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# SYNTH_TOP_RTL names another copy of the RTL, such as a release's patched sources
+SYNTH_TOP_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(SYNTH_TOP_RTL)/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/smc_top.func.sdc
 
 # The lane is hardened on its own and placed eight times. The macros' Liberty views make them black boxes.
@@ -35,9 +37,10 @@ export SYNTH_ARGS = -noabc
 
 else
 
-TOP_SYNTH_BUILD := build/synth-top
-TOP_SYNTH_ORFS_RESULTS := $(TOP_SYNTH_BUILD)/orfs/results/asap7/smc_top/base
-TOP_SYNTH_ORFS_REPORTS := $(TOP_SYNTH_BUILD)/orfs/reports/asap7/smc_top/base
+TOP_SYNTH_BUILD ?= build/synth-top
+TOP_SYNTH_RTL ?= rtl
+TOP_SYNTH_ORFS_RESULTS = $(TOP_SYNTH_BUILD)/orfs/results/asap7/smc_top/base
+TOP_SYNTH_ORFS_REPORTS = $(TOP_SYNTH_BUILD)/orfs/reports/asap7/smc_top/base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -54,11 +57,11 @@ $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/1_synth.v.stamp
 	rm -rf $(TOP_SYNTH_BUILD)/orfs
 	mkdir -p $(TOP_SYNTH_BUILD)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth_top.mk SYNTH_TOP_CONFIG=1 \
-	  WORK_HOME=$(CURDIR)/$(TOP_SYNTH_BUILD)/orfs $(TOP_SYNTH_SETTINGS) \
+	  SYNTH_TOP_RTL=$(CURDIR)/$(TOP_SYNTH_RTL) WORK_HOME=$(CURDIR)/$(TOP_SYNTH_BUILD)/orfs $(TOP_SYNTH_SETTINGS) \
 	  $(CURDIR)/$(TOP_SYNTH_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_SYNTH_ORFS_REPORTS)/synth_stat.txt $(TOP_SYNTH_BUILD)/reports/1_synth_stat.txt
 	cp $(TOP_SYNTH_ORFS_RESULTS)/1_2_yosys.v $@
-$(TOP_SYNTH_BUILD)/1_synth.v.stamp: $(wildcard rtl/*.sv) constraints/smc_top.func.sdc flow/synth_top.mk \
+$(TOP_SYNTH_BUILD)/1_synth.v.stamp: $(wildcard $(TOP_SYNTH_RTL)/*.sv) constraints/smc_top.func.sdc flow/synth_top.mk \
                                     flow/common/synth_blackbox_params.tcl
 $(TOP_SYNTH_BUILD)/1_synth.v.stamp: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME) $(TOP_SYNTH_SETTINGS)
 

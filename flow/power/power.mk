@@ -1,0 +1,103 @@
+# Release 1.2, power recovery (specification, section Power recovery).
+# Built on release 1.1: the lane is a threshold-voltage ECO on release 1.1's routed lane, and the top is
+# built again from release 1.1's sources with the SRAM clocks gated by their enables (eco/power/rtl.patch).
+# Uses the variables of flow/lane.mk, flow/lane_backend.mk, flow/top.mk and flow/tx_reset_eco.mk, so the
+# root Makefile includes it after them.
+POWER := build/eco/power
+POWER_SRC := $(POWER)/src
+POWER_PATCHES := eco/power/rtl.patch
+
+# Setup that the threshold-voltage swaps leave at the slow corner, in ps, with the sign-off's derates
+POWER_LANE_FLOOR := 40
+
+.PHONY: power-src power-lane power-lane-views power-top-synth power-top
+
+# PATCHED SOURCES
+# Release 1.1's patched copy with this release's patch on top
+power-src: $(POWER)/src.applied
+
+$(POWER)/src.applied: $(POWER)/src.applied.stamp | $(ECO_TX)/src.applied
+	rm -rf $(POWER_SRC)
+	mkdir -p $(POWER_SRC)
+	cp -r $(ECO_TX_SRC)/rtl $(ECO_TX_SRC)/tb $(POWER_SRC)/
+	for patch in $(POWER_PATCHES); do patch -s -d $(POWER_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	echo $(POWER_PATCHES) > $@
+$(POWER)/src.applied.stamp: $(POWER_PATCHES) $(ECO_TX)/src.applied.stamp
+
+# LANE: THRESHOLD VOLTAGE BY SLACK
+# The swaps keep every cell's place and every wire, so the lane's abstract and parasitics are release 1.1's
+POWER_LANE := $(POWER)/smc_lane
+POWER_LANE_OPENROAD = LANE_BUILD=$(POWER_LANE) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+$(POWER_LANE)/%.stamp $(POWER_LANE)/views/%.stamp: private STAMP_SETTINGS = $(POWER_LANE_OPENROAD) $(POWER_LANE_FLOOR)
+
+power-lane: $(POWER_LANE)/6_final.gds $(POWER_LANE)/6_final.png
+
+$(POWER_LANE)/6_final.odb: $(POWER_LANE)/6_final.odb.stamp | $(ECO_FINAL)/6_final.odb
+	mkdir -p $(POWER_LANE)/logs $(POWER_LANE)/reports
+	POWER_IN=$(ECO_FINAL)/6_final.odb POWER_SETUP_FLOOR=$(POWER_LANE_FLOOR) \
+	  $(POWER_LANE_OPENROAD) -log $(POWER_LANE)/logs/6_1_vt_recovery.log flow/smc_lane/power_recovery.tcl
+$(POWER_LANE)/6_final.odb.stamp: $(ECO_FINAL)/6_final.odb.stamp flow/smc_lane/power_recovery.tcl flow/power/vt_recovery.tcl \
+                                 $(LANE_SDC) $(LANE_BACKEND_COMMON)
+
+$(POWER_LANE)/6_final.gds: $(POWER_LANE)/6_final.gds.stamp | $(POWER_LANE)/6_final.odb
+	$(PYTHON_EXE) flow/common/stream.py smc_lane $(POWER_LANE)/6_final.def $@ > $(POWER_LANE)/logs/6_2_stream.log
+$(POWER_LANE)/6_final.gds.stamp: $(POWER_LANE)/6_final.odb.stamp flow/common/stream.py
+
+$(POWER_LANE)/6_final.png: $(POWER_LANE)/6_final.png.stamp | $(POWER_LANE)/6_final.gds
+	$(PYTHON_EXE) flow/common/layout_picture.py smc_lane $| $@ 400
+$(POWER_LANE)/6_final.png.stamp: $(POWER_LANE)/6_final.gds.stamp flow/common/layout_picture.py
+
+# LANE VIEWS
+# One corner a session, from the lane's own timing view script
+POWER_LANE_VIEWS := $(POWER_LANE)/views
+power-lane-views: $(POWER_LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(POWER_LANE_VIEWS)/smc_lane_$(corner).lib)
+
+$(POWER_LANE_VIEWS)/smc_lane_%.lib: $(POWER_LANE_VIEWS)/smc_lane_%.lib.stamp | $(POWER_LANE)/6_final.odb
+	mkdir -p $(POWER_LANE_VIEWS)
+	VIEW_DB=$(POWER_LANE)/6_final.odb VIEW_SPEF=$(POWER_LANE)/6_final.spef VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
+	  $(POWER_LANE_OPENROAD) -log $(POWER_LANE)/logs/7_views_$*.log flow/common/timing_view.tcl
+$(foreach corner,$(LANE_CORNERS),$(POWER_LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(POWER_LANE)/6_final.odb.stamp \
+  $(LANE_SDC) flow/common/timing_view.tcl $(FLOW_COMMON)
+
+$(POWER_LANE_VIEWS)/smc_lane.lef: $(POWER_LANE)/6_final.odb
+	mkdir -p $(POWER_LANE_VIEWS)
+	cp $(POWER_LANE)/6_final.lef $@
+
+# TOP
+# The top's own synthesis and flow (flow/synth_top.mk, flow/top.mk) in this release's folders, on the
+# patched sources and with this release's lane views, each run by a make of its own so that its folders
+# and inputs are set before its rules are read.
+POWER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(POWER)/synth-top TOP_SYNTH_RTL=$(POWER_SRC)/rtl TOP_DIR=$(POWER)/smc_top \
+  TOP_NETLIST=$(POWER)/synth-top/1_synth.v LANE_VIEWS=$(POWER_LANE_VIEWS) LANE_GDS=$(POWER_LANE)/6_final.gds
+
+power-top-synth: power-src
+	$(MAKE) top-synth $(POWER_TOP_SETTINGS)
+
+power-top: power-top-synth power-lane power-lane-views
+	$(MAKE) top-final $(POWER_TOP_SETTINGS)
+
+# POWER TABLES
+# From a sign-off run's power outputs (its final netlist, parasitics, port loads and workload activity):
+# each instance's power split by scripts/power_split.tcl, then tabled by scripts/power_table.py.
+# $(call power_table,name,sign-off folder,clock ports,macro Liberty,macro figures)
+POWER_TABLES := build/power
+POWER_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+POWER_TOP_CLOCKS := clk_core clk_fab $(foreach lane,0 1 2 3 4 5 6 7,sd$(lane)_rx_clk sd$(lane)_tx_clk)
+power_table = mkdir -p $(POWER_TABLES) && \
+  POWER_DB=$(2)/layout/final.odb POWER_SPEF=$(2)/parasitics/TT.spef POWER_PORTS=$(2)/power/ports.sdc \
+  POWER_ACTIVITY=$(2)/activity/activity.tcl POWER_CLOCKS="$(3)" POWER_MACRO_LIBS="$(4)" POWER_OUT=$(POWER_TABLES)/$(1).tsv \
+  openroad -threads 1 -no_init -no_splash -exit scripts/power_split.tcl > $(POWER_TABLES)/$(1).log 2>&1 && \
+  $(PYTHON) scripts/power_table.py $(POWER_TABLES)/$(1).tsv --level $(1) $(5) > $(POWER_TABLES)/$(1).txt
+
+.PHONY: power-tables-release11 power-tables
+
+power-tables-release11:
+	$(call power_table,smc_lane_tx_reset,build/signoff/smc_lane_tx_reset,clk_core rx_clk tx_clk,)
+	$(call power_table,smc_top_tx_reset,build/signoff/smc_top_tx_reset,$(POWER_TOP_CLOCKS),$(POWER_SRAM_LIBS) \
+	  $(ECO_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
+
+power-tables:
+	$(call power_table,smc_lane_lp,build/signoff/smc_lane_lp,clk_core rx_clk tx_clk,)
+	$(call power_table,smc_top_lp,build/signoff/smc_top_lp,$(POWER_TOP_CLOCKS),$(POWER_SRAM_LIBS) \
+	  $(POWER_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
