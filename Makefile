@@ -4,20 +4,18 @@ NUM_CORES ?= 4
 export NUM_CORES
 
 # Threads of every flow stage, and cores of each level's sign-off run. All are pinned, so that a rerun
-# repeats the same stages with the same results. The lane's runs go beside the top's build (8 threads), the
-# two top runs side by side beside the checks on the final databases; a top run is mostly its 149 DRC
-# windows, one core each.
+# repeats the same stages with the same results. The lane's run goes beside the top's build (8 threads), the
+# top's run beside the checks on the final databases; a top run is mostly its 149 DRC windows, one core
+# each.
 FLOW_THREADS ?= 8
 SIGNOFF_THREADS ?= 4
-SIGNOFF_THREADS_smc_lane ?= 6
-SIGNOFF_THREADS_smc_lane_tx_reset ?= 6
-SIGNOFF_THREADS_smc_top ?= 7
-SIGNOFF_THREADS_smc_top_tx_reset ?= 7
+SIGNOFF_THREADS_smc_lane_lp ?= 6
+SIGNOFF_THREADS_smc_top_lp ?= 7
 
 .PHONY: ci model-test function flow-ci early model clean signoff
 
 # CI
-ci: model-test function eco-tx-reset-function flow-ci early check-floorplan-lane xcheck
+ci: model-test function eco-tx-reset-function power-function flow-ci early check-floorplan-lane xcheck
 
 flow-ci: lane-place top-synth
 
@@ -45,32 +43,27 @@ include flow/common/stamp.mk
 include flow/power/power.mk
 
 # SIGN-OFF
-# Both levels of release 1.0 from their sources to GDS, the TX reset ECO on the released lane (flow/
-# tx_reset_eco.mk) with the top's layout taken as released, the lane's views, all four sign-off runs (the
-# release's two and the ECO's two), then the project's own checks on both hierarchies. Every step runs,
-# whatever the steps before it gave: its output goes to build/signoff/steps/NAME.log and its exit status to
-# NAME.status, and a line with that status is printed when it ends. The summary gives one line for each
-# level and each check, in build/signoff/summary.txt as well, and fails if any of them failed. The IR drop
-# of each level is judged by sign-off's ir check alone; the summary reads it from the level's report.
-# The ECO's patched sources are made first, since several steps read them. Steps that read nothing of each
-# other's run side by side, in three phases:
-#  1. the lane's build and then the ECO's (FLOW_THREADS), beside the top's synthesis and the checks that
-#     read only sources;
-#  2. the two lane sign-off runs side by side and the lane's floorplan check, beside the top's build
-#     (FLOW_THREADS), the ECO's top stage, the checks that read the final databases and then the two top
-#     sign-off runs together; these wait for both lane runs to end, since a top's levels check reads its
-#     lane's report, and a sign-off run empties its folder when it starts;
-#  3. the checks that read the sign-off runs' outputs: flat timing of both hierarchies one after the other,
-#     beside the rest.
+# Release 1.2 (flow/power/power.mk) from its sources to GDS: release 1.0's lane and release 1.1's TX reset ECO
+# on it, which this release's lane starts from, the lane's threshold-voltage ECO and views, the top built
+# again from the patched sources, both sign-off runs and the project's own checks on the release 1.2
+# hierarchy. Releases 1.0 and 1.1 are signed off by make signoff on their own tagged commits (README).
+# Every step runs, whatever the steps before it gave: its output goes to build/signoff/steps/NAME.log and
+# its exit status to NAME.status, and a line with that status is printed when it ends. The summary gives one
+# line for each level and each check, in build/signoff/summary.txt as well, and fails if any of them failed.
+# The IR drop of each level is judged by sign-off's ir check alone; the summary reads it from the level's
+# report. Steps that read nothing of each other's run side by side, in three phases:
+#  1. the lanes' builds (FLOW_THREADS), beside the top's synthesis and the checks that read only sources;
+#  2. the lane's sign-off run, beside the top's build (FLOW_THREADS), the checks that read the final
+#     databases and then the top's sign-off run, which waits for the lane's run, since its levels check
+#     reads the lane's report and its power takes the lane's figure from it;
+#  3. the checks that read the sign-off runs' outputs: flat timing of the hierarchy, beside the rest.
 SIGNOFF_STEPS := build/signoff/steps
-SIGNOFF_LEVELS := smc_lane smc_top smc_lane_tx_reset smc_top_tx_reset
-SIGNOFF_RTL_CHECKS := xcheck long-run eco-tx-reset-xcheck eco-tx-reset-long-run eco-tx-reset-bench
-SIGNOFF_DB_CHECKS := scan-flush vt-share port-buffers check-floorplan-top top-check eco-tx-reset-scan-flush \
-  eco-tx-reset-vt-share eco-tx-reset-port-buffers
-SIGNOFF_FLAT_CHECKS := flat-timing eco-tx-reset-flat-timing
-SIGNOFF_LATE_CHECKS := ir-maps handoff-check eco-tx-reset-handoff-check
-SIGNOFF_CHECKS := eco-tx-reset-src $(SIGNOFF_RTL_CHECKS) check-floorplan-lane $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) \
-  $(SIGNOFF_LATE_CHECKS)
+SIGNOFF_LEVELS := smc_lane_lp smc_top_lp
+SIGNOFF_RTL_CHECKS := power-xcheck power-long-run
+SIGNOFF_DB_CHECKS := power-scan-flush power-vt-share power-port-buffers power-check-floorplan-top power-top-check
+SIGNOFF_FLAT_CHECKS := power-flat-timing
+SIGNOFF_LATE_CHECKS := power-ir-maps power-handoff-check
+SIGNOFF_CHECKS := power-src $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) $(SIGNOFF_LATE_CHECKS)
 
 # $(call signoff_step,name,command)
 signoff_step = { { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
@@ -81,19 +74,15 @@ signoff_checks = { $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) $(c
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
-	$(call signoff_step,eco-tx-reset-src,$(MAKE) eco-tx-reset-src)
-	{ $(call signoff_step,smc_lane.build,$(MAKE) lane-final lane-views); \
-	  $(call signoff_step,smc_lane_tx_reset.build,$(MAKE) eco-tx-reset-lane eco-tx-reset-lane-views); } & \
-	{ $(call signoff_step,smc_top.synth,$(MAKE) top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
+	$(call signoff_step,power-src,$(MAKE) eco-tx-reset-src power-src)
+	$(call signoff_step,smc_lane_lp.build,$(MAKE) lane-final eco-tx-reset-lane power-lane power-lane-views) & \
+	{ $(call signoff_step,smc_top_lp.synth,$(MAKE) power-top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
 	wait
-	$(call signoff_run,smc_lane) & $(call signoff_run,smc_lane_tx_reset) & \
-	$(call signoff_checks,check-floorplan-lane) & \
-	{ $(call signoff_step,smc_top.build,$(MAKE) top-synth top-final); \
-	  $(call signoff_step,smc_top_tx_reset.build,$(MAKE) eco-tx-reset-top); \
+	$(call signoff_run,smc_lane_lp) & \
+	{ $(call signoff_step,smc_top_lp.build,$(MAKE) power-top); \
 	  $(call signoff_checks,$(SIGNOFF_DB_CHECKS)) & \
-	  until [ -f $(SIGNOFF_STEPS)/smc_lane.signoff.status ] && \
-	        [ -f $(SIGNOFF_STEPS)/smc_lane_tx_reset.signoff.status ]; do sleep 20; done; \
-	  $(call signoff_run,smc_top) & $(call signoff_run,smc_top_tx_reset) & wait; } & \
+	  until [ -f $(SIGNOFF_STEPS)/smc_lane_lp.signoff.status ]; do sleep 20; done; \
+	  $(call signoff_run,smc_top_lp) & wait; } & \
 	wait
 	$(call signoff_checks,$(SIGNOFF_FLAT_CHECKS)) & \
 	$(call signoff_checks,$(SIGNOFF_LATE_CHECKS)) & \

@@ -76,9 +76,9 @@ port-buffers-bad-input:
 # drop in each bin (1 um at the top, 0.5 um in the lane), white at 0 and black at 3% of the 0.7 V supply.
 # The die size comes from the SIZE line of the level's final abstract; with no abstract the map fails.
 IR_MAP_DIR := build/irmap
-# $(call ir_map,level,net,bin in um,more options)
+# $(call ir_map,level,net,bin in um,more options,final abstract if not build/LEVEL/6_final.lef)
 ir_map = $(PYTHON) scripts/ir_map build/signoff/$(1)/ir/$(2).voltage.csv $(IR_MAP_DIR)/$(1)_$(2).png \
-  --die $$(awk '/^ *SIZE / {print $$2, $$4; exit}' build/$(1)/6_final.lef) --bin $(3) $(4)
+  --die $$(awk '/^ *SIZE / {print $$2, $$4; exit}' $(if $(5),$(5),build/$(1)/6_final.lef)) --bin $(3) $(4)
 .PHONY: ir-maps
 ir-maps:
 	mkdir -p $(IR_MAP_DIR)

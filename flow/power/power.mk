@@ -101,3 +101,57 @@ power-tables:
 	$(call power_table,smc_lane_lp,build/signoff/smc_lane_lp,clk_core rx_clk tx_clk,)
 	$(call power_table,smc_top_lp,build/signoff/smc_top_lp,$(POWER_TOP_CLOCKS),$(POWER_SRAM_LIBS) \
 	  $(POWER_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
+
+# THE PROJECT'S OWN CHECKS ON RELEASE 1.2
+# The same checks as on the releases before, each pointed at this release's sources, databases and sign-off
+# runs, with its outputs in this release's folder.
+POWER_TOP := $(POWER)/smc_top
+POWER_TOP_RTL = $(shell $(PYTHON) -c "import json,glob;d=json.load(open('designs/smc_top_lp.json'));print(' '.join(f for p in d['files'] for f in sorted(glob.glob(p))))")
+POWER_TOP_BENCH = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/smc_top_lp.json'))['bench']['files']))")
+
+.PHONY: power-xcheck power-long-run power-scan-flush power-vt-share power-port-buffers power-check-floorplan-top \
+        power-top-check power-flat-timing power-handoff-check power-ir-maps
+
+power-xcheck: $(POWER)/src.applied
+	$(PYTHON) scripts/xcheck --rtl $(POWER_SRC)/rtl --build $(POWER)/checks/xcheck
+
+power-long-run: $(POWER)/src.applied
+	$(MAKE) long-run LONG_BUILD=$(POWER)/long TOP_RTL="$(POWER_TOP_RTL)" TOP_BENCH="$(POWER_TOP_BENCH)"
+
+power-scan-flush:
+	$(MAKE) scan-flush SCAN_DIR=$(POWER)/scanflush SCAN_LANE_DB=$(POWER_LANE)/6_final.odb SCAN_TOP_DB=$(POWER_TOP)/6_final.odb
+
+power-vt-share:
+	$(MAKE) vt-share CHECKS_DIR=$(POWER)/checks VT_LANE_DB=$(POWER_LANE)/6_final.odb VT_TOP_DB=$(POWER_TOP)/6_final.odb
+
+power-port-buffers:
+	$(MAKE) port-buffers CHECKS_DIR=$(POWER)/checks PORT_LANE_DB=$(POWER_LANE)/6_final.odb PORT_TOP_DB=$(POWER_TOP)/6_final.odb
+
+power-check-floorplan-top:
+	$(MAKE) check-floorplan-top CHECKS_DIR=$(POWER)/checks CHECK_TOP_DB=$(POWER_TOP)/3_3_place.odb
+
+power-top-check:
+	$(MAKE) top-check $(POWER_TOP_SETTINGS)
+
+power-flat-timing:
+	$(MAKE) flat-timing FLAT_DIR=$(POWER)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_lp \
+	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_lp FLAT_LANE_DB=$(POWER_LANE)/6_final.odb FLAT_TOP_DB=$(POWER_TOP)/6_final.odb \
+	  FLAT_LANE_VIEW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib
+
+power-handoff-check:
+	$(MAKE) handoff-check HANDOFF=$(POWER)/handoff HANDOFF_LANE_BUILD=$(POWER_LANE) HANDOFF_TOP_BUILD=$(POWER_TOP)
+
+power-ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	$(call ir_map,smc_top_lp,VDD,1,,$(POWER_TOP)/6_final.lef)
+	$(call ir_map,smc_top_lp,VSS,1,--ground,$(POWER_TOP)/6_final.lef)
+	$(call ir_map,smc_lane_lp,VDD,0.5,,$(POWER_LANE)/6_final.lef)
+	$(call ir_map,smc_lane_lp,VSS,0.5,--ground,$(POWER_LANE)/6_final.lef)
+
+# FUNCTION OF THE PATCHED RTL
+# The function checks of the release's top configuration (bench, coverage, mutants), as CI runs them
+.PHONY: power-function
+
+power-function: $(POWER)/src.applied
+	$(SIGNOFF) run signoff/smc_top_lp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/ci_smc_top_lp
