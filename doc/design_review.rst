@@ -317,3 +317,72 @@ pulse inside the hold-off (the count reloads, one run of credit 0) and just
 after it (a second run and a second stall); RX and TX reset of one lane
 together; a flush handshake that outlasts the hold-off; scan shift and the
 four-state start.
+
+Release 1.2, power recovery
+---------------------------
+
+The plan's section Power recovery (SRAM port clocks gated by their enables,
+and the lane's threshold-voltage recovery) was reviewed against the
+requirements, the plan's sections Clocking, Power, Vt policy and Scan, and the
+interface's section Resets, with the RTL patch and the recovery scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Each SRAM clock pin now hangs on its own ICGx1 wherever placement put
+       it, and the release 1.1 step that fed the SRAM clocks from beside the
+       macro finds no SRAM pin on ``clk_core``. The gate drives the 25 fF pin
+       itself: at SS the SRAM clocks arrive 469 to 497 ps after the port,
+       against a register mean of 383 ps, with a 234 ps slew, so every
+       register-to-SRAM input needs more hold delay.
+     - high
+     - Not fixed in release 1.2: reads keep their slack, and the hold
+       repair adds the delay (2,860 hold buffers after the tree against
+       2,270 in release 1.1, their power in the sign-off figure). The fix
+       for a later release is a larger clock gate beside each macro, fed
+       from above the nearest register leaf.
+     - top sign-off run ``smc_top_lp`` (slack at SS and FF in both modes,
+       electrical); flat timing of the release 1.2 hierarchy
+   * - P2
+     - The recovery script judges a flop by the setup slack at its output
+       alone. At FF an RVT capture flop needs more hold (SDFHx1 SI 2.3 to
+       4.2 ps, SE up to 11 ps more), so a swapped flop behind an unswapped
+       one can lose hold, and the script never times hold. Its comment that
+       hold can only improve was wrong.
+     - medium
+     - The comment is corrected. Hold is left to the lane's sign-off run,
+       which times it at FF in both modes; the script gets no hold check in
+       this release.
+     - lane sign-off run ``smc_lane_lp`` (hold +1.1 ps at FF, the same worst
+       path as release 1.1)
+   * - P3
+     - The plan's arithmetic: 2.152 mW on 14 clock pins is 30.13 mW, not the
+       31.22 mW of the macros' whole Liberty power, the predicted gain was
+       23.4 mW where the stated duties give 23.2 mW, and the split did not
+       add up to its total.
+     - low
+     - The plan states the clock pins' share, the rule of the prediction and
+       the 0.12 mW by which the instance table reads under the top's run.
+     - plan, section Power recovery; ``runs/power_release11.rst``
+
+Checked and found sound: a gated SRAM under scan shift (``scan_en`` holds
+every gate open, so each macro sees every shift edge as before, and no chain
+reads a macro); the change from shift to capture and a macro written with
+arbitrary data during shift (every entry is written before it is read); a
+gate enable one cycle late (the gate's enable and the macro's own enable pin
+are one net, in the cycle of the address and data, in reset and flush cycles
+too; the review compared gated and ungated wrappers over 200,000 random
+cycles with ``scan_en`` toggling, in a simulation outside the repository, with
+no mismatch); gates or swaps on a synchronizer or a Gray pointer's source
+(the patch adds gates only inside the SRAM wrappers, and the recovery keeps
+every cell on the pointers' maximum-delay paths); the lane's static drop at
+its lower power (the same layout). The top's drop is judged again by its own
+sign-off run.
+

@@ -832,34 +832,39 @@ runs (``runs/power_release11.rst``) splits it as follows.
    * - part
      - mW
      - note
-   * - SRAM clock pins (Liberty of the eight macros)
+   * - SRAM Liberty power
      - 31.22
-     - 1.345 pJ each edge of every port clock, enabled or not: 2.15 mW a
-       clock pin at 800 MHz, two pins a register file
+     - 30.13 of it on the 14 port clock pins: 1.345 pJ on each edge,
+       enabled or not, so 2.152 mW a pin at 800 MHz
    * - SRAM fixed figures (specification)
      - 34.00
      - added to each macro by the sign-off configuration, not reducible
    * - eight lanes (their own runs)
      - 58.40
      - 7.30 mW each: combinational logic 3.24, register clock pins 1.10,
-       other register pins 1.69, clock buffers 1.25
+       other register pins 1.69, clock buffers 1.25, clock gates 0.02
    * - top cells
      - 15.50
-     - clock buffers 4.60, register clock pins 4.08, other register pins
-       2.46, combinational logic 4.33
+     - clock buffers 4.60, clock gates 0.03, register clock pins 4.08,
+       other register pins 2.46, combinational logic 4.33
 
-The SRAMs' enables are low most of the time: on the workload a register
-file's read enable is high in 28% of the cycles, its write enable in 21%, and
-the replay buffer's enable in 14%. Registers that hold their value through an
-enable on a free-running clock draw little (0.26 mW of clock-pin power in a
-lane, 0.59 mW at the top), and most of them load in most cycles. The levers,
-with the gain predicted from the table:
+The parts add up to 139.12 mW. The instance table that they come from reads
+0.12 mW less for the top than the top's run.
+
+The SRAMs' enables are low most of the time. On the workload each register
+file's read enable is high in 28% of the cycles and its write enable in 21%
+(the enables of each macro, measured at its pins), and each replay buffer's
+enable in 14%. Registers that hold their value through an enable on a
+free-running clock draw little (0.26 mW of clock-pin power in a lane, 0.59 mW
+at the top), and most of them load in most cycles. The levers, with the gain
+predicted from the table:
 
 * SRAM clock gating (RTL). Each register-file port clock and each replay
-  buffer clock gets its own ``smc_clock_gate``, enabled by that port's own
-  enable, SE on ``scan_en``. The macro samples its inputs only on an enabled
-  edge, so the function is unchanged cycle for cycle. Predicted gain
-  23.4 mW (the clock-pin power of the disabled cycles).
+  buffer clock gets its own ``smc_clock_gate``, enabled by the macro's own
+  enable for that port, SE on ``scan_en``. The macro acts only on an enabled
+  edge, so the function is unchanged cycle for cycle. Predicted gain: the
+  clock pins' power in the cycles whose enable is low, 2.152 mW x (6 x (0.72
+  + 0.79) + 2 x 0.86) = 23.2 mW.
 * Threshold-voltage recovery in the lane (ECO). On release 1.1's routed
   lane, every LVT or SLVT cell off the clock trees, the port cones and the
   Gray pointers' paths steps up to LVT or RVT while setup keeps 40 ps at the
@@ -875,6 +880,17 @@ Together the levers predict about 113 mW, 19% below release 1.1. The top is
 built again from the patched RTL with its own flow; the lane keeps its
 layout. Both keep release 1.1's ports, pins, pin order and outline.
 
+Each SRAM clock pin now hangs on its own clock gate, which the tree builder
+places as a sink of the register tree. The release 1.1 flow fed each SRAM
+clock pin from a buffer beside the macro, above the nearest register leaf, so
+that it arrived with the registers. That step finds no SRAM pin on
+``clk_core`` any more, and the gates drive the macro pins from where placement
+put them: at the slow corner the SRAM clock pins arrive 469 to 497 ps after
+the clock port against a register mean of 383 ps (the placed tree). Reads
+keep their slack, but every register-to-SRAM path needs more hold delay, and
+the hold repair after the tree added 2,860 buffers against release 1.1's
+2,270. Their power is in the sign-off figure.
+
 Vt policy
 ---------
 
@@ -882,7 +898,9 @@ LVT first: flops and clock buffers are LVT. SLVT is used for the fast logic
 where timing needs it, capped at 25% of cells. RVT serves only the hold ECOs
 after routing: a cell on a path short of hold becomes its RVT twin, with the
 same footprint (49 cells in each lane and 119 at the top in the release
-run).
+run). From release 1.2 the lane's threshold-voltage recovery
+also steps cells with setup slack up to LVT or RVT, flops among them (section
+Power recovery).
 
 Scan
 ----

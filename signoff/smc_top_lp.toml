@@ -6,8 +6,8 @@ patience = 4
 # section Power recovery)
 [files]
 synth = "build/eco/power/synth-top/1_synth.v"
-odb = "build/eco/power/smc_top/6_final.odb"
-gds = "build/eco/power/smc_top/6_final.gds"
+odb = "build/eco/power/smc_top_eco/6_final.odb"
+gds = "build/eco/power/smc_top_eco/6_final.gds"
 
 [frozen]
 start = "views/release11/smc_top_pins.def"

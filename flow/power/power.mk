@@ -76,6 +76,49 @@ power-top-synth: power-src
 
 power-top: power-top-synth power-lane power-lane-views
 	$(MAKE) top-final $(POWER_TOP_SETTINGS)
+	$(MAKE) power-top-eco
+
+# TOP: CLOCK, SLEW AND HOLD ECO
+# On the routed top: the clock cells that feed only late clk_core sinks (the SRAM clock gates among them)
+# and the drivers near the slew limit become SLVT twins (flow/power/top_clock_eco.tcl), then the top's own
+# hold ECO (flow/smc_top/eco.tcl) swaps data cells short of hold to RVT. No cell moves and no wire changes.
+POWER_TOP := $(POWER)/smc_top
+POWER_TOP_ECO := $(POWER)/smc_top_eco
+POWER_TOP_ECO_ENV = TOP_SDC=constraints/smc_top.func.sdc LANE_LIB_SLOW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib \
+  LANE_LIB_FAST=$(POWER_LANE_VIEWS)/smc_lane_fast.lib TOP_MACRO_SLOW_LIBS="$(TOP_MACRO_SLOW_LIBS)" TOP_REPORTS=$(POWER_TOP_ECO)/reports
+POWER_TOP_ECO_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+$(POWER_TOP_ECO)/%.stamp: private STAMP_SETTINGS = $(POWER_TOP_ECO_OPENROAD) $(POWER_TOP_ECO_ENV)
+
+.PHONY: power-top-eco
+power-top-eco: $(POWER_TOP_ECO)/6_final.gds
+
+$(POWER_TOP_ECO)/6_2_clock.odb: $(POWER_TOP_ECO)/6_2_clock.odb.stamp | $(POWER_TOP)/6_final.odb
+	mkdir -p $(POWER_TOP_ECO)/logs $(POWER_TOP_ECO)/reports
+	TOP_IN=$(POWER_TOP)/6_final.odb TOP_OUT=$@ $(POWER_TOP_ECO_ENV) \
+	  $(POWER_TOP_ECO_OPENROAD) flow/power/top_clock_eco.tcl > $(POWER_TOP_ECO)/logs/6_2_clock.log 2>&1 || \
+	  { tail -20 $(POWER_TOP_ECO)/logs/6_2_clock.log; exit 1; }
+$(POWER_TOP_ECO)/6_2_clock.odb.stamp: flow/power/top_clock_eco.tcl flow/power/vt_recovery.tcl flow/smc_top/load_corners.tcl \
+  constraints/smc_top.func.sdc
+$(POWER_TOP_ECO)/6_2_clock.odb.stamp: private STAMP_READS = $(POWER_TOP)/6_final.odb $(POWER_TOP)/6_final.spef \
+  $(POWER_LANE_VIEWS)/smc_lane_slow.lib $(POWER_LANE_VIEWS)/smc_lane_fast.lib
+
+$(POWER_TOP_ECO)/6_final.odb: $(POWER_TOP_ECO)/6_final.odb.stamp | $(POWER_TOP_ECO)/6_2_clock.odb
+	TOP_IN=$(POWER_TOP_ECO)/6_2_clock.odb TOP_OUT=$@ $(POWER_TOP_ECO_ENV) \
+	  $(POWER_TOP_ECO_OPENROAD) flow/smc_top/eco.tcl > $(POWER_TOP_ECO)/logs/6_3_hold.log 2>&1 || \
+	  { tail -20 $(POWER_TOP_ECO)/logs/6_3_hold.log; exit 1; }
+	cp $(POWER_TOP_ECO)/6_2_clock.spef $(POWER_TOP_ECO)/6_final.spef
+	cp $(POWER_TOP_ECO)/6_2_clock.lef $(POWER_TOP_ECO)/6_final.lef
+$(POWER_TOP_ECO)/6_final.odb.stamp: $(POWER_TOP_ECO)/6_2_clock.odb.stamp flow/smc_top/eco.tcl flow/smc_top/clock_arrival.tcl \
+  flow/smc_top/load_corners.tcl constraints/smc_top.func.sdc
+
+$(POWER_TOP_ECO)/6_final.gds: $(POWER_TOP_ECO)/6_final.gds.stamp | $(POWER_TOP_ECO)/6_final.odb
+	python3 flow/common/stream.py smc_top $(POWER_TOP_ECO)/6_final.def $@ \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(POWER_LANE_VIEWS)/smc_lane.lef \
+	  $(POWER_LANE)/6_final.gds > $(POWER_TOP_ECO)/logs/6_4_stream.log 2>&1 || \
+	  { tail -20 $(POWER_TOP_ECO)/logs/6_4_stream.log; exit 1; }
+$(POWER_TOP_ECO)/6_final.gds.stamp: $(POWER_TOP_ECO)/6_final.odb.stamp flow/common/stream.py $(POWER_LANE)/6_final.gds.stamp \
+  $(POWER_LANE_VIEWS)/smc_lane.lef
 
 # POWER TABLES
 # From a sign-off run's power outputs (its final netlist, parasitics, port loads and workload activity):
@@ -104,8 +147,8 @@ power-tables:
 
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.2
 # The same checks as on the releases before, each pointed at this release's sources, databases and sign-off
-# runs, with its outputs in this release's folder.
-POWER_TOP := $(POWER)/smc_top
+# runs, with its outputs in this release's folder. The final top is the ECO's; the floorplan checks read
+# the placed top.
 POWER_TOP_RTL = $(shell $(PYTHON) -c "import json,glob;d=json.load(open('designs/smc_top_lp.json'));print(' '.join(f for p in d['files'] for f in sorted(glob.glob(p))))")
 POWER_TOP_BENCH = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/smc_top_lp.json'))['bench']['files']))")
 
@@ -119,13 +162,13 @@ power-long-run: $(POWER)/src.applied
 	$(MAKE) long-run LONG_BUILD=$(POWER)/long TOP_RTL="$(POWER_TOP_RTL)" TOP_BENCH="$(POWER_TOP_BENCH)"
 
 power-scan-flush:
-	$(MAKE) scan-flush SCAN_DIR=$(POWER)/scanflush SCAN_LANE_DB=$(POWER_LANE)/6_final.odb SCAN_TOP_DB=$(POWER_TOP)/6_final.odb
+	$(MAKE) scan-flush SCAN_DIR=$(POWER)/scanflush SCAN_LANE_DB=$(POWER_LANE)/6_final.odb SCAN_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
 
 power-vt-share:
-	$(MAKE) vt-share CHECKS_DIR=$(POWER)/checks VT_LANE_DB=$(POWER_LANE)/6_final.odb VT_TOP_DB=$(POWER_TOP)/6_final.odb
+	$(MAKE) vt-share CHECKS_DIR=$(POWER)/checks VT_LANE_DB=$(POWER_LANE)/6_final.odb VT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
 
 power-port-buffers:
-	$(MAKE) port-buffers CHECKS_DIR=$(POWER)/checks PORT_LANE_DB=$(POWER_LANE)/6_final.odb PORT_TOP_DB=$(POWER_TOP)/6_final.odb
+	$(MAKE) port-buffers CHECKS_DIR=$(POWER)/checks PORT_LANE_DB=$(POWER_LANE)/6_final.odb PORT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
 
 power-check-floorplan-top:
 	$(MAKE) check-floorplan-top CHECKS_DIR=$(POWER)/checks CHECK_TOP_DB=$(POWER_TOP)/3_3_place.odb
@@ -135,16 +178,16 @@ power-top-check:
 
 power-flat-timing:
 	$(MAKE) flat-timing FLAT_DIR=$(POWER)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_lp \
-	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_lp FLAT_LANE_DB=$(POWER_LANE)/6_final.odb FLAT_TOP_DB=$(POWER_TOP)/6_final.odb \
+	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_lp FLAT_LANE_DB=$(POWER_LANE)/6_final.odb FLAT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb \
 	  FLAT_LANE_VIEW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib
 
 power-handoff-check:
-	$(MAKE) handoff-check HANDOFF=$(POWER)/handoff HANDOFF_LANE_BUILD=$(POWER_LANE) HANDOFF_TOP_BUILD=$(POWER_TOP)
+	$(MAKE) handoff-check HANDOFF=$(POWER)/handoff HANDOFF_LANE_BUILD=$(POWER_LANE) HANDOFF_TOP_BUILD=$(POWER_TOP_ECO)
 
 power-ir-maps:
 	mkdir -p $(IR_MAP_DIR)
-	$(call ir_map,smc_top_lp,VDD,1,,$(POWER_TOP)/6_final.lef)
-	$(call ir_map,smc_top_lp,VSS,1,--ground,$(POWER_TOP)/6_final.lef)
+	$(call ir_map,smc_top_lp,VDD,1,,$(POWER_TOP_ECO)/6_final.lef)
+	$(call ir_map,smc_top_lp,VSS,1,--ground,$(POWER_TOP_ECO)/6_final.lef)
 	$(call ir_map,smc_lane_lp,VDD,0.5,,$(POWER_LANE)/6_final.lef)
 	$(call ir_map,smc_lane_lp,VSS,0.5,--ground,$(POWER_LANE)/6_final.lef)
 

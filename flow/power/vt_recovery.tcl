@@ -1,8 +1,8 @@
 # Threshold-voltage recovery on a routed level, for smc_lane and smc_top alike.
-# LVT and SLVT cells whose paths keep setup slack become their RVT twins (SLVT cells their LVT twins where
-# RVT costs too much). Twins have the same footprint, pins and wires, so no cell moves and no wire changes.
-# Higher threshold voltage slows a cell at every corner, so hold can only improve on the data paths that
-# are swapped; clock cells are never swapped, so insertion delay and skew stay as they were.
+# Each round steps the cells whose paths keep setup slack one threshold voltage up, SLVT to LVT and LVT to
+# RVT. Twins have the same footprint, pins and wires, so no cell moves and no wire changes. Clock cells are
+# never swapped, so insertion delay and skew stay as they were. Hold is not timed here: a slower data cell
+# helps hold, but an RVT flop needs more hold time at its inputs, so the level's sign-off run judges hold.
 
 # The kit's Liberty files of one threshold voltage at one corner (SS, TT or FF), the same releases that
 # sign-off reads: the kit also ships a later SIMPLE library for RVT at FF, which is left out.
