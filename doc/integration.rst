@@ -688,6 +688,51 @@ TX reset ECO). For the chip:
   only on the ``tool:`` row of ``port_buffers``, as release 1.0's top is; the
   ECO lane's run gave SIGNOFF PASS (run record: TX reset ECO).
 
+Release 1.2: what power recovery changes
+----------------------------------------
+
+Release 1.2 lowers the block's power on the workload from 139.24 mW to
+112.22 mW (specification, section Power recovery; run record: power
+recovery). For the chip:
+
+* Ports, pins, pin order and outline of both levels are those of release 1.1.
+  The lane keeps every cell's place and every wire (its sign-off run's
+  ``[frozen]`` table against release 1.1's lane database, 18 items), so its
+  abstract is release 1.1's. The top is placed and routed again; its sign-off
+  run compares ports, pin shapes, pin order and outline with release 1.1's
+  final top (``views/release11/smc_top_pins.def``).
+* Behaviour at the ports is unchanged. Inside the top, each SRAM port clock
+  is gated by that port's enable; scan shift holds every gate open.
+* Clocks: the top's clock tree is a new one, with the same structure. At
+  the block's ``clk_core`` pin, flat timing gives the registers' insertion
+  and skew as 459.7 and 88.7 ps at SS, 349.2 and 66.7 ps at TT, 288.2 and
+  56.0 ps at FF (``make power-flat-timing`` in ``make signoff`` on c3a4906),
+  against 449.1 and 81.4 ps at SS in release 1.1. The SerDes clocks' trees
+  are the lanes' own and unchanged. The tables of clock insertion above are
+  release 1.0's and release 1.1's; the top's views of release 1.2 carry its
+  own.
+* Lane views: the lane's boundary cells kept their threshold voltage, so its
+  port arcs moved little: no figure of the flow's views differs from release
+  1.1's by more than 3.0 ps at SS, 1.4 ps at TT and 0.6 ps at FF. The
+  hand-off views of both levels were read back by ``make power-handoff-check``
+  in ``make signoff`` on c3a4906 (each level's Liberty against its routed
+  port timing, 132 figures a corner for the lane and 312 for the top, no
+  failure; the abstracts against the databases). The views still carry no
+  on-chip variation
+  of their own: the reading level's SDC derates their arcs, and flat timing
+  times the lanes' cells with the sign-off derates.
+* Supply: one supply, ``VDD``. Power on the workload, from the sign-off runs
+  at TT (0.7 V): 112.22 mW for the block, of which each lane 6.81 mW, the
+  SRAMs 41.95 mW (7.95 mW of Liberty power and the specification's fixed
+  34 mW) and the top's cells 15.64 mW. With the same activity at SS (0.63 V)
+  a lane reads 5.56 mW and the top's cells and SRAM Liberty 21.49 mW; at FF
+  9.01 and 28.48 mW (*estimate*, ``runs/power_recovery.rst``). Static drop
+  at TT: the top 0.94% on ``VDD`` and 1.13% on ``VSS`` (budget 2%), a lane
+  0.21% and 0.23% (budget 1%).
+* New views: both levels' GDS, netlist, SPEF and Liberty at SS, TT and FF,
+  and the top's abstract, from ``make power-handoff-check`` into
+  ``build/eco/power/handoff``.
+
 What was not run
 ----------------
 

@@ -891,6 +891,15 @@ keep their slack, but every register-to-SRAM path needs more hold delay, and
 the hold repair after the tree added 2,860 buffers against release 1.1's
 2,270. Their power is in the sign-off figure.
 
+The routed top then gets a scripted ECO before its own hold ECO. Every clock
+cell that feeds only ``clk_core`` sinks arriving after 455 ps at SS, and none
+before 425 ps, becomes its SLVT twin (the SRAM clock gates and the late gated
+branches of the even arrival queue), so that the core skew keeps the 100 ps
+limit against the lanes' earliest registers (about 367 ps). Any driver within
+10 ps of the 320 ps slew limit becomes its SLVT twin as well. The top's hold
+ECO follows and swaps data cells short of hold to RVT. No cell moves and no
+wire changes.
+
 Vt policy
 ---------
 

@@ -299,3 +299,33 @@ that the run did not measure the figure.
      - 0 routing at both levels, DRC pass
      - 17,511 / 49,441 cells
      - ``eco_tx_reset.rst``
+   * - release 1.2 lane: threshold voltage by slack on release 1.1's lane
+     - smc_lane (release 1.2)
+     - GDS, views, whole sign-off run: SIGNOFF PASS (27 checks), 6.81 mW
+     - +131.2 (sign-off)
+     - 0
+     - +1.1 (FF)
+     - -
+     - 0 routing, DRC pass
+     - 17,511 cells, 13,894 resized, none moved
+     - ``power_recovery.rst``
+   * - release 1.2 top, SRAM clocks gated, built again (make signoff on cf36f40, stopped)
+     - smc_top (release 1.2)
+     - whole sign-off run stopped after electrical failed: one net at 333 ps of slew against 320; flow report core skew 100.5
+     - +18.6 (flow, SS)
+     - 0
+     - +2.0 (flow, FF)
+     - 0
+     - 0 routing
+     - 50,217 cells
+     - ``power_recovery.rst``
+   * - release 1.2 top after its clock, slew and hold ECO (make signoff on c3a4906)
+     - smc_top (release 1.2)
+     - GDS, whole sign-off run: SIGNOFF OPEN, 28 passed, only the ``tool:`` row open; 112.22 mW; flat timing PASS in six sessions
+     - +7.6 (sign-off and flat)
+     - 0
+     - +2.0 (FF); flat +0.7 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,217 cells
+     - ``power_recovery.rst``

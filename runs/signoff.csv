@@ -12,6 +12,19 @@ smc_lane,setup_slack_ns,0.153172
 smc_lane,synth_cells,15566
 smc_lane,timed_endpoints,15524
 smc_lane,wire_length_um,79010.2
+smc_lane_lp,cell_area_um2,2779.49
+smc_lane_lp,core_area_um2,4199.04
+smc_lane_lp,die_area_um2,4220.91
+smc_lane_lp,excepted_endpoints,1176
+smc_lane_lp,exceptions,24
+smc_lane_lp,hold_slack_ns,0.001086
+smc_lane_lp,max_delays_ns,0.6
+smc_lane_lp,period_ns,1.25
+smc_lane_lp,power_mw,6.81184
+smc_lane_lp,setup_slack_ns,0.131218
+smc_lane_lp,synth_cells,15606
+smc_lane_lp,timed_endpoints,15554
+smc_lane_lp,wire_length_um,79800.2
 smc_lane_tx_reset,cell_area_um2,2779.49
 smc_lane_tx_reset,core_area_um2,4199.04
 smc_lane_tx_reset,die_area_um2,4220.91
@@ -42,6 +55,23 @@ smc_top,setup_slack_ns,0.02447
 smc_top,synth_cells,43266
 smc_top,timed_endpoints,47156
 smc_top,wire_length_um,537739
+smc_top_lp,bench_cycles,11723
+smc_top_lp,bench_req_per_kcycle,1000
+smc_top_lp,bench_rsp_per_kcycle,1000
+smc_top_lp,bench_tx_latency_cycles,10
+smc_top_lp,cell_area_um2,8185.49
+smc_top_lp,core_area_um2,70130.8
+smc_top_lp,die_area_um2,72586.6
+smc_top_lp,excepted_endpoints,1072
+smc_top_lp,exceptions,16
+smc_top_lp,hold_slack_ns,0.002013
+smc_top_lp,max_delays_ns,0.6
+smc_top_lp,period_ns,1.25
+smc_top_lp,power_mw,112.215
+smc_top_lp,setup_slack_ns,0.007576
+smc_top_lp,synth_cells,43277
+smc_top_lp,timed_endpoints,47184
+smc_top_lp,wire_length_um,541646
 smc_top_tx_reset,bench_cycles,11723
 smc_top_tx_reset,bench_req_per_kcycle,1000
 smc_top_tx_reset,bench_rsp_per_kcycle,1000

@@ -5,9 +5,11 @@
 # POWER_PORTS: port loads and drivers; POWER_ACTIVITY: the workload's activity, one Tcl file
 # POWER_CLOCKS: the clock ports; POWER_MACRO_LIBS: Liberty of the level's macros, may be empty
 # POWER_OUT: the table to write
+# POWER_CORNER: SS, TT (the default, as sign-off's power) or FF
 source flow/power/vt_recovery.tcl
+set corner_tag [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
 foreach vt {RVT LVT SLVT} {
-  foreach lib [vt_liberty_files $vt TT] {
+  foreach lib [vt_liberty_files $vt $corner_tag] {
     read_liberty $lib
   }
 }

@@ -8,9 +8,22 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on 5e59405)](runs/smc_top_final.png)
+![smc_top of release 1.2 after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on c3a4906)](runs/smc_top_release12_final.png)
 
-**Status: release `v1.1` (tagged on the records commit of its runs: `make signoff` on clean clones of 80013f8 and of f55d714, the second from an empty build folder): `smc_lane` and the ECO lane SIGNOFF PASS; `smc_top` and the top with the ECO lanes SIGNOFF OPEN on one `tool:` row each; 30 of 32 summary lines pass, and `make signoff` exits with make's status 2. Release `v1.0` (commit 5e59405) stays as released.**
+**Status: release `v1.2` (power recovery), from `make signoff` on a clean clone of commit c3a4906: `smc_lane_lp` SIGNOFF PASS (27 checks); `smc_top_lp` SIGNOFF OPEN, 28 checks passed, open only on the `tool:` row of `port_buffers` that releases 1.0 and 1.1 have too; the hierarchy's power on the workload 112.22 mW against release 1.1's 139.24 mW (-19.4%, goal at most 125.3 mW); every own check passed on the release 1.2 hierarchy, flat timing in all six sessions among them. Releases `v1.0` (commit 5e59405) and `v1.1` stay as released.**
+
+Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline at both levels
+(`runs/power_recovery.rst`; the power table that chose its levers is `runs/power_release11.rst`). Two
+thirds of release 1.1's reducible power was the SRAMs' clock pins, which draw on every edge whether the
+macro is enabled or not, so the SRAM wrappers now gate each port clock with that port's enable (an RTL
+patch, `eco/power/rtl.patch`, on release 1.1's sources) and the top is built again with its own flow,
+followed by a scripted ECO on the routed top for clock skew, slew and hold. The lane is a
+threshold-voltage ECO on release 1.1's routed lane: cells with setup slack become RVT twins, with no cell
+moved and no wire changed. Its configurations are `signoff/smc_lane_lp.toml` (frozen against release
+1.1's lane database) and `signoff/smc_top_lp.toml` (frozen against release 1.1's ports, pins, pin order
+and outline, with the power goal). `make signoff` now builds and signs off release 1.2 (below); releases
+1.0 and 1.1 rebuild and sign off from their own tags (`git checkout v1.0` or `git checkout v1.1`, then
+`make signoff` in an empty build folder).
 
 Release 1.0: `make signoff` ran on a clean clone of 5e59405 (`runs/release_signoff.rst`): it built both levels
 to GDS with their ECOs and views, ran both sign-off runs with `--record` and every own check, and printed a
@@ -79,6 +92,23 @@ release 1.0's; its step lines, summary and the top ECO run's lines are in `runs/
 | Mutants on the patched RTL | 85% and 70% | lane 96.7% / 85%; top 86.7% / 95% (`make signoff` on 80013f8 and on f55d714; CI on 3d6cbf6), 90% / 95% (run on 3bb4353's files) | the runs named | met |
 | Own checks on release 1.1 | pass | flat timing PASS in all six sessions (clk_core setup +24.5 ps SS; hold +10.1 / +6.3 / +2.0 ps SS / TT / FF; core insertion and skew 449.1 / 81.4 ps SS; Gray worst 160.5 / 62.4 ps SS); scan shift through 35 chains; SLVT 7.24% of 189,529 cells; port buffers; hand-off views read back (lane 92, top 240 rows a corner); four-state check and 40,000-cycle run on the patched RTL | `make eco-tx-reset-*` targets on the files of 3d6cbf6 to bcf30c8 | met |
 
+### Release 1.2 (power recovery)
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Hierarchy power on the workload (functional mode, TT, `test=workload`) | at most 125.3 mW (10% below release 1.1's 139.24) | 112.22 mW: lanes 8 x 6.81, SRAMs 41.95 (Liberty 7.95, fixed 34), top cells 15.64 | `smc_top_lp` sign-off (goal) in `make signoff` on c3a4906 | met |
+| Drop-in for release 1.1 | same ports, pins, pin order, outline | unchanged at both levels; the lane also keeps every cell's place and every wire (18 frozen items, 13,894 cells resized, 0 moved) | both sign-off runs (`[frozen]`) | met |
+| Core clock, functional mode; hold | 1.25 ns at SS, 5% OCV; hold at FF | lane +131.2 / +1.1 ps; top +7.6 / +2.0 ps | both sign-off runs | met |
+| Flat timing | no negative slack, six sessions | clk_core setup +7.6 ps (SS); hold +4.3 / +3.4 / +0.7 ps (SS / TT / FF); FLAT TIMING PASS in all six | `make power-flat-timing` | met |
+| Core clock insertion and skew | 595 ps, 100 ps | 459.7 / 88.7 ps (SS), 349.2 / 66.7 (TT), 288.2 / 56.0 (FF) | `make power-flat-timing` | met |
+| Lane clocks; Gray pointers | 350 / 80 ps; 600 / 150 ps | 164.2 / 15.0 ps; 159.9 / 62.4 ps (SS) | `make power-flat-timing` | met |
+| Static IR drop | 2% top, 1% lane | top 0.94% VDD, 1.13% VSS; lane 0.21% / 0.23% | both sign-off runs (`ir`); `make power-ir-maps` | met |
+| SLVT share | 25% | 2.32% of 190,305 cells (top 3.20%) | `make power-vt-share` | met |
+| Throughput, latency | 995 per 1,000 cycles; 13 cycles | 1000 / 1000; 10 lane cycles | `smc_top_lp` goals | met |
+| Coverage, mutants (top) | 90%; 85% and 70% | 99.6% / 98.3%; 86.7% (90% with the extra run) and 95% | `smc_top_lp` sign-off | met |
+| 40,000-cycle run; scan shift | no lost or duplicated transaction; every chain | 37,309 transactions, 12,985 atomics, TXN LOG PASS; 3 lane and 32 top chains pass | `make power-long-run power-scan-flush` | met |
+| Lane views carry the sign-off's 5% OCV | OCV in the views, read back | not done: the views carry no OCV of their own (the reading level's SDC derates their delay arcs, not their constraints) | - | open |
+
 ## What is closed and what is open
 
 Closed:
@@ -115,8 +145,16 @@ Closed:
   `make signoff` on a clean clone of 80013f8 ran all four sign-off runs: both lanes SIGNOFF PASS, both
   tops open only on the `tool:` row, every own check passed (30 of 32 summary lines).
 
+- Release 1.2, power recovery (`runs/power_recovery.rst`): the power table of release 1.1, the plan
+  (specification, section Power recovery) with its review (design review rows P1 to P3), the SRAM clock
+  gating and the lane's threshold-voltage ECO, the top built again with a scripted clock, slew and hold
+  ECO, and `make signoff` on c3a4906: lane SIGNOFF PASS, top open only on the `tool:` row, 112.22 mW,
+  every own check passed. The TX latency of 10 cycles (9 in release 1.0) comes from release 1.1's
+  specified credit hold-off at power-up (`runs/power_recovery.rst`, section TX latency of release 1.1).
+
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
-- `smc_top` electrical `port_buffers` (`tool:` row): the check cannot see the lanes' own boundary cells, so it
+- `smc_top`, `smc_top_tx_reset` and `smc_top_lp` electrical `port_buffers` (`tool:` row, tried again with
+  signoff 1.6d in release 1.2's run): the check cannot see the lanes' own boundary cells, so it
   counts the 1,040 ports that run straight to lane pins. Buffering the SerDes ports at the top overflowed
   global routing over the lanes by 15,647, and the outline (72,587 of 72,600 um2) leaves no room for rows
   between the SerDes pins and the lanes.
@@ -133,7 +171,16 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   (`runs/eco_tx_reset.rst`).
 - The lane bench never exercises the hold-off's clear by a core reset (`hold_off <= 0` under `rst_n`): the
   TX reset is always low at power-up in both benches.
-- The lanes' views carry no on-chip variation and one clock-to-output table per output (`runs/handoff_views.rst`).
+- The lanes' views carry no on-chip variation and one clock-to-output table per output (`runs/handoff_views.rst`);
+  release 1.2's target that they carry the sign-off's 5% OCV is not met.
+- Release 1.2: the SRAM clock gates hang where placement put them, so the SRAM clocks arrive late and the
+  register-to-SRAM inputs took about 590 more hold buffers (design review P1); the recovery script does not
+  time hold, which the lane's sign-off run judges (P2); the top's setup margin is +7.6 ps and flat hold at
+  FF +0.7 ps; `make signoff` from an empty build folder was not run for release 1.2 (about 3.5 hours from
+  the stage times of its runs).
+- Duplicated code that the checks list: release 1.2's lane view and GDS rules (`flow/power/power.mk`) twin
+  those of the TX reset ECO and the lane back end, and its top clock ECO loads corners as the top's hold ECO
+  does; release 1.1's pairs stand as before.
 - Five top mutants survive (1, 11, 17, 31 and control 101); each row of `runs/top_mutants.rst` gives why
   no port shows it in the cases found.
 
@@ -143,8 +190,8 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels
-and on both ECO configurations,
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+on both ECO configurations and on release 1.2's top,
 synthesis and placement of `smc_lane`, synthesis of `smc_top`, `signoff run --early` on both, the
 floorplan and scan check of the placed lane and the four-state reset check.
 
@@ -162,14 +209,16 @@ Other targets:
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 | `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
-| `make signoff` | both levels of release 1.0 from their sources to GDS and the lane's views, the TX reset ECO of release 1.1 (lane and top), all four sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, the floorplan checks of both levels, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, each on release 1.0 and, where the ECO changes its input, on release 1.1 as well; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check, since no project target judges it). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2 |
+| `make signoff` | release 1.2 from its sources to GDS (`flow/power/power.mk`): release 1.0's lane and release 1.1's TX reset ECO on it, the lane's threshold-voltage ECO and views, the top's synthesis and flow on the patched sources and its clock, slew and hold ECO, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.2; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
+| `make power-src power-lane power-lane-views power-top` | release 1.2's stages: patched sources, the lane's threshold-voltage ECO and views, the top's synthesis, flow and ECO |
+| `make power-tables-release11 power-tables` | the power tables of `runs/power_release11.rst` and `runs/power_recovery.rst` from the sign-off runs' power outputs (`scripts/power_split.tcl`, `scripts/power_table.py`) |
 | `make eco-tx-reset-lane eco-tx-reset-lane-views eco-tx-reset-top` | the TX reset ECO's stages (`flow/tx_reset_eco.mk`): patched sources, synthesis, cones, edit and route, the lane's scan hold ECO, final stage, GDS, views, and the top's GDS with the new lanes |
 | `make eco-tx-reset-bench eco-tx-reset-function` | the ECO's new bench cases on the release RTL (must fail) and the patched RTL (must pass); the function checks of both ECO configurations |
 | `make handoff handoff-check` | hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their read-back against the routed databases (`flow/handoff.mk`, `runs/handoff_views.rst`) |
 | `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
 | `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane` and `SIGNOFF_THREADS_smc_lane_tx_reset` (6 each) and `SIGNOFF_THREADS_smc_top` and `SIGNOFF_THREADS_smc_top_tx_reset` (7 each) set the cores of the four sign-off runs in `make signoff`, where the two lane runs go side by side and the two top runs side by side after them (a top's `levels` check reads its lane's report) (release 1.0's own run of `make signoff` had 12 for the top), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane_lp` (6) and `SIGNOFF_THREADS_smc_top_lp` (7) set the cores of the two sign-off runs in `make signoff`, where the lane's run goes beside the top's build and the top's after it (its `levels` check and its power read the lane's report), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
 
 ## Tools
 
@@ -185,13 +234,13 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, and for `make mod
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the two kit SRAM macros |
 | `tb/` | top bench (`smc_top_tb`), lane bench (`tb/lane/`), four-state check bench (`tb/xcheck/`) |
-| `eco/` | the RTL and bench patches of release 1.1's TX reset ECO |
+| `eco/` | the RTL and bench patches of release 1.1's TX reset ECO, and the RTL patch of release 1.2 |
 | `model/` | Python reference model (`smc_model`) and the Murphi models (`model/murphi/`) |
 | `tests/` | pytest tests of the model and of the project's own checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
 | `flow/` | synthesis settings and the own OpenROAD stages of both levels |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
-| `views/` | the SerDes lane's interface view for chip integration |
+| `views/` | the SerDes lane's interface view for chip integration; release 1.1's top outline and pins (`views/release11/smc_top_pins.def`, written by `flow/power/pins_def.tcl`) for release 1.2's `[frozen]` check |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design-review table |
 | `runs/` | run table, run records, layout pictures and report excerpts |
