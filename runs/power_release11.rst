@@ -12,8 +12,8 @@ How the tables were made
 ------------------------
 
 * Runs: ``signoff run signoff/smc_lane_tx_reset.toml --only power`` and
-  ``signoff run signoff/smc_top_tx_reset.toml --only power`` on this machine on
-  2026-12-22, on release 1.1's stages rebuilt from main 615bf40 (the top's
+  ``signoff run signoff/smc_top_tx_reset.toml --only power --out
+  build/signoff/pw_smc_top_tx_reset`` on 2026-12-22, on release 1.1's stages rebuilt from main 615bf40 (the top's
   final database was identical byte for byte to release 1.0's). Figures of
   those runs: lane 7.2994 mW; top 80.844 mW, of which 65.234 mW macros. With
   the eight lanes' 58.395 mW the hierarchy gives 139.24 mW, as in release 1.1's
@@ -25,8 +25,9 @@ How the tables were made
   clock network by tracing buffers, inverters and clock gates from the clock
   ports. Its totals are 7.2994 mW for the lane (the run's own figure) and
   80.720 mW for the top (0.124 mW under the run's figure).
-* ``scripts/power_table.py`` makes the tables (``make power-tables-release11``
-  runs both on a build folder that holds the two runs).
+* ``scripts/power_table.py`` makes the tables. ``make power-tables-release11``
+  makes both from the two runs' default output folders
+  (``build/signoff/smc_lane_tx_reset`` and ``build/signoff/smc_top_tx_reset``).
 * Synthesis names registers and clock gates after their unit. The
   combinational cells and the buffers that the flow added carry no unit in the
   flat netlists, so the unit tables count registers and clock gates only.

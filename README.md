@@ -10,12 +10,12 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 
 ![smc_top of release 1.2 after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (make signoff on c3a4906)](runs/smc_top_release12_final.png)
 
-**Status: release `v1.2` (power recovery), from `make signoff` on a clean clone of commit c3a4906: `smc_lane_lp` SIGNOFF PASS (27 checks); `smc_top_lp` SIGNOFF OPEN, 28 checks passed, open only on the `tool:` row of `port_buffers` that releases 1.0 and 1.1 have too; the hierarchy's power on the workload 112.22 mW against release 1.1's 139.24 mW (-19.4%, goal at most 125.3 mW); every own check passed on the release 1.2 hierarchy, flat timing in all six sessions among them. Releases `v1.0` (commit 5e59405) and `v1.1` stay as released.**
+**Status: release `v1.2` (power recovery), from `make signoff` on a clean clone of commit c3a4906: `smc_lane_lp` SIGNOFF PASS (27 checks); `smc_top_lp` SIGNOFF OPEN, 28 checks passed, open only on the `tool:` row of `port_buffers` that releases 1.0 and 1.1 have too; the hierarchy's power on the workload 112.22 mW against release 1.1's 139.24 mW (-19.4%, goal at most 125.3 mW); every own check passed on the release 1.2 hierarchy, flat timing in all six sessions among them. Open in release 1.2: the lane views still carry no OCV of their own. Releases `v1.0` (commit 5e59405) and `v1.1` (commit 615bf40) stay as released.**
 
 Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline at both levels
-(`runs/power_recovery.rst`; the power table that chose its levers is `runs/power_release11.rst`). Two
-thirds of release 1.1's reducible power was the SRAMs' clock pins, which draw on every edge whether the
-macro is enabled or not, so the SRAM wrappers now gate each port clock with that port's enable (an RTL
+(`runs/power_recovery.rst`; the power table that chose its levers is `runs/power_release11.rst`). The
+largest part of release 1.1's power that a design change can reach, 31.2 of 105.2 mW, was the SRAMs'
+clock pins, which draw on every edge whether the macro is enabled or not, so the SRAM wrappers now gate each port clock with that port's enable (an RTL
 patch, `eco/power/rtl.patch`, on release 1.1's sources) and the top is built again with its own flow,
 followed by a scripted ECO on the routed top for clock skew, slew and hold. The lane is a
 threshold-voltage ECO on release 1.1's routed lane: cells with setup slack become RVT twins, with no cell
@@ -53,6 +53,8 @@ release 1.0's; its step lines, summary and the top ECO run's lines are in `runs/
 `runs/excerpts/`.
 
 ## Targets and measured results
+
+Release 1.0 (the tables of releases 1.1 and 1.2 follow it):
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
