@@ -343,11 +343,14 @@ interface's section Resets, with the RTL patch and the recovery scripts.
        against a register mean of 383 ps, with a 234 ps slew, so every
        register-to-SRAM input needs more hold delay.
      - high
-     - Not fixed in release 1.2: reads keep their slack, and the hold
-       repair adds the delay (2,860 hold buffers after the tree against
-       2,270 in release 1.1, their power in the sign-off figure). The fix
-       for a later release is a larger clock gate beside each macro, fed
-       from above the nearest register leaf.
+     - Partly fixed in release 1.2: the top's clock ECO turns the late SRAM
+       gates and the other late clock branches into SLVT twins, which brings
+       the latest ``clk_core`` sink from 494.5 to 459.6 ps at SS and keeps
+       the core skew at 88.7 ps in flat timing. The hold repair still adds
+       the delay on the SRAM inputs (2,860 hold buffers after the tree
+       against 2,270 in release 1.1, their power in the sign-off figure). A
+       larger gate beside each macro, fed from above the nearest register
+       leaf, is left for a later release.
      - top sign-off run ``smc_top_lp`` (slack at SS and FF in both modes,
        electrical); flat timing of the release 1.2 hierarchy
    * - P2
