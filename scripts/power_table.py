@@ -6,8 +6,8 @@ import csv
 import re
 import sys
 
-# Yosys names a register after its flip-flop type; an E in it is an enable, that is, a feedback mux
-ENABLE_HELD = re.compile(r"\$_(A|S|SDFFC|DFFSR)?D?FFE_|\$_SDFFCE_|\$_ADFFE_|\$_SDFFE_|\$_DFFE_")
+# Yosys names a register after its flip-flop type; the types with an enable hold through a feedback mux
+ENABLE_HELD = re.compile(r"\$_(DFFE|SDFFE|SDFFCE|ADFFE)_")
 
 
 def read_rows(path):

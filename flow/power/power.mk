@@ -125,7 +125,6 @@ $(POWER_TOP_ECO)/6_final.gds.stamp: $(POWER_TOP_ECO)/6_final.odb.stamp flow/comm
 # each instance's power split by scripts/power_split.tcl, then tabled by scripts/power_table.py.
 # $(call power_table,name,sign-off folder,clock ports,macro Liberty,macro figures)
 POWER_TABLES := build/power
-POWER_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 POWER_TOP_CLOCKS := clk_core clk_fab $(foreach lane,0 1 2 3 4 5 6 7,sd$(lane)_rx_clk sd$(lane)_tx_clk)
 power_table = mkdir -p $(POWER_TABLES) && \
   POWER_DB=$(2)/layout/final.odb POWER_SPEF=$(2)/parasitics/TT.spef POWER_PORTS=$(2)/power/ports.sdc \
@@ -137,12 +136,12 @@ power_table = mkdir -p $(POWER_TABLES) && \
 
 power-tables-release11:
 	$(call power_table,smc_lane_tx_reset,build/signoff/smc_lane_tx_reset,clk_core rx_clk tx_clk,)
-	$(call power_table,smc_top_tx_reset,build/signoff/smc_top_tx_reset,$(POWER_TOP_CLOCKS),$(POWER_SRAM_LIBS) \
+	$(call power_table,smc_top_tx_reset,build/signoff/smc_top_tx_reset,$(POWER_TOP_CLOCKS),$(TOP_MACRO_SLOW_LIBS) \
 	  $(ECO_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
 
 power-tables:
 	$(call power_table,smc_lane_lp,build/signoff/smc_lane_lp,clk_core rx_clk tx_clk,)
-	$(call power_table,smc_top_lp,build/signoff/smc_top_lp,$(POWER_TOP_CLOCKS),$(POWER_SRAM_LIBS) \
+	$(call power_table,smc_top_lp,build/signoff/smc_top_lp,$(POWER_TOP_CLOCKS),$(TOP_MACRO_SLOW_LIBS) \
 	  $(POWER_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
 
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.2
