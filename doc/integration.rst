@@ -434,8 +434,8 @@ domain only, and the other domains go on.
        synchronizes it again, so a lane may leave reset one cycle apart
        from the top). Every transaction in flight is dropped and gets no
        response; ``pe_req_ready`` and ``pe_rsp_valid`` stay 0 until the link
-       has spent at least 512 core cycles in DOWN, the device has echoed the
-       restart, and the link has trained. Device memory keeps its contents.
+       leaves DOWN (at least 512 core cycles after release, and not before
+       the device has echoed the restart). Device memory keeps its contents.
    * - ``ahb_hresetn``
      - The fabric registers and the AHB state. ``ahb_hreadyout`` = 1 and no
        transfer is taken while low. The core keeps its configuration, and
@@ -460,6 +460,12 @@ port's path to its synchronizers to 600 ps (``set_max_delay
 -ignore_clock_latency``) and does not check removal
 (``set_false_path -hold``). The chip must keep each domain's clock running
 for two cycles after the release.
+
+At power-up, ``rst_core_n`` and ``ahb_hresetn`` must be low together for at
+least four ``clk_fab`` cycles with both clocks running. The fabric copies of
+CTRL and REPLAY_TIMEOUT take their reset values only while the core domain
+has not loaded its configuration since its own reset, so a fabric reset alone
+keeps the values last written.
 
 Supply
 ------

@@ -150,7 +150,7 @@ AHB-Lite slave (west edge):
      - 1
      - out
      - ``clk_fab``
-     - OR of IRQ_STATUS and IRQ_MASK, a flop
+     - OR of (IRQ_STATUS & IRQ_MASK), a flop
 
 SerDes lane N, N = 0 to 7 (south edge):
 
@@ -511,10 +511,13 @@ requests meet on one address or one resource.
      - The next request that needs an entry holds the allocate stage;
        ``pe_req_ready`` falls and nothing passes it. A FAA that folds into an
        open entry needs no entry and passes the full table. Order is kept.
+       The frame builder also holds up to three commands of one frame
+       outside the table, and up to three requests wait in the input stages.
    * - full tag space (256 tags)
      - A tag is free again when its response has left on ``pe_rsp_*``. With
        256 outstanding, ``pe_req_ready`` falls until a response leaves. The
-       OUTSTANDING register reads 256.
+       OUTSTANDING register reads 256. Up to three requests taken before
+       ``pe_req_ready`` falls wait in the input stages for a tag.
    * - response backpressure
      - ``pe_rsp_ready`` = 0 holds responses in a 6-entry output queue, then
        retirement stops, then tags fill, then ``pe_req_ready`` falls. No
@@ -537,8 +540,12 @@ requests meet on one address or one resource.
    * - new tags after a core reset, old ones still pending at the device
      - A request whose tag was in use before ``rst_core_n`` gets its own
        result, never the old request's: the link leaves DOWN only after the
-       device has echoed the restart, so it has discarded every old command
-       and response, even when every DOWN header was lost for a while.
+       device has echoed a restart, and goes UP only on a device header with
+       the echo clear, sent after the device acted on one of our TRAIN
+       headers, so the device has discarded every old command and response,
+       even when every DOWN header was lost for a while and whatever the
+       device's reaction time. The specification, section Link states, names
+       the one sequence of three resets that this argument does not cover.
    * - duplicate frame (a replay of frames the receiver already has)
      - Dropped on either side without NAK and answered by a header with the
        current ack. One CRC error starts one replay; replays stop once the
@@ -585,7 +592,8 @@ to read-only and unmapped offsets are ignored, and unmapped reads return 0.
      - STATUS
      - RO
      - [1:0] link state (0 DOWN, 1 TRAIN, 2 UP), [15:8] RX lanes locked
-       (bit 8 + N for lane N), [16] RX aligned, [17] peer up
+       (bit 8 + N for lane N), [16] RX aligned, [17] peer up (the last good
+       device header said UP with the restart echo clear)
    * - 0x00C
      - OUTSTANDING
      - RO
@@ -615,7 +623,11 @@ to read-only and unmapped offsets are ignored, and unmapped reads return 0.
 
 ``ahb_irq`` = OR of (IRQ_STATUS & IRQ_MASK), registered. Status and counters
 cross from the core as held data with a handshake, so a read shows a value at
-most one handshake old.
+most one handshake old. A handshake takes at most 12 ``clk_fab`` cycles, so an
+event reaches its counter and its IRQ_STATUS bit at most 17 ``clk_fab`` cycles
+after it happens, and ``ahb_irq`` one cycle later. While the core domain is in
+reset, and until the first handshake after it, reads show the values from
+before the reset.
 
 Resets
 ------
@@ -627,14 +639,18 @@ Resets
    * - reset
      - what the ports show
    * - ``rst_core_n``
-     - While low and until the link leaves DOWN (at least 512 core cycles
-       after release, and not before the device has echoed the restart),
-       ``pe_req_ready`` = 0 and ``pe_rsp_valid`` = 0. Every request
-       accepted before the reset is dropped and gets no response. A request
-       held on ``pe_req_*`` from the first cycle after release is accepted
-       when ``pe_req_ready`` rises and is executed normally. Device memory
-       keeps its contents. OUTSTANDING reads 0, and CTRL and REPLAY_TIMEOUT
-       return to the fabric's values.
+     - ``pe_rsp_valid`` = 0 from the fall. From the first ``clk_core`` edge
+       after ``rst_core_n`` falls, ``pe_req_ready`` = 0; a request
+       transferred at that edge is dropped like every request accepted
+       before the reset, and none of them gets a response. Both stay 0 until
+       the link leaves DOWN (at least 512 core cycles after release, and not
+       before the device has echoed the restart). A request held on
+       ``pe_req_*`` from the first cycle after release is accepted when
+       ``pe_req_ready`` rises and is executed normally. Device memory keeps
+       its contents. LANE_CRC_ERRORS_k, FRAME_CRC_ERRORS and REPLAY_COUNT
+       return to 0, OUTSTANDING reads 0 from the first status handshake after
+       the release, and CTRL and REPLAY_TIMEOUT return to the values last
+       written, for a pulse of any width.
    * - ``LINK_ENABLE`` = 0
      - Same as a core reset for the packet-engine ports: the link goes DOWN,
        transactions in flight are dropped, ``pe_req_ready`` = 0. Writing 1
@@ -666,7 +682,12 @@ Resets
        from the first ``clk_fab`` edge in reset). IRQ_STATUS,
        IRQ_MASK and ``ahb_irq`` return to 0. The core keeps its
        configuration, so CTRL and REPLAY_TIMEOUT read the values last
-       written. A transfer whose address phase falls after release but
+       written, and a byte or halfword write merges with them. A CTRL or
+       REPLAY_TIMEOUT write whose data phase ends in the ``clk_fab`` cycle
+       in which ``ahb_hresetn`` falls may be lost; reads then show the
+       previous value. An event in the core up to 8 ns after
+       ``ahb_hresetn`` falls may be missing from IRQ_STATUS; the counters
+       keep it. A transfer whose address phase falls after release but
        before the synchronized reset ends waits in its data phase and then
        completes normally. Packet-engine traffic does not notice.
 
@@ -684,6 +705,11 @@ device model keeps them.
 * Frames and lanes as in the specification, sections Lane words and
   metaframes and Frame format. Up to three response slots in a frame, of any
   tag parity.
+* Act on received frames in the order they arrive, after any delay.
+* Execute the commands of accepted frames in sequence order, and within a
+  frame in slot order.
+* Send link state UP only while the receiver is aligned; the device may send
+  UP whatever link state it last received.
 * Replay as in the specification, section Replay, with a window of at most 64
   frames. A frame that the controller rejected with NAK for lack of room in an
   arrival queue is replayed like any other. A duplicate (a sequenced frame 1 to 64 behind the expected one,

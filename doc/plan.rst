@@ -397,10 +397,10 @@ Link states
   frame goes out, and the frame checker does not sequence-check received
   frames.
 * UP: all eight RX lanes are locked and marker-aligned, the peer's last good
-  header said UP, no realignment is pending and every lane's TX FIFO returns
-  credit.
+  header said UP with the restart echo clear, no realignment is pending and
+  every lane's TX FIFO returns credit.
 
-Any lane loss, a realignment, a peer header without UP, or a lane whose TX FIFO
+Any lane loss, a realignment, a peer header without UP or with the echo set, or a lane whose TX FIFO
 has returned no credit for eight cycles (its TX side is in reset) takes the
 link from UP to TRAIN. The first cycle of UP starts a replay of every
 unacknowledged frame.
@@ -412,30 +412,50 @@ reset it must drop them, or it rejects our new frame 0 as a duplicate and
 returns old results to reused tags. The DOWN headers tell it which, so we make
 sure that it saw one:
 
-* Device: on a good header with link state DOWN it discards every command,
+* Device: it acts on the frames it receives in arrival order, after any
+  delay. On a good header with link state DOWN it discards every command,
   response and sequence number it holds (its next sequence number and the
   expected one become 0), then sets the restart echo (header bit 27) in every
-  header it sends until it receives a good header with another link state.
+  header it sends until it acts on a good header with another link state.
   When the echo changes it sends a header at once, and while the echo is set
-  it sends one at least every 64 core cycles.
+  it sends one at least every 64 core cycles. It may send link state UP
+  whenever its receiver is aligned.
 * Controller: DOWN ends when the hold of 512 cycles has passed and the latest
   good device header that arrived after the first 256 cycles of DOWN carries
   the echo. If every DOWN header is lost, the link stays DOWN and keeps
-  sending DOWN headers every 32 cycles until one arrives.
+  sending DOWN headers every 32 cycles until one arrives. TRAIN goes to UP
+  only on a good device header with link state UP and the echo clear.
 * Lane retraining (UP to TRAIN) does not look at the echo, and the device
   clears it on the first TRAIN or UP header, so a retrain never restarts.
 
-A stale echo cannot end a new DOWN early. A frame crosses each way in less than
-64 core cycles (*plan*: the TX path, 21 words of rated skew, the deskew FIFO and
-the frame check), so a header that arrives after 256 cycles of DOWN was sent
-after every frame we sent before DOWN had reached the device. If its echo is
-set, the device's last good header from us was a DOWN header. When that is
-the new DOWN, the device restarted for it. When it is the DOWN of an earlier
-restart, the device has received no good header since that restart, so it has
-accepted no command and holds no state at all. From then on only DOWN headers
-reach it until we leave DOWN. Either way the device holds nothing from before
-the new DOWN. Echoes that the device sent before the new DOWN arrive in the
-first 256 cycles and are ignored.
+A stale echo can end a new DOWN, but it cannot take the link UP. A frame
+crosses each way in less than 64 core cycles (*plan*: the TX path, 21 words
+of rated skew, the deskew FIFO and the frame check), so a header that arrives
+after 256 cycles of DOWN was sent after every frame we sent before DOWN had
+reached the device. The device may not yet have acted on those frames, so an
+echo in that header says only that the last header it acted on was a DOWN
+header: the new DOWN's, or that of an earlier restart whose TRAIN headers it
+has not yet reached. The link leaves DOWN on either.
+
+TRAIN then waits for a header with link state UP and the echo clear. The
+device clears the echo only when it acts on one of our TRAIN or UP headers,
+and it acts in arrival order, so by then it has acted on every DOWN header we
+sent before that header, and all its echoes of that restart have arrived.
+Sequenced frames go out only in UP. When the echo was stale, the device held
+no commands: it restarted for the earlier DOWN and has since acted only on
+TRAIN headers, since we had not been UP after that DOWN. It will still act on
+the new DOWN headers (a restart with nothing to discard) before it reaches
+our new frames, and while it does, its headers carry the echo again, which
+takes the link from UP back to TRAIN until it clears.
+
+One case is not covered by this argument. If that short UP sends commands
+and a third DOWN follows before the device has acted on the second DOWN,
+the device later executes those commands and answers them while the third
+DOWN may end on the second DOWN's stale echo. The controller keeps no state
+across a core reset, and a one-bit echo does not name its DOWN, so no rule on
+the controller's side alone can tell these echoes apart. The bench probe of
+this case (``test=stale_echo_nested``, a third core reset 1 to 5 cycles after
+the link goes UP with a device delay of 700 cycles) passed.
 
 Reset of each clock domain alone
 --------------------------------
@@ -456,11 +476,14 @@ cycle apart from the top's.
      - Every transaction in flight is dropped and gets no response.
        ``pe_req_ready`` and ``pe_rsp_valid`` are 0. The link goes DOWN, then
        TRAIN. Sequence numbers restart at 0 on both sides: the link leaves
-       DOWN only after the device has echoed the restart (section Link
-       states), so it has dropped every old command, response and sequence
-       number, even when DOWN headers were lost. Device memory keeps its
-       contents. The core copy of the configuration returns
-       to reset values and the fabric side sends its registers again.
+       DOWN only after the device has echoed a restart, and goes UP only
+       once the device has acted on one of our TRAIN headers after it
+       (section Link states), so the device holds no old command, response
+       or sequence number, even when DOWN headers were lost. Device memory
+       keeps its contents. The core copy of the configuration returns to reset values
+       and reads as not loaded until it has taken both fields from the
+       fabric side, which sends both for as long as it reads that, so a
+       pulse of any width brings back the values last written.
    * - ``sdN_rx_rst_n``
      - Lane N's receiver unlocks, the link leaves UP for TRAIN. When UP again
        both sides replay every unacknowledged frame, and sequence numbers
@@ -472,11 +495,16 @@ cycle apart from the top's.
        After eight cycles without credit the link leaves UP, and the rest is
        as for an RX reset.
    * - ``ahb_hresetn``
-     - Fabric registers (IRQ status and mask, the fabric copies of CTRL and
-       REPLAY_TIMEOUT, the AHB state) return to reset values. The core keeps
-       its configuration, because configuration crosses by a four-phase
-       handshake whose held data is never reset, and a fabric reset clears
-       only the request. AHB reads return the core's copy.
+     - IRQ status and mask and the AHB state return to reset values. The
+       fabric copies of CTRL and REPLAY_TIMEOUT keep the values last written
+       (they take reset values only while the core has not loaded its
+       configuration since its own reset, as at power-up), and both fields
+       are sent again. The core keeps its configuration, because the held
+       data of the four-phase handshake is never reset. The reset clears
+       both requests, and neither handshake starts again until 8 ``clk_fab``
+       cycles after the synchronized release, by when any acknowledgement
+       of a request from before the reset has come and gone. AHB reads
+       return the core's copy.
 
 Each FIFO side learns through a synchronized level that the other side is in
 reset and flushes. No port accepts a transfer while the logic behind it is in

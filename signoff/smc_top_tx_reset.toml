@@ -74,7 +74,7 @@ reason = "asynchronous assertion, synchronized release"
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.rst_out_n"]
-reason = "the core domain's reset level enters the fabric domain through a two-flop synchronizer, so that the fabric side drops its request while the core is in reset"
+reason = "the core domain's reset level enters the fabric domain through a two-flop synchronizer; while that reads the core in reset, the fabric side marks both configuration fields to be sent again (a pulse that falls between two clk_fab edges is not seen, which release 1.3 mends)"
 
 [[crossing]]
 scheme = "other"

@@ -68,8 +68,12 @@ $(POWER_LANE_VIEWS)/smc_lane.lef: $(POWER_LANE)/6_final.odb
 # The top's own synthesis and flow (flow/synth_top.mk, flow/top.mk) in this release's folders, on the
 # patched sources and with this release's lane views, each run by a make of its own so that its folders
 # and inputs are set before its rules are read.
+# The lane's views are named one by one: with LANE_VIEWS set to this release's folder, the lane back end's
+# view rules (flow/lane_backend.mk) would write that folder from release 1.0's lane.
+POWER_LANE_INPUTS = LANE_LEF=$(POWER_LANE_VIEWS)/smc_lane.lef LANE_LIB_SLOW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib \
+  LANE_LIB_FAST=$(POWER_LANE_VIEWS)/smc_lane_fast.lib LANE_GDS=$(POWER_LANE)/6_final.gds
 POWER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(POWER)/synth-top TOP_SYNTH_RTL=$(POWER_SRC)/rtl TOP_DIR=$(POWER)/smc_top \
-  TOP_NETLIST=$(POWER)/synth-top/1_synth.v LANE_VIEWS=$(POWER_LANE_VIEWS) LANE_GDS=$(POWER_LANE)/6_final.gds
+  TOP_NETLIST=$(POWER)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
 
 power-top-synth: power-src
 	$(MAKE) top-synth $(POWER_TOP_SETTINGS)
