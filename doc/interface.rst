@@ -544,8 +544,9 @@ requests meet on one address or one resource.
        the echo clear, sent after the device acted on one of our TRAIN
        headers, so the device has discarded every old command and response,
        even when every DOWN header was lost for a while and whatever the
-       device's reaction time. The specification, section Link states, names
-       the one sequence of three resets that this argument does not cover.
+       device's reaction time. One sequence of three resets is not covered:
+       with a device that acts late, an old result can still reach a new
+       request (specification, section Link states).
    * - duplicate frame (a replay of frames the receiver already has)
      - Dropped on either side without NAK and answered by a header with the
        current ack. One CRC error starts one replay; replays stop once the

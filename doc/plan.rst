@@ -451,11 +451,15 @@ takes the link from UP back to TRAIN until it clears.
 One case is not covered by this argument. If that short UP sends commands
 and a third DOWN follows before the device has acted on the second DOWN,
 the device later executes those commands and answers them while the third
-DOWN may end on the second DOWN's stale echo. The controller keeps no state
-across a core reset, and a one-bit echo does not name its DOWN, so no rule on
-the controller's side alone can tell these echoes apart. The bench probe of
-this case (``test=stale_echo_nested``, a third core reset 1 to 5 cycles after
-the link goes UP with a device delay of 700 cycles) passed.
+DOWN may end on the second DOWN's stale echo, and the link may go UP on the
+device's answers to them, which then reach new requests of the same tags.
+The controller keeps no state across a core reset, and a one-bit echo does
+not name its DOWN, so we found no rule on the controller's side alone that
+tells these echoes apart. The window is as long as the first TRAIN lasted.
+With a device delay of 700 cycles, a second core reset 10 to 200 cycles after
+``pe_req_ready`` rose and a third 1 to 5 cycles after the link went UP gave a
+READ another address's data (``test=stale_echo_nested +second_reset_after=12``);
+with the second reset 5 cycles after, the same run passes.
 
 Reset of each clock domain alone
 --------------------------------

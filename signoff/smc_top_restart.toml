@@ -85,8 +85,8 @@ reason = "raw resets into the lanes, which synchronize each one in its own domai
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.held_*"]
-to = ["u_ahb_regs.u_config_core.cfg_*"]
-reason = "configuration held in the fabric domain, loaded by the core under the synchronized request"
+to = ["u_ahb_regs.u_config_core.cfg_*", "u_ahb_regs.u_config_core.config_loaded"]
+reason = "configuration and its field marks held in the fabric domain, loaded by the core under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,4 +106,4 @@ load_ff = 4
 [[extra_bench]]
 top = "smc_top_tb"
 files = ["build/eco/restart/src/tb/smc_tb_pkg.sv", "build/eco/restart/src/tb/smc_serdes_model.sv", "build/eco/restart/src/tb/smc_device_model.sv", "build/eco/restart/src/tb/smc_tb_ahb_master.sv", "build/eco/restart/src/tb/smc_top_tb.sv"]
-plusargs = ["+test=reset_tx_short", "+test=stale_echo", "+test=reset_core_config +pulses=8", "+test=reset_fabric_status +pulses=30", "+test=reset_fabric_write +rounds=8"]
+plusargs = ["+test=reset_tx_short", "+test=stale_echo +rounds=1", "+test=reset_core_config +pulses=16", "+test=reset_fabric_status +pulses=30", "+test=reset_fabric_write +rounds=8"]

@@ -37,13 +37,15 @@ restart-top: restart-top-synth power-lane power-lane-views
 
 # NEW BENCH RUNS
 # Each new run of the patched bench fails on release 1.2's RTL and passes on this release's, as
-# scripts/eco_tx_reset_bench.mk runs the TX reset ECO's cases. The last run is a probe whose verdict on this
-# release is recorded, not required (runs/restart_repairs.rst).
+# scripts/eco_tx_reset_bench.mk runs the TX reset ECO's cases. The probes are printed, not required: the one
+# with the second core reset 12 cycles after pe_req_ready rose fails on this release, a listed miss
+# (runs/restart_repairs.rst).
 RESTART_BENCH := $(RESTART)/bench
 RESTART_TOP_BENCH = $(addprefix $(RESTART_SRC)/tb/,smc_tb_pkg.sv smc_serdes_model.sv smc_device_model.sv \
   smc_tb_ahb_master.sv smc_top_tb.sv)
 RESTART_BENCH_RUNS := stale_echo reset_core_config reset_fabric_status reset_fabric_write
-RESTART_PROBE_RUNS := stale_echo_nested
+RESTART_PROBE_RUNS := stale_echo_nested stale_echo_nested_late
+RESTART_ARGS_stale_echo_nested_late := +test=stale_echo_nested +second_reset_after=12
 RESTART_ARGS_stale_echo := +test=stale_echo
 RESTART_ARGS_stale_echo_nested := +test=stale_echo_nested
 RESTART_ARGS_reset_core_config := +test=reset_core_config
