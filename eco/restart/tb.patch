@@ -251,7 +251,7 @@ diff -ruN a/tb/smc_tb_ahb_master.sv b/tb/smc_tb_ahb_master.sv
    endtask
 diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
 --- a/tb/smc_top_tb.sv	2026-12-23 11:59:47.715001622 +0000
-+++ b/tb/smc_top_tb.sv	2026-12-23 14:41:34.112013289 +0000
++++ b/tb/smc_top_tb.sv	2026-12-23 15:10:53.817361566 +0000
 @@ -1758,6 +1758,630 @@
      run_stream(cycles - int'(cycle), 5);
      finish_test();
@@ -461,8 +461,8 @@ diff -ruN a/tb/smc_top_tb.sv b/tb/smc_top_tb.sv
 +    stale_echo_finish("stale echo");
 +  endtask
 +
-+  // PROBE: after sequence A, core resets 1 to 5 cycles after an UP header leaves the TX pins, while the
-+  // device may still hold the commands of that short UP and has not yet acted on the new DOWN
++  // Probe of nested restarts: after sequence A, core resets 1 to 5 cycles after an UP header leaves the TX
++  // pins, while the device may still hold the commands of that short UP and has not yet acted on the new DOWN
 +  task automatic run_stale_echo_nested();
 +    int pin_up_starts;
 +    stale_echo_setup();

@@ -1,0 +1,189 @@
+Release 1.3: restart echo and short-reset repairs
+==================================================
+
+Release 1.3 is release 1.2 with four faults at the top's ports mended. The
+lane is release 1.2's, unchanged; the top is built again from release 1.2's
+sources with ``eco/restart/rtl.patch`` and release 1.2's flow, clock ECO and
+hold ECO (``flow/restart/restart.mk``). Ports, pins, pin order and outline are
+release 1.2's.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - cause
+     - repair
+   * - a second DOWN ends on the device's stale echo, and new requests get
+       results of commands sent before it
+     - ``peer_up`` came from the header's link state alone, so TRAIN went to
+       UP while the device's headers still carried the echo of a restart
+       that it had not yet acted past
+     - ``smc_rx_frame_check`` takes ``peer_up`` only from a good header with
+       link state UP and the echo clear; TRAIN to UP and UP to TRAIN both
+       read it
+   * - a core reset shorter than about one core cycle leaves the core at
+       LINK_ENABLE 1 and REPLAY_TIMEOUT 256
+     - the fabric learned of a core reset only by sampling the synchronized
+       reset on ``clk_fab``, which a short pulse can fall between
+     - the core's ``config_loaded`` is 0 from its reset until it has loaded
+       both fields, and the fabric sends both while it reads 0
+   * - after a fabric reset shorter than a ``clk_fab`` cycle the status
+       handshake runs out of step and events are lost
+     - a fabric reset cleared the request while an acknowledgement was on
+       its way, and the next request took it as its own
+     - neither handshake starts for 8 ``clk_fab`` cycles after the
+       synchronized release, by when any acknowledgement from before the
+       reset has come and gone (12.5 ns at most, against 22.5 ns)
+   * - a byte write of REPLAY_TIMEOUT after a fabric reset changes the byte
+       it does not write
+     - the fabric reset returned the fabric copy to 256, and the write merged
+       with that copy
+     - the fabric copies keep the values last written across a fabric reset
+       alone (they reset only while the core has not loaded, as at
+       power-up); a fabric reset marks both fields to be sent again
+
+Bench runs
+----------
+
+``make restart-bench`` builds the top bench with ``eco/restart/tb.patch`` on
+release 1.2's RTL and on release 1.3's, runs each new case on both and checks
+the verdicts. The device model acts on each frame 700 core cycles after it
+arrives in the stale-echo cases (``+device_delay``) and sends UP whenever its
+receiver is aligned, as the device obligations allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - run
+     - release 1.2 (must fail): first failing line
+     - release 1.3 (must pass)
+   * - ``test=stale_echo``
+     - request 2 (READ at 010000001): response ...cbe3a599, expected result
+       ...cbe3a3b9
+     - PASS; 6 core resets and 6 link disables, 3,914 requests
+   * - ``test=reset_core_config``
+     - pe_req_ready rose with LINK_ENABLE 0 (core reset pulse 0 of 311 ps,
+       24 ps after a clk_fab edge)
+     - PASS; 100 pulses of 300 to 1,193 ps over every tenth of the
+       ``clk_fab`` period, CTRL 0 and REPLAY_TIMEOUT 0x1234 after each
+   * - ``test=reset_fabric_status``
+     - IRQ_STATUS 0 and ahb_irq 0 600 cycles after a second lane CRC error,
+       after fabric reset pulse 24 of 958 ps
+     - PASS; 150 pulses, 300 lane CRC errors, each counted, ``ahb_irq`` at
+       most 46.3 ns after the error reached the RX pins
+   * - ``test=reset_fabric_write``
+     - REPLAY_TIMEOUT reads 00000156 after a fabric reset and a byte write of
+       0x56 to byte 0, expected 1256
+     - PASS; byte and halfword writes merge, values come back after a fabric
+       and then a core reset; 32 writes before a fabric reset, 24 kept and 8
+       lost, each in the cycle in which the reset fell
+   * - ``test=stale_echo_nested`` (probe)
+     - fails
+     - PASS (second core reset 5 cycles after ``pe_req_ready`` rose)
+   * - ``test=stale_echo_nested +second_reset_after=12`` (probe)
+     - not run
+     - **FAIL**: a READ of 010000012 got word 0x1F's data after the fifth
+       nested reset; the same with 10 to 200 cycles, PASS with 8 and 400
+
+The thirteen runs of release 1.2's bench pass on release 1.3 with the patched
+bench. The sign-off configuration ``smc_top_restart`` runs shortened copies of
+the four cases (``+pulses`` and ``+rounds``) as an extra bench beside
+``test=reset_tx_short``, since sign-off wants all runs of a bench within 40
+seconds.
+
+Listed misses
+-------------
+
+* The nested stale echo (last row). A second DOWN that ends on the echo of
+  the first lets the link go UP on device headers sent before the device
+  acted on the second DOWN. That UP is harmless in itself, but commands sent
+  in it are answered after the device's restart, and a third DOWN within that
+  window may end on the second DOWN's stale echo and go UP on those answers.
+  The controller keeps no state across a core reset and the one-bit echo does
+  not name its DOWN, so no repair on the controller's side alone was found.
+  The failing probe stays in ``make restart-bench``, printed, not required.
+* A DOWN still ends on a stale echo: in ``test=stale_echo`` 6 of 12 DOWN
+  periods ended 520 to 560 cycles after their reset, before the device had
+  acted on them (about 700 cycles). Results were right in every one, since the
+  link does not go UP until the echo clears, but the issue's expectation that
+  the link stays DOWN until the device has restarted for this DOWN is not met.
+* The stale-echo runs cannot bring the link up with a device delay above about
+  1,200 cycles, the bench's bring-up limit of 4,000 cycles.
+
+Release 1.2's lane views
+------------------------
+
+Release 1.2's ``make power-top`` passed ``LANE_VIEWS`` to the top's flow.
+There the lane back end's view rules (``flow/lane_backend.mk``) take the
+targets in that folder, and the stamps of the two sets of rules differ, so
+the top's flow rewrote release 1.2's slow and fast lane views from release
+1.0's lane database. Building release 1.3 with the same settings did that on
+this machine: the views came out byte for byte as views written from release
+1.0's lane in a scratch folder (239,211 and 240,287 bytes against 239,388 and
+240,460 for release 1.2's own). Release 1.2's top flow and its ``smc_top_lp``
+sign-off run therefore read release 1.0's lane at SS and FF. Per pin, the
+largest table value differs by up to 8.8 ps at SS (``txq_valid``) and 21.3 ps
+at FF (``txq_valid``; ``txq_credit[0]`` 245.8 against 263.4 ps). Flat timing,
+which reads the lanes' own netlists and parasitics, passed in all six sessions
+for release 1.2. Release 1.3 (and ``flow/power/power.mk``) now pass the LEF
+and the two Liberty views one by one, and the views were written again from
+release 1.2's lane before the top ran.
+
+Sign-off
+--------
+
+The stages, both sign-off runs and the project's own checks ran one by one on
+the files of commit 82b91b9 on 2026-12-23, in this build folder: release 1.0's
+lane, release 1.1's ECO and release 1.2's lane ECO and views from empty, the
+top's synthesis and flow and release 1.2's clock and hold ECO on the new top
+(the clock ECO moved 16 clock cells to SLVT and put the latest ``clk_core``
+sink at 446.9 ps at SS). ``make signoff`` as a whole was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - ``smc_lane_lp``
+     - SIGNOFF PASS, 28 checks; the figures of release 1.2's run (6.81 mW,
+       setup +131.2 ps, hold +1.1 ps)
+   * - ``smc_top_restart``
+     - SIGNOFF FAIL, 28 passed; ``clocks`` failed: slew at TT 72.166 ps
+       against 60 at 21 of 10,426 clock pins, in both modes, the worst at
+       ``u_rx_path.u_even_queue.g_entry[0].above_data[35]``; ``electrical``
+       open on the ``tool:`` row. Setup +40.2 ps (SS), hold +2.0 ps (FF),
+       112.29 mW, frozen 4 of 4, coverage 99.8% / 98.6%, mutants 86.7% and
+       95%, drc, lvs, ir, crossings, equiv and gatesim pass
+   * - flat timing
+     - FLAT TIMING PASS in all six sessions; clk_core setup +40.2 ps (SS),
+       hold +7.5 / +6.8 / +1.2 ps (SS / TT / FF), core insertion and skew
+       446.9 / 69.5 ps (SS)
+   * - own checks
+     - four-state check passed; 40,000-cycle run 37,279 transactions, 12,979
+       atomics, TXN LOG PASS; scan shift through 32 top chains; SLVT 3.15% of
+       190,560 cells (top 6.32%); port buffers; floorplan checks of the top;
+       IR 0.94% VDD and 1.28% VSS at the top, 0.21% and 0.23% in the lane
+
+The clock slew misses sit on leaves of the even arrival queue's gated entry
+clocks, each driven by a ``BUFx12f`` leaf buffer (for example
+``clkbuf_3_7_0_u_rx_path.u_even_queue.g_entry[1].entry_clk``, 15 sinks).
+Release 1.2's layout of the same RTL region passed the same check; the new
+placement spreads some leaves further. A buffer split on those leaves, as an
+ECO on the routed top, is the next step; until then release 1.3 is not
+tagged. A first top run stopped on two configuration faults that sign-off
+found (an unlisted crossing from the held field marks to ``config_loaded``,
+and a shortened extra-bench run whose eight pulses cannot cover every tenth
+of the ``clk_fab`` period); both were mended in commit 82b91b9.
+
+Excerpts: ``runs/excerpts/smc_top_restart_signoff.txt``,
+``runs/excerpts/smc_lane_lp_signoff_release13.txt``,
+``runs/excerpts/release13_flat_timing.txt``,
+``runs/excerpts/release13_bench.txt``; layout picture
+``runs/smc_top_release13_final.png``; IR maps
+``runs/ir_smc_top_VDD_release13.png`` and ``runs/ir_smc_top_VSS_release13.png``.
