@@ -166,9 +166,11 @@ sink at 446.9 ps at SS). ``make signoff`` as a whole was not run.
        446.9 / 69.5 ps (SS)
    * - own checks
      - four-state check passed; 40,000-cycle run 37,279 transactions, 12,979
-       atomics, TXN LOG PASS; scan shift through 32 top chains; SLVT 3.15% of
+       atomics, TXN LOG PASS; scan shift through 3 lane and 32 top chains; SLVT 3.15% of
        190,560 cells (top 6.32%); port buffers; floorplan checks of the top;
-       IR 0.94% VDD and 1.28% VSS at the top, 0.21% and 0.23% in the lane
+       IR 0.94% VDD and 1.28% VSS at the top, 0.21% and 0.23% in the lane;
+       hand-off views of both levels written and read back
+       (``make restart-handoff-check``)
 
 The clock slew misses sit on leaves of the even arrival queue's gated entry
 clocks, each driven by a ``BUFx12f`` leaf buffer (for example

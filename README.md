@@ -138,7 +138,7 @@ Figures from runs on the files of commit 82b91b9 on 2026-12-23 (the stages and c
 | SLVT share | 25% | 3.15% of 190,560 cells (top 6.32%) | `make restart-vt-share` | met |
 | Throughput, latency | 995 per 1,000 cycles; 13 cycles | 1000 / 1000; 9 lane cycles | top sign-off (goals) | met |
 | Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 98.6%; 86.7% and 95% | top sign-off | met |
-| 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 32 top chains pass; xcheck passed | `make restart-long-run restart-scan-flush restart-xcheck` | met |
+| 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 3 lane and 32 top chains pass; xcheck passed | `make restart-long-run restart-scan-flush restart-xcheck` | met |
 
 ## What is closed and what is open
 
