@@ -186,6 +186,9 @@ of the ``clk_fab`` period); both were mended in commit 82b91b9.
 Excerpts: ``runs/excerpts/smc_top_restart_signoff.txt``,
 ``runs/excerpts/smc_lane_lp_signoff_release13.txt``,
 ``runs/excerpts/release13_flat_timing.txt``,
-``runs/excerpts/release13_bench.txt``; layout picture
+``runs/excerpts/release13_bench.txt``, ``runs/excerpts/smc_top_restart_worst_paths.txt`` (worst setup path
+at SS, +40.2 ps, into an even arrival-queue clock gate; worst hold path at FF,
++2.0 ps), ``runs/excerpts/release13_top_grt.txt`` (global route, no overflow,
+15.7% usage); layout picture
 ``runs/smc_top_release13_final.png``; IR maps
 ``runs/ir_smc_top_VDD_release13.png`` and ``runs/ir_smc_top_VSS_release13.png``.
