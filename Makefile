@@ -46,7 +46,8 @@ include flow/restart/restart.mk
 # SIGN-OFF
 # Release 1.3 (flow/restart/restart.mk) from its sources to GDS: release 1.0's lane, release 1.1's TX reset ECO
 # on it and release 1.2's threshold-voltage ECO and views (flow/power/power.mk), the top built again from
-# release 1.3's sources, both sign-off runs and the project's own checks on the release 1.3 hierarchy.
+# release 1.3's sources with the clock slew ECO and release 1.2's clock and hold ECO on its routed layout,
+# both sign-off runs and the project's own checks on the release 1.3 hierarchy.
 # Releases 1.0, 1.1 and 1.2 are signed off by make signoff on their own tagged commits (README).
 # Every step runs, whatever the steps before it gave: its output goes to build/signoff/steps/NAME.log and
 # its exit status to NAME.status, and a line with that status is printed when it ends. The summary gives one

@@ -2,13 +2,13 @@
 # Included by the root Makefile after flow/lane.mk, whose LANE_BUILD and LANE_SDC it uses.
 
 LANE_BACKEND_COMMON := flow/smc_lane/corners.tcl flow/smc_lane/stage_common.tcl flow/smc_lane/rvt_flops.tcl $(FLOW_COMMON)
-LANE_VIEWS := $(LANE_BUILD)/views
+LANE_OWN_VIEWS := $(LANE_BUILD)/views
 LANE_CORNERS := slow typical fast
 
 OPENROAD_BACKEND = LANE_BUILD=$(LANE_BUILD) openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 # Each stage's stamp (flow/common/stamp.mk) holds the command line that runs the stage
-$(LANE_BUILD)/4_%.stamp $(LANE_BUILD)/5_%.stamp $(LANE_BUILD)/6_%.stamp $(LANE_BUILD)/reports/5_%.stamp $(LANE_VIEWS)/%.stamp: \
+$(LANE_BUILD)/4_%.stamp $(LANE_BUILD)/5_%.stamp $(LANE_BUILD)/6_%.stamp $(LANE_BUILD)/reports/5_%.stamp $(LANE_OWN_VIEWS)/%.stamp: \
   private STAMP_SETTINGS = $(OPENROAD_BACKEND)
 
 .PHONY: lane-cts lane-route lane-final lane-views lane-signoff
@@ -69,36 +69,36 @@ $(LANE_BUILD)/6_final.png.stamp: $(LANE_BUILD)/6_final.gds.stamp flow/common/lay
 # HAND-OFF VIEWS
 # A Liberty view for each corner, each written in a session of its own, the abstract LEF, and copies of
 # the GDS, netlist, SPEF and the constraints of both modes. The copies depend on their source by date.
-lane-views: $(LANE_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/smc_lane_$(corner).lib) \
-            $(LANE_VIEWS)/smc_lane.gds $(LANE_VIEWS)/smc_lane.v $(LANE_VIEWS)/smc_lane.spef \
-            $(LANE_VIEWS)/smc_lane.func.sdc $(LANE_VIEWS)/smc_lane.shift.sdc
+lane-views: $(LANE_OWN_VIEWS)/smc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_OWN_VIEWS)/smc_lane_$(corner).lib) \
+            $(LANE_OWN_VIEWS)/smc_lane.gds $(LANE_OWN_VIEWS)/smc_lane.v $(LANE_OWN_VIEWS)/smc_lane.spef \
+            $(LANE_OWN_VIEWS)/smc_lane.func.sdc $(LANE_OWN_VIEWS)/smc_lane.shift.sdc
 
-$(LANE_VIEWS)/smc_lane_%.lib: $(LANE_VIEWS)/smc_lane_%.lib.stamp | $(LANE_BUILD)/6_final.odb
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane_%.lib: $(LANE_OWN_VIEWS)/smc_lane_%.lib.stamp | $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_OWN_VIEWS)
 	VIEW_DB=$(LANE_BUILD)/6_final.odb VIEW_SPEF=$(LANE_BUILD)/6_final.spef VIEW_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_LIB=$@ \
 	  $(OPENROAD_BACKEND) -log $(LANE_BUILD)/logs/7_views_$*.log flow/common/timing_view.tcl
-$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/smc_lane_$(corner).lib.stamp): $(LANE_BUILD)/6_final.odb.stamp $(LANE_SDC) \
+$(foreach corner,$(LANE_CORNERS),$(LANE_OWN_VIEWS)/smc_lane_$(corner).lib.stamp): $(LANE_BUILD)/6_final.odb.stamp $(LANE_SDC) \
   flow/common/timing_view.tcl $(FLOW_COMMON)
 
 # This rule replaces the placement-stage abstract of flow/lane.mk once the routed lane exists
-$(LANE_VIEWS)/smc_lane.lef: $(LANE_BUILD)/6_final.odb
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane.lef: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_OWN_VIEWS)
 	cp $(LANE_BUILD)/6_final.lef $@
 
-$(LANE_VIEWS)/smc_lane.gds: $(LANE_BUILD)/6_final.gds
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane.gds: $(LANE_BUILD)/6_final.gds
+	mkdir -p $(LANE_OWN_VIEWS)
 	cp $< $@
 
-$(LANE_VIEWS)/smc_lane.v: $(LANE_BUILD)/6_final.odb
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane.v: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_OWN_VIEWS)
 	cp $(LANE_BUILD)/6_final.v $@
 
-$(LANE_VIEWS)/smc_lane.spef: $(LANE_BUILD)/6_final.odb
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane.spef: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_OWN_VIEWS)
 	cp $(LANE_BUILD)/6_final.spef $@
 
-$(LANE_VIEWS)/smc_lane.%.sdc: constraints/smc_lane.%.sdc
-	mkdir -p $(LANE_VIEWS)
+$(LANE_OWN_VIEWS)/smc_lane.%.sdc: constraints/smc_lane.%.sdc
+	mkdir -p $(LANE_OWN_VIEWS)
 	cp $< $@
 
 # SIGN-OFF

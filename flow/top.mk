@@ -117,7 +117,7 @@ $(TOP_DIR)/5_route.odb.stamp: $(TOP_DIR)/5_1_grt.odb.stamp $(TOP_FLOW)/detail_ro
 # The lanes enter the GDS as their own layout where it exists, else they stay abstracts.
 $(TOP_DIR)/6_1_final.odb: $(TOP_DIR)/6_1_final.odb.stamp | $(TOP_DIR)/5_route.odb
 	$(call top_stage,finish.tcl,$|,$@,6_1_final)
-$(TOP_DIR)/6_1_final.odb.stamp: $(TOP_DIR)/5_route.odb.stamp $(TOP_FLOW)/finish.tcl $(TOP_TIMING)
+$(TOP_DIR)/6_1_final.odb.stamp: $(TOP_DIR)/5_route.odb.stamp $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/final_outputs.tcl $(TOP_TIMING)
 
 # HOLD ECO
 # Cells on the paths that miss hold on the extracted wires become their RVT twins, with no change to

@@ -68,8 +68,9 @@ $(POWER_LANE_VIEWS)/smc_lane.lef: $(POWER_LANE)/6_final.odb
 # The top's own synthesis and flow (flow/synth_top.mk, flow/top.mk) in this release's folders, on the
 # patched sources and with this release's lane views, each run by a make of its own so that its folders
 # and inputs are set before its rules are read.
-# The lane's views are named one by one: with LANE_VIEWS set to this release's folder, the lane back end's
-# view rules (flow/lane_backend.mk) would write that folder from release 1.0's lane.
+# The lane's views are named one by one, each the file that the top's flow reads. (The lane back end names
+# its own views' folder LANE_OWN_VIEWS, so that no folder given to the top can become the target of its
+# view rules.)
 POWER_LANE_INPUTS = LANE_LEF=$(POWER_LANE_VIEWS)/smc_lane.lef LANE_LIB_SLOW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib \
   LANE_LIB_FAST=$(POWER_LANE_VIEWS)/smc_lane_fast.lib LANE_GDS=$(POWER_LANE)/6_final.gds
 POWER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(POWER)/synth-top TOP_SYNTH_RTL=$(POWER_SRC)/rtl TOP_DIR=$(POWER)/smc_top \
@@ -149,55 +150,6 @@ power-tables:
 	  $(POWER_LANE_VIEWS)/smc_lane_typical.lib,--macro-mw fakeram7_64x256=8 --macro-mw fakeregfile_128x64=3)
 
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.2
-# The same checks as on the releases before, each pointed at this release's sources, databases and sign-off
-# runs, with its outputs in this release's folder. The final top is the ECO's; the floorplan checks read
-# the placed top.
-POWER_TOP_RTL = $(shell $(PYTHON) -c "import json,glob;d=json.load(open('designs/smc_top_lp.json'));print(' '.join(f for p in d['files'] for f in sorted(glob.glob(p))))")
-POWER_TOP_BENCH = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/smc_top_lp.json'))['bench']['files']))")
-
-.PHONY: power-xcheck power-long-run power-scan-flush power-vt-share power-port-buffers power-check-floorplan-top \
-        power-top-check power-flat-timing power-handoff-check power-ir-maps
-
-power-xcheck: $(POWER)/src.applied
-	$(PYTHON) scripts/xcheck --rtl $(POWER_SRC)/rtl --build $(POWER)/checks/xcheck
-
-power-long-run: $(POWER)/src.applied
-	$(MAKE) long-run LONG_BUILD=$(POWER)/long TOP_RTL="$(POWER_TOP_RTL)" TOP_BENCH="$(POWER_TOP_BENCH)"
-
-power-scan-flush:
-	$(MAKE) scan-flush SCAN_DIR=$(POWER)/scanflush SCAN_LANE_DB=$(POWER_LANE)/6_final.odb SCAN_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
-
-power-vt-share:
-	$(MAKE) vt-share CHECKS_DIR=$(POWER)/checks VT_LANE_DB=$(POWER_LANE)/6_final.odb VT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
-
-power-port-buffers:
-	$(MAKE) port-buffers CHECKS_DIR=$(POWER)/checks PORT_LANE_DB=$(POWER_LANE)/6_final.odb PORT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb
-
-power-check-floorplan-top:
-	$(MAKE) check-floorplan-top CHECKS_DIR=$(POWER)/checks CHECK_TOP_DB=$(POWER_TOP)/3_3_place.odb
-
-power-top-check:
-	$(MAKE) top-check $(POWER_TOP_SETTINGS)
-
-power-flat-timing:
-	$(MAKE) flat-timing FLAT_DIR=$(POWER)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_lp \
-	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_lp FLAT_LANE_DB=$(POWER_LANE)/6_final.odb FLAT_TOP_DB=$(POWER_TOP_ECO)/6_final.odb \
-	  FLAT_LANE_VIEW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib
-
-power-handoff-check:
-	$(MAKE) handoff-check HANDOFF=$(POWER)/handoff HANDOFF_LANE_BUILD=$(POWER_LANE) HANDOFF_TOP_BUILD=$(POWER_TOP_ECO)
-
-power-ir-maps:
-	mkdir -p $(IR_MAP_DIR)
-	$(call ir_map,smc_top_lp,VDD,1,,$(POWER_TOP_ECO)/6_final.lef)
-	$(call ir_map,smc_top_lp,VSS,1,--ground,$(POWER_TOP_ECO)/6_final.lef)
-	$(call ir_map,smc_lane_lp,VDD,0.5,,$(POWER_LANE)/6_final.lef)
-	$(call ir_map,smc_lane_lp,VSS,0.5,--ground,$(POWER_LANE)/6_final.lef)
-
-# FUNCTION OF THE PATCHED RTL
-# The function checks of the release's top configuration (bench, coverage, mutants), as CI runs them
-.PHONY: power-function
-
-power-function: $(POWER)/src.applied
-	$(SIGNOFF) run signoff/smc_top_lp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-	  --out build/signoff/ci_smc_top_lp
+# power-xcheck, power-long-run, power-scan-flush and the rest (flow/release_checks.mk) on this release's
+# sources, lane and ECO top; the floorplan checks read the placed top
+$(eval $(call release_checks,power,$(POWER),designs/smc_top_lp.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(POWER_TOP),$(POWER_TOP_ECO),smc_lane_lp,smc_top_lp,$(POWER_TOP_SETTINGS)))

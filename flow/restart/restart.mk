@@ -22,8 +22,10 @@ $(RESTART)/src.applied.stamp: $(RESTART_PATCHES) $(POWER)/src.applied.stamp
 
 # TOP
 # Synthesis and the top's flow in this release's folders (as release 1.2's top, flow/power/power.mk), then
-# release 1.2's clock, slew and hold ECO on the routed top, written to this release's folder
+# the clock slew ECO (below), then release 1.2's clock, slew and hold ECO on the routed top, written to
+# this release's folder
 RESTART_TOP := $(RESTART)/smc_top
+RESTART_TOP_SLEW := $(RESTART)/smc_top_slew
 RESTART_TOP_ECO := $(RESTART)/smc_top_eco
 RESTART_TOP_SETTINGS = TOP_SYNTH_BUILD=$(RESTART)/synth-top TOP_SYNTH_RTL=$(RESTART_SRC)/rtl TOP_DIR=$(RESTART_TOP) \
   TOP_NETLIST=$(RESTART)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
@@ -33,7 +35,31 @@ restart-top-synth: restart-src
 
 restart-top: restart-top-synth power-lane power-lane-views
 	$(MAKE) top-final $(RESTART_TOP_SETTINGS)
-	$(MAKE) power-top-eco POWER_TOP=$(RESTART_TOP) POWER_TOP_ECO=$(RESTART_TOP_ECO)
+	$(MAKE) restart-top-slew
+	$(MAKE) power-top-eco POWER_TOP=$(RESTART_TOP_SLEW) POWER_TOP_ECO=$(RESTART_TOP_ECO)
+
+# CLOCK SLEW ECO
+# On the routed top: each clock net whose worst sink slew at the typical corner is over 54 ps (the limit is
+# 60) gets a clone of its driver, which takes the half of its sinks on one side; only the clones and their
+# drivers move, and only the nets whose pins changed are routed again (flow/restart/clock_slew_eco.tcl).
+# Writes the database, DEF, netlist, abstract and SPEF that release 1.2's ECO reads.
+RESTART_TOP_SLEW_ENV = TOP_SDC=constraints/smc_top.func.sdc LANE_LIB_TYPICAL=$(POWER_LANE_VIEWS)/smc_lane_typical.lib \
+  TOP_MACRO_SLOW_LIBS="$(TOP_MACRO_SLOW_LIBS)" TOP_REPORTS=$(RESTART_TOP_SLEW)/reports
+
+.PHONY: restart-top-slew
+restart-top-slew: $(RESTART_TOP_SLEW)/6_final.odb
+
+$(RESTART_TOP_SLEW)/%.stamp: private STAMP_SETTINGS = $(POWER_TOP_ECO_OPENROAD) $(RESTART_TOP_SLEW_ENV)
+
+$(RESTART_TOP_SLEW)/6_final.odb: $(RESTART_TOP_SLEW)/6_final.odb.stamp | $(RESTART_TOP)/6_final.odb
+	mkdir -p $(RESTART_TOP_SLEW)/logs $(RESTART_TOP_SLEW)/reports
+	TOP_IN=$(RESTART_TOP)/6_final.odb TOP_OUT=$@ $(RESTART_TOP_SLEW_ENV) \
+	  $(POWER_TOP_ECO_OPENROAD) flow/restart/clock_slew_eco.tcl > $(RESTART_TOP_SLEW)/logs/6_1_slew.log 2>&1 || \
+	  { tail -20 $(RESTART_TOP_SLEW)/logs/6_1_slew.log; exit 1; }
+$(RESTART_TOP_SLEW)/6_final.odb.stamp: flow/restart/clock_slew_eco.tcl flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl \
+  flow/power/vt_recovery.tcl constraints/smc_top.func.sdc
+$(RESTART_TOP_SLEW)/6_final.odb.stamp: private STAMP_READS = $(RESTART_TOP)/6_final.odb $(RESTART_TOP)/6_final.spef \
+  $(POWER_LANE_VIEWS)/smc_lane_typical.lib
 
 # NEW BENCH RUNS
 # Each new run of the patched bench fails on release 1.2's RTL and passes on this release's, as
@@ -72,55 +98,7 @@ restart-bench: restart-src
 	exit $$status
 
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.3
-# Release 1.2's checks pointed at this release's sources, top databases and sign-off run; the lane is release
-# 1.2's
-RESTART_TOP_RTL = $(call eco_tx_rtl,designs/smc_top_restart.json)
-RESTART_TOP_BENCH_FILES = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('designs/smc_top_restart.json'))['bench']['files']))")
-
-.PHONY: restart-xcheck restart-long-run restart-scan-flush restart-vt-share restart-port-buffers \
-        restart-check-floorplan-top restart-top-check restart-flat-timing restart-handoff-check restart-ir-maps
-
-restart-xcheck: $(RESTART)/src.applied
-	$(PYTHON) scripts/xcheck --rtl $(RESTART_SRC)/rtl --build $(RESTART)/checks/xcheck
-
-restart-long-run: $(RESTART)/src.applied
-	$(MAKE) long-run LONG_BUILD=$(RESTART)/long TOP_RTL="$(RESTART_TOP_RTL)" TOP_BENCH="$(RESTART_TOP_BENCH_FILES)"
-
-restart-scan-flush:
-	$(MAKE) scan-flush SCAN_DIR=$(RESTART)/scanflush SCAN_LANE_DB=$(POWER_LANE)/6_final.odb SCAN_TOP_DB=$(RESTART_TOP_ECO)/6_final.odb
-
-restart-vt-share:
-	$(MAKE) vt-share CHECKS_DIR=$(RESTART)/checks VT_LANE_DB=$(POWER_LANE)/6_final.odb VT_TOP_DB=$(RESTART_TOP_ECO)/6_final.odb
-
-restart-port-buffers:
-	$(MAKE) port-buffers CHECKS_DIR=$(RESTART)/checks PORT_LANE_DB=$(POWER_LANE)/6_final.odb PORT_TOP_DB=$(RESTART_TOP_ECO)/6_final.odb
-
-restart-check-floorplan-top:
-	$(MAKE) check-floorplan-top CHECKS_DIR=$(RESTART)/checks CHECK_TOP_DB=$(RESTART_TOP)/3_3_place.odb
-
-restart-top-check:
-	$(MAKE) top-check $(RESTART_TOP_SETTINGS)
-
-restart-flat-timing:
-	$(MAKE) flat-timing FLAT_DIR=$(RESTART)/flat FLAT_SIGNOFF_LANE=build/signoff/smc_lane_lp \
-	  FLAT_SIGNOFF_TOP=build/signoff/smc_top_restart FLAT_LANE_DB=$(POWER_LANE)/6_final.odb \
-	  FLAT_TOP_DB=$(RESTART_TOP_ECO)/6_final.odb FLAT_LANE_VIEW=$(POWER_LANE_VIEWS)/smc_lane_slow.lib
-
-restart-handoff-check:
-	$(MAKE) handoff-check HANDOFF=$(RESTART)/handoff HANDOFF_LANE_BUILD=$(POWER_LANE) HANDOFF_TOP_BUILD=$(RESTART_TOP_ECO)
-
-restart-ir-maps:
-	mkdir -p $(IR_MAP_DIR)
-	$(call ir_map,smc_top_restart,VDD,1,,$(RESTART_TOP_ECO)/6_final.lef)
-	$(call ir_map,smc_top_restart,VSS,1,--ground,$(RESTART_TOP_ECO)/6_final.lef)
-	$(call ir_map,smc_lane_lp,VDD,0.5,,$(POWER_LANE)/6_final.lef)
-	$(call ir_map,smc_lane_lp,VSS,0.5,--ground,$(POWER_LANE)/6_final.lef)
-
-# FUNCTION OF THE PATCHED RTL
-# The function checks of the release's top configuration (bench with the new runs, coverage, mutants), as
-# CI runs them
-.PHONY: restart-function
-
-restart-function: $(RESTART)/src.applied
-	$(SIGNOFF) run signoff/smc_top_restart.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-	  --out build/signoff/ci_smc_top_restart
+# restart-xcheck, restart-long-run, restart-scan-flush and the rest (flow/release_checks.mk) on this
+# release's sources and top, with release 1.2's lane; restart-function runs the function checks of the
+# release's top configuration, the new bench runs among them
+$(eval $(call release_checks,restart,$(RESTART),designs/smc_top_restart.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(RESTART_TOP),$(RESTART_TOP_ECO),smc_lane_lp,smc_top_restart,$(RESTART_TOP_SETTINGS)))

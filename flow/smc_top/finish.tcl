@@ -3,34 +3,12 @@ source flow/smc_top/clock_arrival.tcl
 set reports $::env(TOP_REPORTS)
 set stem [file rootname $::env(TOP_OUT)]
 
-# FILL
-# Plain fillers of both threshold voltages, so that a gap next to an SLVT cell continues its implant.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# NET NAMES
-source flow/common/netlist_query.tcl
-rename_nets_named_as_instances
-
-# FINAL DATABASE, DEF AND NETLIST
-# Written before extraction, which drops the router's patches
-write_db $::env(TOP_OUT)
-write_def $stem.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $filler_cells] $stem.v
-write_abstract_lef -bloat_occupied_layers $stem.lef
-
-# PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners. M8 and M9 carry no signal,
-# but the kit gives them no resistance, so they get the extraction rules' values for the supply reports.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stem.spef
+# FILL, FINAL DATABASE, DEF, NETLIST AND PARASITICS
+source flow/smc_top/final_outputs.tcl
+if {$::env(TOP_OUT) ne "$stem.odb"} {
+  error "TOP_OUT must end in .odb: $::env(TOP_OUT)"
+}
+fill_and_write_top $stem
 read_spef -corner slow $stem.spef
 read_spef -corner fast $stem.spef
 

@@ -1,0 +1,300 @@
+# Clock slew ECO on the routed release 1.3 top, ahead of release 1.2's clock and hold ECO.
+# Sign-off holds the slew at every clock pin to 60 ps at the typical corner. A clock net whose sinks come
+# near that gets a clone of its driver: the sinks are parted into two groups by place, the driver moves to
+# the middle of one group and its clone, the same cell on the same input net, to the middle of the other.
+# Each driver then has about half the wire and half the pins, and every sink keeps the number of cells
+# above it. The clones and moved drivers are legalized with every other cell held, the nets whose pins
+# changed are routed again, and the level is filled and extracted as in its final stage.
+# TOP_IN: the routed database (its SPEF beside it); TOP_OUT: the database to write; TOP_REPORTS: reports
+# LANE_LIB_TYPICAL: the lane's typical view; TOP_MACRO_SLOW_LIBS: the macros' one view; TOP_SDC
+source flow/power/vt_recovery.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(TOP_REPORTS)
+set in_stem [file rootname $::env(TOP_IN)]
+set stem [file rootname $::env(TOP_OUT)]
+file mkdir $reports
+
+# The limit, and the target that the ECO works to: the flow's extraction read 2 to 4 ps less slew than
+# sign-off's on the release 1.3 top's worst clock pins
+set slew_limit 60.0
+set slew_target 54.0
+
+# TYPICAL CORNER
+# The one corner that the slew limit is judged at: the typical Liberty of every threshold voltage, the
+# lane's typical view and the macros' one view
+define_corners typical
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT SLVT RVT} {
+  foreach lib [vt_liberty_files $vt TT] {
+    read_liberty $lib
+  }
+}
+read_liberty $::env(LANE_LIB_TYPICAL)
+foreach lib $::env(TOP_MACRO_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TOP_IN)
+read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef $in_stem.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# A clock pin that the limit applies to: a cell's pin of use CLOCK (flip-flops, latches and clock gates).
+# The clock pins of the SRAMs and lanes are left out, as sign-off leaves them out of its count of clock pins:
+# each SRAM's clock gate drives its one pin at about 150 ps at TT, a slew that release 1.2's sign-off passed.
+proc limited_clock_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
+                  && ![[[$iterm getInst] getMaster] isBlock]}]
+}
+
+# {net worst-slew-ps pins} of every clock net with a clock pin, worst first; the pins are those over the target
+proc clock_net_slews {} {
+  set result {}
+  set sinks 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst ""
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {![limited_clock_pin $iterm]} {
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {![llength $pin]} {
+        error "clock sink [$iterm getName] is not in the timing graph"
+      }
+      incr sinks
+      set slew [expr {[get_property $pin slew_max] * 1.0}]
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+      }
+      if {$slew > $::slew_target} {
+        lappend over $iterm
+      }
+    }
+    if {$worst ne ""} {
+      lappend result [list $net $worst $over]
+    }
+  }
+  return [list $sinks [lsort -real -decreasing -index 1 $result]]
+}
+
+proc report_slews {title file} {
+  lassign [clock_net_slews] sinks nets
+  set out [open $file w]
+  puts $out "# $title: the ten clock nets with the worst sink slew at the typical corner (flow/restart/clock_slew_eco.tcl)"
+  puts $out [format "%d clock nets, %d clock pins of cells" [llength $nets] $sinks]
+  foreach entry [lrange $nets 0 9] {
+    lassign $entry net worst over
+    set driver [$net getFirstOutput]
+    set cell [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    puts $out [format "%7.1f ps  %3d sinks  %s  (driver %s)" $worst $sinks [$net getName] $cell]
+  }
+  close $out
+  puts [exec cat $file]
+  return $nets
+}
+
+set nets_before [report_slews "before the ECO" $reports/6_1_slew_before.txt]
+
+# The fillers go, so that the moved cells find room, and the global router keeps the routed nets' guides:
+# the adjustments are those of the top's routing stage (flow/smc_top/route.tcl)
+remove_fillers
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -start_incremental
+
+# SPLIT
+# Two groups by k-means on the sinks' places, started from the two sinks furthest apart on the wider axis
+proc iterm_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc two_groups {iterms} {
+  set places {}
+  foreach iterm $iterms {
+    lappend places [iterm_place $iterm]
+  }
+  set xs [lmap p $places {lindex $p 0}]
+  set ys [lmap p $places {lindex $p 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set order [lsort -integer -indices [lmap p $places {lindex $p $axis}]]
+  set centres [list [lindex $places [lindex $order 0]] [lindex $places [lindex $order end]]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    set sums [list {0 0 0} {0 0 0}]
+    foreach iterm $iterms place $places {
+      set best 0
+      set distance {}
+      foreach centre $centres {
+        lappend distance [expr {abs([lindex $place 0] - [lindex $centre 0]) + abs([lindex $place 1] - [lindex $centre 1])}]
+      }
+      set best [expr {[lindex $distance 1] < [lindex $distance 0] ? 1 : 0}]
+      lset groups $best [concat [lindex $groups $best] [list $iterm]]
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + [lindex $place 0]}] [expr {$sy + [lindex $place 1]}] [expr {$n + 1}]]
+    }
+    set moved 0
+    foreach index {0 1} {
+      lassign [lindex $sums $index] sx sy n
+      if {$n == 0} {
+        continue
+      }
+      set centre [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      if {$centre ne [lindex $centres $index]} {
+        set moved 1
+      }
+      lset centres $index $centre
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $groups $centres]
+}
+
+set edits [open $reports/6_1_slew_edits.txt w]
+puts $edits "# Clock drivers cloned by flow/restart/clock_slew_eco.tcl: nets whose worst sink slew at the typical corner was over $slew_target ps"
+set touched [dict create]
+set moved_cells {}
+set clones 0
+foreach entry $nets_before {
+  lassign $entry net worst over
+  if {$worst <= $slew_target} {
+    break
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    # A port's own net: nothing here to clone; the check after the ECO judges it against the limit
+    puts $edits [format "%s: %.1f ps, driven by a port, left as it is" [$net getName] $worst]
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1} {
+    error "clock net [$net getName] ($worst ps): its driver [$inst getName] drives $outputs nets"
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [two_groups $sinks] groups centres
+  if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+    error "clock net [$net getName]: the sinks do not part into two groups"
+  }
+  set name [$inst getName]_slew
+  set clone [odb::dbInst_create $block $master $name]
+  set input_nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      lappend input_nets [$iterm getNet]
+    }
+  }
+  set clone_net [odb::dbNet_create $block [$net getName]_slew]
+  $clone_net setSigType CLOCK
+  [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+  foreach iterm [lindex $groups 1] {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach cell [list $inst $clone] centre $centres {
+    $cell setLocation [expr {round([lindex $centre 0] - [$master getWidth] / 2)}] \
+      [expr {round([lindex $centre 1] - [$master getHeight] / 2)}]
+    $cell setPlacementStatus PLACED
+    lappend moved_cells $cell
+  }
+  foreach touched_net [concat $input_nets [list $net $clone_net]] {
+    dict set touched [$touched_net getName] $touched_net
+  }
+  incr clones
+  puts $edits [format "%s: %.1f ps, %d sinks; %s (%s) keeps %d, clone %s takes %d" [$net getName] $worst \
+    [llength $sinks] [$inst getName] [$master getName] [llength [lindex $groups 0]] $name [llength [lindex $groups 1]]]
+}
+puts $edits "summary: $clones drivers cloned"
+close $edits
+puts [exec cat $reports/6_1_slew_edits.txt]
+if {$clones == 0} {
+  puts "No clock net over $slew_target ps: nothing to change"
+}
+
+# PLACEMENT
+# Only the clones and the drivers they split from move: every other cell is held meanwhile
+set held [dict create]
+foreach cell [$block getInsts] {
+  if {[lsearch -exact $moved_cells $cell] < 0 && [$cell getPlacementStatus] eq "PLACED"} {
+    dict set held [$cell getName] $cell
+    $cell setPlacementStatus FIRM
+  }
+}
+detailed_placement
+dict for {name cell} $held {
+  $cell setPlacementStatus PLACED
+}
+check_placement -verbose
+set edits [open $reports/6_1_slew_edits.txt a]
+foreach cell $moved_cells {
+  lassign [$cell getLocation] x y
+  puts $edits [format "placed %s at %.3f %.3f" [$cell getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+close $edits
+
+# ROUTING
+# The nets whose pins changed or moved lose their wires and are routed again, globally along this session's
+# routes and then in detail around every other wire
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/6_1_slew_congestion.rpt
+detailed_route -output_drc $reports/6_1_slew_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+if {![design_is_routed]} {
+  error "the top has unrouted nets after the clock slew ECO"
+}
+# The router writes its report when it ends with violations
+if {[file exists $reports/6_1_slew_drc.rpt]} {
+  set drc [open $reports/6_1_slew_drc.rpt]
+  set drc_text [read $drc]
+  close $drc
+  if {[regexp -all {violation type} $drc_text]} {
+    error "the clock slew ECO left routing violations: $reports/6_1_slew_drc.rpt"
+  }
+}
+check_antennas -report_file $reports/6_1_slew_antenna.rpt
+
+# FILL AND OUTPUTS
+# As the top's final stage, with RVT fillers as well: the top's hold ECO has turned some cells into their
+# RVT twins since that stage filled the rows
+source flow/smc_top/final_outputs.tcl
+lappend top_filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+fill_and_write_top $stem
+
+# SLEW AFTER THE ECO
+read_spef $stem.spef
+set nets_after [report_slews "after the ECO" $reports/6_1_slew_after.txt]
+set worst [lindex [lindex $nets_after 0] 1]
+if {$worst > $slew_limit} {
+  error [format "clock sink slew %.1f ps at the typical corner after the ECO, over the %.0f ps limit" $worst $slew_limit]
+}
