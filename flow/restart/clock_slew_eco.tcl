@@ -4,107 +4,17 @@
 # the middle of one group and its clone, the same cell on the same input net, to the middle of the other.
 # Each driver then has about half the wire and half the pins, and every sink keeps the number of cells
 # above it. The clones and moved drivers are legalized with every other cell held, the nets whose pins
-# changed are routed again, and the level is filled and extracted as in its final stage.
+# changed are routed again, and the level is filled and extracted as in its final stage. The slew after the
+# ECO is read in a session of its own (flow/restart/clock_slew_check.tcl): read again in this session, the
+# new SPEF left every slew as it was before the ECO.
 # TOP_IN: the routed database (its SPEF beside it); TOP_OUT: the database to write; TOP_REPORTS: reports
 # LANE_LIB_TYPICAL: the lane's typical view; TOP_MACRO_SLOW_LIBS: the macros' one view; TOP_SDC
-source flow/power/vt_recovery.tcl
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(TOP_REPORTS)
-set in_stem [file rootname $::env(TOP_IN)]
 set stem [file rootname $::env(TOP_OUT)]
 file mkdir $reports
-
-# The limit, and the target that the ECO works to: the flow's extraction read 2 to 4 ps less slew than
-# sign-off's on the release 1.3 top's worst clock pins
-set slew_limit 60.0
-set slew_target 54.0
-
-# TYPICAL CORNER
-# The one corner that the slew limit is judged at: the typical Liberty of every threshold voltage, the
-# lane's typical view and the macros' one view
-define_corners typical
-source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT RVT} {
-  foreach lib [vt_liberty_files $vt TT] {
-    read_liberty $lib
-  }
-}
-read_liberty $::env(LANE_LIB_TYPICAL)
-foreach lib $::env(TOP_MACRO_SLOW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(TOP_IN)
-read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
-read_spef $in_stem.spef
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-
-# A clock pin that the limit applies to: a cell's pin of use CLOCK (flip-flops, latches and clock gates).
-# The clock pins of the SRAMs and lanes are left out, as sign-off leaves them out of its count of clock pins:
-# each SRAM's clock gate drives its one pin at about 150 ps at TT, a slew that release 1.2's sign-off passed.
-proc limited_clock_pin {iterm} {
-  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
-                  && ![[[$iterm getInst] getMaster] isBlock]}]
-}
-
-# {net worst-slew-ps pins} of every clock net with a clock pin, worst first; the pins are those over the target
-proc clock_net_slews {} {
-  set result {}
-  set sinks 0
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst ""
-    set over {}
-    foreach iterm [$net getITerms] {
-      if {![limited_clock_pin $iterm]} {
-        continue
-      }
-      set pin [get_pins -quiet [$iterm getName]]
-      if {![llength $pin]} {
-        error "clock sink [$iterm getName] is not in the timing graph"
-      }
-      incr sinks
-      set slew [expr {[get_property $pin slew_max] * 1.0}]
-      if {$worst eq "" || $slew > $worst} {
-        set worst $slew
-      }
-      if {$slew > $::slew_target} {
-        lappend over $iterm
-      }
-    }
-    if {$worst ne ""} {
-      lappend result [list $net $worst $over]
-    }
-  }
-  return [list $sinks [lsort -real -decreasing -index 1 $result]]
-}
-
-proc report_slews {title file} {
-  lassign [clock_net_slews] sinks nets
-  set out [open $file w]
-  puts $out "# $title: the ten clock nets with the worst sink slew at the typical corner (flow/restart/clock_slew_eco.tcl)"
-  puts $out [format "%d clock nets, %d clock pins of cells" [llength $nets] $sinks]
-  foreach entry [lrange $nets 0 9] {
-    lassign $entry net worst over
-    set driver [$net getFirstOutput]
-    set cell [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      incr sinks [$iterm isInputSignal]
-    }
-    puts $out [format "%7.1f ps  %3d sinks  %s  (driver %s)" $worst $sinks [$net getName] $cell]
-  }
-  close $out
-  puts [exec cat $file]
-  return $nets
-}
+set slew_db $::env(TOP_IN)
+set slew_spef [file rootname $::env(TOP_IN)].spef
+source flow/restart/clock_slew_common.tcl
 
 set nets_before [report_slews "before the ECO" $reports/6_1_slew_before.txt]
 
@@ -269,7 +179,41 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/6_1_slew_congestion.rpt
-detailed_route -output_drc $reports/6_1_slew_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+# The router can stop at the start with DRT-1231, a pin with no access point, on a net that was not
+# touched (one such pin lay 20 um from the nearest moved cell). The wires of that pin's net are removed
+# too and the router runs again, as often as it takes, up to 6 times; after that, or where the log does not
+# name the pin, every signal wire is removed and the router follows the global routes. TOP_LOG is the
+# file that this session's output goes to.
+proc route_in_detail {} {
+  detailed_route -output_drc $::reports/6_1_slew_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+}
+set log_name $::env(TOP_LOG)
+set attempt 0
+set all_wires_removed 0
+while {[catch route_in_detail message]} {
+  incr attempt
+  set log [open $log_name]
+  set log_text [read $log]
+  close $log
+  set pin_names [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text]
+  set pin_name [lindex $pin_names end]
+  set iterm [expr {$pin_name eq "" ? "NULL" : [$block findITerm $pin_name]}]
+  if {$all_wires_removed || ![string match *DRT-1231* $message]} {
+    error "detailed routing failed after the clock slew ECO: $message"
+  }
+  if {$attempt > 6 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    puts "Clock slew ECO: DRT-1231 again (attempt $attempt, pin '$pin_name'): every signal wire is removed"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set all_wires_removed 1
+  } else {
+    puts "Clock slew ECO: DRT-1231 on $pin_name (attempt $attempt): the wires of [[$iterm getNet] getName] are removed"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+}
 if {![design_is_routed]} {
   error "the top has unrouted nets after the clock slew ECO"
 }
@@ -291,10 +235,3 @@ source flow/smc_top/final_outputs.tcl
 lappend top_filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 fill_and_write_top $stem
 
-# SLEW AFTER THE ECO
-read_spef $stem.spef
-set nets_after [report_slews "after the ECO" $reports/6_1_slew_after.txt]
-set worst [lindex [lindex $nets_after 0] 1]
-if {$worst > $slew_limit} {
-  error [format "clock sink slew %.1f ps at the typical corner after the ECO, over the %.0f ps limit" $worst $slew_limit]
-}

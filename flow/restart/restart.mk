@@ -53,13 +53,27 @@ $(RESTART_TOP_SLEW)/%.stamp: private STAMP_SETTINGS = $(POWER_TOP_ECO_OPENROAD) 
 
 $(RESTART_TOP_SLEW)/6_final.odb: $(RESTART_TOP_SLEW)/6_final.odb.stamp | $(RESTART_TOP)/6_final.odb
 	mkdir -p $(RESTART_TOP_SLEW)/logs $(RESTART_TOP_SLEW)/reports
-	TOP_IN=$(RESTART_TOP)/6_final.odb TOP_OUT=$@ $(RESTART_TOP_SLEW_ENV) \
+	TOP_IN=$(RESTART_TOP)/6_final.odb TOP_OUT=$@ TOP_LOG=$(RESTART_TOP_SLEW)/logs/6_1_slew.log $(RESTART_TOP_SLEW_ENV) \
 	  $(POWER_TOP_ECO_OPENROAD) flow/restart/clock_slew_eco.tcl > $(RESTART_TOP_SLEW)/logs/6_1_slew.log 2>&1 || \
 	  { tail -20 $(RESTART_TOP_SLEW)/logs/6_1_slew.log; exit 1; }
-$(RESTART_TOP_SLEW)/6_final.odb.stamp: flow/restart/clock_slew_eco.tcl flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl \
+	TOP_OUT=$@ $(RESTART_TOP_SLEW_ENV) $(POWER_TOP_ECO_OPENROAD) flow/restart/clock_slew_check.tcl \
+	  > $(RESTART_TOP_SLEW)/logs/6_2_slew_check.log 2>&1 || { tail -20 $(RESTART_TOP_SLEW)/logs/6_2_slew_check.log; exit 1; }
+$(RESTART_TOP_SLEW)/6_final.odb.stamp: flow/restart/clock_slew_eco.tcl flow/restart/clock_slew_common.tcl \
+  flow/restart/clock_slew_check.tcl flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl \
   flow/power/vt_recovery.tcl constraints/smc_top.func.sdc
 $(RESTART_TOP_SLEW)/6_final.odb.stamp: private STAMP_READS = $(RESTART_TOP)/6_final.odb $(RESTART_TOP)/6_final.spef \
   $(POWER_LANE_VIEWS)/smc_lane_typical.lib
+
+# LAYOUT PICTURE
+# The final top from its GDS: the top's own wires on M2 to M7 over the outlines of its cells, lanes and SRAMs
+# (made by a make with the settings of restart-top's last step, whose rules write the GDS and its stamp)
+.PHONY: restart-picture
+restart-picture:
+	$(MAKE) $(RESTART_TOP_ECO)/6_final_routed.png POWER_TOP=$(RESTART_TOP_SLEW) POWER_TOP_ECO=$(RESTART_TOP_ECO)
+
+$(RESTART_TOP_ECO)/6_final_routed.png: $(RESTART_TOP_ECO)/6_final_routed.png.stamp | $(RESTART_TOP_ECO)/6_final.gds
+	$(PYTHON_EXE) flow/common/layout_picture.py smc_top $| $@ 800
+$(RESTART_TOP_ECO)/6_final_routed.png.stamp: $(RESTART_TOP_ECO)/6_final.gds.stamp flow/common/layout_picture.py
 
 # NEW BENCH RUNS
 # Each new run of the patched bench fails on release 1.2's RTL and passes on this release's, as
