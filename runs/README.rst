@@ -329,3 +329,23 @@ that the run did not measure the figure.
      - 0 routing, DRC pass
      - 50,217 cells
      - ``power_recovery.rst``
+   * - release 1.3 top, built again on release 1.2's lanes with release 1.2's clock and hold ECO (runs one by one on 82b91b9's files)
+     - smc_top (release 1.3)
+     - GDS, whole sign-off run: SIGNOFF FAIL on ``clocks`` only (slew 72.2 ps at TT against 60 at 21 clock pins), ``tool:`` row open; flat timing PASS in six sessions
+     - +40.2 (sign-off)
+     - 0
+     - +2.0 (FF); flat +1.2 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,472 cells
+     - ``restart_repairs.rst``
+   * - release 1.3 top with the clock slew ECO (runs one by one on 2380408's files, build folder filled from empty)
+     - smc_top (release 1.3)
+     - GDS, whole sign-off run: SIGNOFF OPEN, 29 passed, only the ``tool:`` row open; clock-pin slew 45.6 ps at TT; 112.29 mW; flat timing PASS in six sessions
+     - +40.3 (sign-off), +40.6 (flat)
+     - 0
+     - +2.0 (FF); flat +1.2 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,474 cells
+     - ``restart_repairs.rst``

@@ -134,15 +134,77 @@ for release 1.2. Release 1.3 (and ``flow/power/power.mk``) now pass the LEF
 and the two Liberty views one by one, and the views were written again from
 release 1.2's lane before the top ran.
 
+Clock slew ECO
+--------------
+
+On the files of commit 82b91b9, sign-off's ``clocks`` check failed on the
+slew at 21 of 10,426 clock pins at TT (72.166 ps against 60). Those pins
+hang on two leaf nets of the even arrival queue's gated entry clocks,
+``clknet_3_7_0_u_rx_path.u_even_queue.g_entry[1].entry_clk`` and ``[0]``.
+Each net has 15 flip-flops. Their ``BUFx12f`` drivers sat at
+(250.8, 154.4) um, 30 to 40 um from the flip-flops at x 276 to 292 um and
+y 138 to 149 um. The driver's output slew was 18.3 ps and its sinks saw
+50 to 72 ps: the long leaf wire made the slew, not the load.
+
+``flow/restart/clock_slew_eco.tcl`` (``make restart-top-slew``, a stage of
+``make restart-top`` between the top's flow and release 1.2's clock and hold
+ECO) works on the routed top:
+
+- it reads the slew at TT at every clock pin of a cell, that is, the
+  cells' pins of use CLOCK, without the SRAMs' and lanes' pins;
+- each clock net over 54 ps gets a clone of its driver on the same input
+  net;
+- the sinks part into two groups by place, and the driver and the clone
+  move to the middle of each group;
+- only those cells are legalized, and only the nets whose pins changed are
+  routed again;
+- it then fills, writes and extracts as the final stage does.
+
+``flow/restart/clock_slew_check.tcl`` then reads the written database and
+SPEF in a session of its own and fails if any such pin is over 60 ps.
+
+The stage's own figures on the top of the files of 82b91b9 matched
+sign-off's: 72.2 ps at the same pin. Its first runs showed three faults,
+each mended before the run below:
+
+- The SRAMs' clock pins read about 150 ps behind their clock gates.
+  Release 1.2's sign-off passed that, and sign-off does not count those
+  pins, so the stage leaves them out.
+- The detailed router stopped with DRT-1231 (no access point) on
+  ``u_rx_path.u_result.u_fold_values.g_entry[3].value_q[34]`` pin D. That
+  net was not touched, and the pin lies 20 um from the nearest moved cell.
+  The stage now removes that net's wires and routes again; the second try
+  routed to no violation.
+- Read again in the ECO's own session, the new SPEF left every slew as it
+  was before: 72.2 ps on the split nets, though the extracted capacitance of
+  the worse net fell from 15.8 to 3.9 fF. Hence the check in a session of
+  its own. Run on the top before the ECO, that check fails at 72.2 ps, as it
+  must.
+
+On the files of commit 2380408 it cloned two drivers, one for each net:
+9 of 15 and 11 of 15 sinks went to the clones. The worst clock-pin slew at
+TT went from 72.2 ps to 45.6 ps, on another net that the ECO did not touch.
+Release 1.2's clock ECO then put 16 clock cells to SLVT; the latest
+``clk_core`` sink stays at 446.9 ps at SS. Excerpt:
+``runs/excerpts/release13_clock_slew_eco.txt``.
+
 Sign-off
 --------
 
-The stages, both sign-off runs and the project's own checks ran one by one on
-the files of commit 82b91b9 on 2026-12-23, in this build folder: release 1.0's
-lane, release 1.1's ECO and release 1.2's lane ECO and views from empty, the
-top's synthesis and flow and release 1.2's clock and hold ECO on the new top
-(the clock ECO moved 16 clock cells to SLVT and put the latest ``clk_core``
-sink at 446.9 ps at SS). ``make signoff`` as a whole was not run.
+On the files of commit 82b91b9, ``smc_top_restart`` failed ``clocks`` on
+the clock slew (section Clock slew ECO). The runs below are on the files of
+commit 2380408, on 2026-12-23, in a build folder filled from empty on this
+machine. The stages ran one by one:
+
+- release 1.0's lane, release 1.1's ECO, and release 1.2's lane ECO and
+  views (19:10 to 20:20);
+- the top's synthesis and flow;
+- the clock slew ECO;
+- release 1.2's clock and hold ECO. Its clock ECO put 16 clock cells to SLVT
+  and the latest ``clk_core`` sink at 446.9 ps at SS.
+
+Then both sign-off runs and the project's own checks ran. ``make signoff``
+as a whole was not run.
 
 .. list-table::
    :header-rows: 1
@@ -151,44 +213,65 @@ sink at 446.9 ps at SS). ``make signoff`` as a whole was not run.
    * - run
      - result
    * - ``smc_lane_lp``
-     - SIGNOFF PASS, 28 checks; the figures of release 1.2's run (6.81 mW,
-       setup +131.2 ps, hold +1.1 ps)
+     - SIGNOFF PASS, 28 checks: 6.81 mW, setup +131.2 ps, hold +1.1 ps
+       (20:37 to 20:43)
    * - ``smc_top_restart``
-     - SIGNOFF FAIL, 28 passed; ``clocks`` failed: slew at TT 72.166 ps
-       against 60 at 21 of 10,426 clock pins, in both modes, the worst at
-       ``u_rx_path.u_even_queue.g_entry[0].above_data[35]``; ``electrical``
-       open on the ``tool:`` row. Setup +40.2 ps (SS), hold +2.0 ps (FF),
-       112.29 mW, frozen 4 of 4, coverage 99.8% / 98.6%, mutants 86.7% and
-       95%, drc, lvs, ir, crossings, equiv and gatesim pass
+     - SIGNOFF OPEN, 29 passed, open only on ``electrical`` (the
+       ``port_buffers`` ``tool:`` row, 1,040 ports that run straight to
+       lane pins, as in every earlier top), from 22:41 to 23:24. The other
+       results:
+
+       - ``clocks`` 16 of 16;
+       - setup +40.3 ps (SS) and hold +2.0 ps (FF);
+       - 112.29 mW against the 125.3 mW goal;
+       - ``frozen`` 4 of 4;
+       - coverage 99.8% of lines and 98.6% of branches;
+       - mutants 86.7% and 95%;
+       - drc, lvs, ir, crossings, equiv, rtl and gatesim pass.
    * - flat timing
-     - FLAT TIMING PASS in all six sessions; clk_core setup +40.2 ps (SS),
-       hold +7.5 / +6.8 / +1.2 ps (SS / TT / FF), core insertion and skew
-       446.9 / 69.5 ps (SS)
+     - FLAT TIMING PASS in all six sessions:
+
+       - ``clk_core`` setup +40.6 ps (SS);
+       - hold +8.2 / +6.8 / +1.2 ps (SS / TT / FF);
+       - core insertion 446.9 ps and skew 69.5 ps (SS);
+       - Gray pointers: worst delay 159.9 ps, worst spread 62.4 ps.
    * - own checks
-     - four-state check passed; 40,000-cycle run 37,279 transactions, 12,979
-       atomics, TXN LOG PASS; scan shift through 3 lane and 32 top chains; SLVT 3.15% of
-       190,560 cells (top 6.32%); port buffers; floorplan checks of the top;
-       IR 0.94% VDD and 1.28% VSS at the top, 0.21% and 0.23% in the lane;
-       hand-off views of both levels written and read back
-       (``make restart-handoff-check``)
+     - All passed:
 
-The clock slew misses sit on leaves of the even arrival queue's gated entry
-clocks, each driven by a ``BUFx12f`` leaf buffer (for example
-``clkbuf_3_7_0_u_rx_path.u_even_queue.g_entry[1].entry_clk``, 15 sinks).
-Release 1.2's layout of the same RTL region passed the same check; the new
-placement spreads some leaves further. A buffer split on those leaves, as an
-ECO on the routed top, is the next step; until then release 1.3 is not
-tagged. A first top run stopped on two configuration faults that sign-off
-found (an unlisted crossing from the held field marks to ``config_loaded``,
-and a shortened extra-bench run whose eight pulses cannot cover every tenth
-of the ``clk_fab`` period); both were mended in commit 82b91b9.
+       - four-state check;
+       - 40,000-cycle run (19:11 to 19:15);
+       - scan shift through 3 lane and 32 top chains;
+       - SLVT 3.15% of 190,562 cells (top 6.32%);
+       - port buffers (372 buffered at the top, 1,041 to lane pins that
+         the lane buffers or registers, 42 never switch);
+       - both floorplan checks of the top;
+       - IR maps: 0.94% VDD and 1.28% VSS at the top, 0.21% and 0.23% in
+         the lane;
+       - hand-off views of both levels written and read back
+         (``make restart-handoff-check``).
 
-Excerpts: ``runs/excerpts/smc_top_restart_signoff.txt``,
-``runs/excerpts/smc_lane_lp_signoff_release13.txt``,
-``runs/excerpts/release13_flat_timing.txt``,
-``runs/excerpts/release13_bench.txt``, ``runs/excerpts/smc_top_restart_worst_paths.txt`` (worst setup path
-at SS, +40.2 ps, into an even arrival-queue clock gate; worst hold path at FF,
-+2.0 ps), ``runs/excerpts/release13_top_grt.txt`` (global route, no overflow,
-15.7% usage); layout picture
-``runs/smc_top_release13_final.png``; IR maps
-``runs/ir_smc_top_VDD_release13.png`` and ``runs/ir_smc_top_VSS_release13.png``.
+Before the clock slew ECO, a first top run stopped on two configuration
+faults that sign-off found:
+
+- an unlisted crossing from the held field marks to ``config_loaded``;
+- a shortened extra-bench run whose eight pulses cannot cover every tenth
+  of the ``clk_fab`` period.
+
+Both were mended in commit 82b91b9.
+
+Excerpts of the runs on 2380408's files: ``runs/excerpts/release13_clock_slew_eco.txt``,
+``runs/excerpts/smc_top_restart_signoff.txt``,
+``runs/excerpts/smc_lane_lp_signoff_release13.txt`` and
+``runs/excerpts/release13_flat_timing.txt``. The layout picture
+``runs/smc_top_release13_final.png`` (``make restart-picture``, from the
+final GDS) and the IR maps ``runs/ir_smc_top_VDD_release13.png`` and
+``runs/ir_smc_top_VSS_release13.png`` are from the same runs.
+
+Excerpts of the runs on 82b91b9's files, before the clock slew ECO:
+
+- ``runs/excerpts/release13_bench.txt``;
+- ``runs/excerpts/smc_top_restart_worst_paths.txt``: the worst setup path
+  at SS, +40.2 ps, into an even arrival-queue clock gate, and the worst hold
+  path at FF, +2.0 ps;
+- ``runs/excerpts/release13_top_grt.txt``: global route with no overflow,
+  15.7% usage.

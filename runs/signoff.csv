@@ -76,19 +76,19 @@ smc_top_restart,bench_cycles,11773
 smc_top_restart,bench_req_per_kcycle,1000
 smc_top_restart,bench_rsp_per_kcycle,1000
 smc_top_restart,bench_tx_latency_cycles,9
-smc_top_restart,cell_area_um2,8200.81
+smc_top_restart,cell_area_um2,8201.34
 smc_top_restart,core_area_um2,70130.8
 smc_top_restart,die_area_um2,72586.6
 smc_top_restart,excepted_endpoints,1076
 smc_top_restart,exceptions,16
-smc_top_restart,hold_slack_ns,0.002038
+smc_top_restart,hold_slack_ns,0.002041
 smc_top_restart,max_delays_ns,0.6
 smc_top_restart,period_ns,1.25
-smc_top_restart,power_mw,112.287
-smc_top_restart,setup_slack_ns,0.040213
+smc_top_restart,power_mw,112.289
+smc_top_restart,setup_slack_ns,0.040288
 smc_top_restart,synth_cells,43372
 smc_top_restart,timed_endpoints,47200
-smc_top_restart,wire_length_um,531724
+smc_top_restart,wire_length_um,531728
 smc_top_tx_reset,bench_cycles,11723
 smc_top_tx_reset,bench_req_per_kcycle,1000
 smc_top_tx_reset,bench_rsp_per_kcycle,1000

@@ -8,9 +8,10 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top of release 1.3 after detailed routing: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (top flow on the files of commit 82b91b9)](runs/smc_top_release13_final.png)
+![smc_top of release 1.3 after the clock slew ECO and release 1.2's clock and hold ECO: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (`make restart-picture` from the final GDS, on the files of commit 2380408)](runs/smc_top_release13_final.png)
 
-**Status: release 1.3 (restart echo and short-reset repairs) is built but its top is not signed off. On the files of commit 82b91b9: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_restart` SIGNOFF FAIL, 28 checks passed, failed only `clocks`: the clock slew at TT reaches 72.2 ps against 60 ps at 21 of 10,426 clock pins, leaves of the even arrival queue's gated entry clocks (open on `electrical` too, the `tool:` row of every earlier top). Setup +40.2 ps at SS, hold +2.0 ps at FF, 112.29 mW. Each of the four faults has a bench case that fails on release 1.2 and passes on release 1.3 (`make restart-bench`); a nested stale-echo case still gives an old result (listed miss, `runs/restart_repairs.rst`). Release `v1.2` (commit 742d5c2) is the latest release; `v1.0` (5e59405) and `v1.1` (615bf40) stay as released.**
+**Status: release 1.3 (restart echo and short-reset repairs) is tagged `v1.3`. On the files of commit 2380408: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_restart` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +40.3 ps at SS, hold +2.0 ps at FF, 112.29 mW. A clock slew ECO on the routed top took the worst clock-pin slew at TT from 72.2 to 45.6 ps. Each of the four faults has a bench case that fails on release 1.2 and passes on release 1.3 (`make restart-bench`). A nested stale-echo case still gives an old result (listed miss, `runs/restart_repairs.rst`). `v1.0` (5e59405), `v1.1` (615bf40) and `v1.2` (742d5c2) stay as released.**
+
 
 Release 1.3 mends four faults that release 1.2 shows at the top's ports (`runs/restart_repairs.rst`): the link
 goes UP only on a device header with the restart echo clear, so a device that acts on frames late cannot
@@ -20,6 +21,9 @@ before it is left; and the fabric keeps the values last written across a fabric 
 write merges with what reads show. The RTL and bench changes are patches on release 1.2's sources
 (`eco/restart/`), the lane is release 1.2's, and the top is built again with release 1.2's flow and ECO
 (`flow/restart/restart.mk`, configuration `signoff/smc_top_restart.toml`, frozen against release 1.2's pins).
+A clock slew ECO runs between the top's flow and release 1.2's ECO (`flow/restart/clock_slew_eco.tcl`):
+each clock net whose clock pins see over 54 ps at TT gets a clone of its driver. The sinks are split
+between the two, both move to their sinks, and only the changed nets are routed again.
 
 Release 1.2 keeps release 1.1's function, ports, pins, pin order and outline at both levels
 (`runs/power_recovery.rst`; the power table that chose its levers is `runs/power_release11.rst`). The
@@ -122,20 +126,21 @@ Release 1.0 (the tables of releases 1.1 and 1.2 follow it):
 
 ### Release 1.3 (restart echo and short-reset repairs)
 
-Figures from runs on the files of commit 82b91b9 on 2026-12-23 (the stages and checks one by one; `make signoff` as a whole was not run).
+Figures from runs on the files of commit 2380408 on 2026-12-23, in a build folder filled from empty (the stages and checks one by one; `make signoff` as a whole was not run). The bench rows come from `make restart-bench` as CI ran it on a clean clone of 2380408 (the same verdicts as on 82b91b9).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Four faults mended | a bench case each that fails on release 1.2 and passes on release 1.3 | 4 of 4: `stale_echo`, `reset_core_config` (100 pulses of 300 to 1,193 ps), `reset_fabric_status` (150 pulses), `reset_fabric_write` | `make restart-bench` | met |
 | New requests never get old results, any device delay | every response right | fails in a nested case: a second core reset 10 to 200 cycles after `pe_req_ready` rose and a third 1 to 5 cycles after UP, device delay 700 cycles | `make restart-bench` (probe `stale_echo_nested +second_reset_after=12`) | open (listed miss) |
 | Link stays DOWN until the device has restarted for this DOWN | - | not met: 6 of 12 DOWN periods of `test=stale_echo` ended on an older echo (results right) | `make restart-bench` | open |
-| Top sign-off | only the `tool:` row open | SIGNOFF FAIL: `clocks` (slew 72.2 ps at TT against 60, 21 pins), `electrical` open (`tool:` row); 28 checks passed | `signoff run signoff/smc_top_restart.toml --record` | open |
+| Top sign-off | only the `tool:` row open | SIGNOFF OPEN: 29 checks passed, `electrical` open (`tool:` row) | `signoff run signoff/smc_top_restart.toml --record` | met |
+| Clock-pin slew at TT | 60 ps | 45.6 ps by the stage's own check after the clock slew ECO (72.2 ps before it, as in sign-off's run on 82b91b9's files); sign-off's `clocks` 16 of 16 | `make restart-top-slew`; top sign-off | met |
 | Drop-in for release 1.2 | same ports, pins, pin order, outline | unchanged (`frozen` 4 of 4) | top sign-off | met |
-| Core clock; hold | 1.25 ns at SS, 5% OCV; hold at FF | top +40.2 / +2.0 ps; lane +131.2 / +1.1 ps | both sign-off runs | met |
-| Flat timing | no negative slack, six sessions | clk_core setup +40.2 ps (SS); hold +7.5 / +6.8 / +1.2 ps (SS / TT / FF); core insertion and skew 446.9 / 69.5 ps (SS); Gray worst 159.9 / 62.4 ps; FLAT TIMING PASS in all six | `make restart-flat-timing` | met |
+| Core clock; hold | 1.25 ns at SS, 5% OCV; hold at FF | top +40.3 / +2.0 ps; lane +131.2 / +1.1 ps | both sign-off runs | met |
+| Flat timing | no negative slack, six sessions | clk_core setup +40.6 ps (SS); hold +8.2 / +6.8 / +1.2 ps (SS / TT / FF); core insertion and skew 446.9 / 69.5 ps (SS); Gray worst 159.9 / 62.4 ps; FLAT TIMING PASS in all six | `make restart-flat-timing` | met |
 | Hierarchy power on the workload | at most 125.3 mW | 112.29 mW | top sign-off (goal) | met |
 | Static IR drop | 2% top, 1% lane | top 0.94% VDD, 1.28% VSS; lane 0.21% / 0.23% | both sign-off runs (`ir`); `make restart-ir-maps` | met |
-| SLVT share | 25% | 3.15% of 190,560 cells (top 6.32%) | `make restart-vt-share` | met |
+| SLVT share | 25% | 3.15% of 190,562 cells (top 6.32%) | `make restart-vt-share` | met |
 | Throughput, latency | 995 per 1,000 cycles; 13 cycles | 1000 / 1000; 9 lane cycles | top sign-off (goals) | met |
 | Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 98.6%; 86.7% and 95% | top sign-off | met |
 | 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 3 lane and 32 top chains pass; xcheck passed | `make restart-long-run restart-scan-flush restart-xcheck` | met |
@@ -185,22 +190,26 @@ Closed:
 
 - Release 1.3, restart echo and short-reset repairs (`runs/restart_repairs.rst`): the RTL and bench
   patches, a bench case for each of the four faults that fails on release 1.2 and passes on release 1.3,
-  the top built again and signed off but for the clock slew below, and the documents (interface, device
-  obligations, integration notes, the specification's restart handshake and resets).
+  the top built again with a clock slew ECO on its routed layout, both sign-off runs (lane SIGNOFF PASS, top
+  open only on the `tool:` row) and every own check on the files of 2380408, and the documents (interface,
+  device obligations, integration notes, the specification's restart handshake and resets).
 
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
-- Release 1.3's top fails sign-off's `clocks` check: 21 clock pins of the even arrival queue's gated entry
-  clocks see up to 72.2 ps of slew at TT (limit 60), behind `BUFx12f` leaf buffers of the new layout. No ECO
-  was made for it yet; release 1.3 is not tagged.
+- The clock slew ECO's detailed router stops at its start with DRT-1231 (no access point) on a pin of an
+  untouched net 20 um from the moved cells. The stage routes that net again, and the cause is not known.
+  In the ECO's own session the new SPEF did not change the slews that OpenSTA reports, so the stage's check
+  reads them in a session of its own (`runs/restart_repairs.rst`, section Clock slew ECO).
 - Release 1.3, stale restart echo: a nested case still gives a new request an old result (`make
   restart-bench`, probe `test=stale_echo_nested +second_reset_after=12`, FAIL), and a DOWN may still end on
   an older echo. The specification, section Link states, gives why no rule on the controller's side alone
   was found.
 - Release 1.2's top flow and its `smc_top_lp` sign-off run read release 1.0's lane views at SS and FF
   (`runs/restart_repairs.rst`, section Release 1.2's lane views): per pin up to 8.8 ps (SS) and 21.3 ps (FF)
-  apart from release 1.2's own. Its flat timing, on the lanes' own netlists, passed. Mended for release 1.3.
-- `smc_top`, `smc_top_tx_reset` and `smc_top_lp` electrical `port_buffers` (`tool:` row, tried again with
-  signoff 1.6d in release 1.2's run): the check cannot see the lanes' own boundary cells, so it
+  apart from release 1.2's own. Its flat timing, on the lanes' own netlists, passed. Mended for release 1.3:
+  the top's flow takes the lane's views one by one, and the lane back end names its own views' folder
+  `LANE_OWN_VIEWS`, so no folder given to the top can become the target of its view rules.
+- `smc_top`, `smc_top_tx_reset`, `smc_top_lp` and `smc_top_restart` electrical `port_buffers` (`tool:` row,
+  tried again with signoff 1.6d in release 1.3's run on 2380408's files, with the same result): the check cannot see the lanes' own boundary cells, so it
   counts the 1,040 ports that run straight to lane pins. Buffering the SerDes ports at the top overflowed
   global routing over the lanes by 15,647, and the outline (72,587 of 72,600 um2) leaves no room for rows
   between the SerDes pins and the lanes.
@@ -226,10 +235,11 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   the stage times of its runs).
 - Duplicated code that the checks list: release 1.2's lane view and GDS rules (`flow/power/power.mk`) twin
   those of the TX reset ECO and the lane back end, and its top clock ECO loads corners as the top's hold ECO
-  does; release 1.3's own checks (`flow/restart/restart.mk`) twin release 1.2's; release 1.1's pairs stand
-  as before.
+  does; the clock slew ECO's stage rule has the shape of release 1.2's ECO stage rules; release 1.1's own
+  checks (`flow/tx_reset_eco.mk`) stand apart from the template that releases 1.2 and 1.3 now share
+  (`flow/release_checks.mk`); release 1.1's other pairs stand as before.
 - `make signoff` as a whole was not run for release 1.3; its stages, both sign-off runs and the own checks
-  ran one by one on the files of commit 82b91b9.
+  ran one by one on the files of commit 2380408, from an empty build folder.
 - Five top mutants survive (1, 11, 17, 31 and control 101); each row of `runs/top_mutants.rst` gives why
   no port shows it in the cases found.
 
@@ -259,8 +269,8 @@ Other targets:
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 | `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
-| `make signoff` | release 1.3 from its sources to GDS (`flow/restart/restart.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.3's sources and release 1.2's clock, slew and hold ECO on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.3; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
-| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis, flow and ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 |
+| `make signoff` | release 1.3 from its sources to GDS (`flow/restart/restart.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.3's sources, the clock slew ECO and release 1.2's clock, slew and hold ECO on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.3; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
+| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis and flow, the clock slew ECO (`make restart-top-slew`) and release 1.2's clock and hold ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 (`flow/release_checks.mk`, shared with release 1.2's `power-*` checks), and `make restart-picture` draws the final top from its GDS |
 | `make power-src power-lane power-lane-views power-top` | release 1.2's stages: patched sources, the lane's threshold-voltage ECO and views (release 1.3's lane), and release 1.2's top (outside `make signoff`; its release is commit 742d5c2) |
 | `make power-tables-release11 power-tables` | the power tables of `runs/power_release11.rst` and `runs/power_recovery.rst` from the sign-off runs' power outputs (`scripts/power_split.tcl`, `scripts/power_table.py`) |
 | `make eco-tx-reset-lane eco-tx-reset-lane-views eco-tx-reset-top` | the TX reset ECO's stages (`flow/tx_reset_eco.mk`): patched sources, synthesis, cones, edit and route, the lane's scan hold ECO, final stage, GDS, views, and the top's GDS with the new lanes |
@@ -269,7 +279,7 @@ Other targets:
 | `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
 | `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane_lp` (6) and `SIGNOFF_THREADS_smc_top_lp` (7) set the cores of the two sign-off runs in `make signoff`, where the lane's run goes beside the top's build and the top's after it (its `levels` check and its power read the lane's report), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane_lp` (6) and `SIGNOFF_THREADS_smc_top_restart` (7) set the cores of the two sign-off runs in `make signoff`, where the lane's run goes beside the top's build and the top's after it (its `levels` check and its power read the lane's report), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
 
 ## Tools
 
