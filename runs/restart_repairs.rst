@@ -259,19 +259,23 @@ faults that sign-off found:
 
 Both were mended in commit 82b91b9.
 
-Excerpts of the runs on 2380408's files: ``runs/excerpts/release13_clock_slew_eco.txt``,
-``runs/excerpts/smc_top_restart_signoff.txt``,
-``runs/excerpts/smc_lane_lp_signoff_release13.txt`` and
-``runs/excerpts/release13_flat_timing.txt``. The layout picture
-``runs/smc_top_release13_final.png`` (``make restart-picture``, from the
-final GDS) and the IR maps ``runs/ir_smc_top_VDD_release13.png`` and
-``runs/ir_smc_top_VSS_release13.png`` are from the same runs.
+Excerpts of the runs on 2380408's files:
 
-Excerpts of the runs on 82b91b9's files, before the clock slew ECO:
-
-- ``runs/excerpts/release13_bench.txt``;
+- ``runs/excerpts/release13_clock_slew_eco.txt``;
+- ``runs/excerpts/smc_top_restart_signoff.txt``;
+- ``runs/excerpts/smc_lane_lp_signoff_release13.txt``;
+- ``runs/excerpts/release13_flat_timing.txt``;
 - ``runs/excerpts/smc_top_restart_worst_paths.txt``: the worst setup path
-  at SS, +40.2 ps, into an even arrival-queue clock gate, and the worst hold
-  path at FF, +2.0 ps;
-- ``runs/excerpts/release13_top_grt.txt``: global route with no overflow,
-  15.7% usage.
+  at SS, +40.3 ps, from the port ``pe_rsp_ready`` to an output-queue clock
+  gate, and the worst hold path at FF, +2.0 ps, between two output-queue
+  registers;
+- ``runs/excerpts/release13_top_grt.txt``: global route with no overflow
+  and 15.7% usage, the same table as on 82b91b9's files but for the run
+  time.
+
+The layout picture ``runs/smc_top_release13_final.png``
+(``make restart-picture``, from the final GDS) and the IR maps
+``runs/ir_smc_top_VDD_release13.png`` and
+``runs/ir_smc_top_VSS_release13.png`` come from the same runs. The bench
+excerpt ``runs/excerpts/release13_bench.txt`` is from 82b91b9. CI on a clean
+clone of 2380408 printed the same verdicts.
