@@ -5,8 +5,9 @@
 source flow/power/vt_recovery.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-# The limit, and the target that the ECO works to: the flow's extraction read 2 to 4 ps less slew than
-# sign-off's on the release 1.3 top's worst clock pins
+# The limit, and the target that the ECO works to, 6 ps under it. On the release 1.3 top this extraction
+# and sign-off's read the worst pin alike (72.2 ps against 72.166); the margin is a choice, so that a net
+# just under the limit is split too rather than left to the few ps that rerouting may move it.
 set slew_limit 60.0
 set slew_target 54.0
 
