@@ -259,6 +259,16 @@ faults that sign-off found:
 
 Both were mended in commit 82b91b9.
 
+Commit 86789ca changed only a comment in a stamped script of the clock
+slew ECO. The ECO and release 1.2's clock and hold ECO then ran again
+(23:44 to 00:06), and their outputs were compared with the runs above:
+
+- the ECO's DEF and netlist, and the final top's DEF and netlist, were the
+  same byte for byte;
+- the ECO's SPEF differed only in its date line;
+- the final GDS differed in 2,264 bytes. I did not look further into those
+  bytes, and the sign-off runs were not repeated.
+
 Excerpts of the runs on 2380408's files:
 
 - ``runs/excerpts/release13_clock_slew_eco.txt``;
