@@ -266,8 +266,8 @@ slew ECO. The ECO and release 1.2's clock and hold ECO then ran again
 - the ECO's DEF and netlist, and the final top's DEF and netlist, were the
   same byte for byte;
 - the ECO's SPEF differed only in its date line;
-- the final GDS differed in 2,264 bytes. I did not look further into those
-  bytes, and the sign-off runs were not repeated.
+- the final GDS differed in 2,264 bytes. Those bytes were not examined
+  further, and the sign-off runs were not repeated.
 
 Excerpts of the runs on 2380408's files:
 
