@@ -389,3 +389,94 @@ every cell on the pointers' maximum-delay paths); the lane's static drop at
 its lower power (the same layout). The top's drop is judged again by its own
 sign-off run.
 
+
+Release 1.4, restart number
+---------------------------
+
+The restart number (specification, section Link states) was reviewed against
+the requirements and the plan alone, after the RTL change was written and
+before the top was signed off. The review worked the cases below by hand and
+in a step model outside the repository (one step of 32 core cycles, the
+device acting in arrival order after any delay), which found release 1.3's
+fault in 211 to 259 of 500 random seeds with the number taken out. Row N1 is the fault that led
+to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Release 1.3, three core resets with a device that acts 700 cycles
+       late: the second DOWN ends on the first DOWN's echoes and TRAIN goes UP
+       on the device's clear echo for the first TRAIN; the commands sent in
+       that UP are dropped by a third reset, the device later executes them
+       after its restart for the second DOWN and answers with sequence
+       numbers 0 to 2, and new requests of the same tags take those results.
+       The same with ``LINK_ENABLE`` toggles.
+     - high
+     - Header bits 7:1 carry a restart number that the controller keeps
+       across core resets and ``LINK_ENABLE``; the device returns the number
+       of the last header it acted on, and DOWN and TRAIN end only on
+       headers with the current number. The number moves on at a DOWN once a
+       restart has left DOWN with it.
+     - restart model (counterexample with ``RESTART_NUMBER`` false);
+       ``make number-bench``, cases ``nested_restart`` (three and four
+       resets, device delays of 700 and 3,000 cycles, ``LINK_ENABLE``
+       toggles), each failing on release 1.3 and passing on release 1.4
+   * - N2
+     - Both resets asserted together set the number to 0. Twice in a row
+       with a device that is not reset and acts about 2,000 cycles late,
+       the third restart reuses number 0 while the device is still working
+       through the second restart's DOWN and TRAIN headers of number 0: it
+       goes UP on them, and a new request takes a dropped request's result.
+     - high
+     - No reset of the block alone may set the number, but a four-state
+       simulation needs it defined from power-up and the ports are frozen,
+       so there is no power-on reset port. The integration notes allow both
+       resets together only while the device holds no frame from the
+       controller (power-up, or the device reset too), and the plan's
+       argument states that it holds from that point.
+     - integration notes, section Resets; no bench case, since the case
+       breaks that rule
+   * - N3
+     - Outside DOWN the device owed a header only when its echo, number, ack,
+       NAK or link state changed. If its one UP header with the echo clear
+       is lost, or the controller drops to TRAIN on an idle link after an RX
+       lane reset, no header ever comes and the link stays in TRAIN. A device
+       that never sends UP was also allowed.
+     - high
+     - Device obligations: a header at least every 64 core cycles while the
+       last controller header acted on had link state DOWN or TRAIN, and
+       link state UP whenever the receiver is aligned. The bench's device
+       model already did both.
+     - ``make number-bench``, case ``restart_header_loss``; restart model
+       (liveness with lost null headers)
+   * - N4
+     - The device obligations left open whether a command already inside the
+       device's pipeline may still be answered after a DOWN header, gave a
+       period in core cycles only, and the plan did not say what the
+       controller does with sequenced frames outside UP.
+     - low
+     - The obligations forbid any response to a command that arrived before
+       the DOWN header once the echo has been sent, and give 80 ns; the plan
+       says that sequenced frames outside UP are dropped and only their
+       header fields are read, as the RTL does.
+     - interface specification, section Device obligations; plan, section
+       Link states
+
+Checked and found sound: any number of core resets alone mixed with
+``LINK_ENABLE`` toggles during the hold, just after DOWN, in TRAIN and just
+after UP, with lane retrains and up to 10% of headers lost either way and a
+device stalled for up to about 4,800 cycles (8 configurations of 500 seeds,
+no stale result, also with the number taken modulo 2); wrap of the number
+(only two numbers can be in use); one both-resets clear alone after power-up
+with a device that was not reset; the end of DOWN (the device repeats its
+echo every 64 cycles and the controller its DOWN header every 32); a fabric
+reset alone, which does not touch the number; a lane retrain, which keeps
+it. The 256 cycles in which DOWN reads no device header are not needed for
+safety.

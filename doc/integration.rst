@@ -435,7 +435,8 @@ domain only, and the other domains go on.
        from the top). Every transaction in flight is dropped and gets no
        response; ``pe_req_ready`` and ``pe_rsp_valid`` stay 0 until the link
        leaves DOWN (at least 512 core cycles after release, and not before
-       the device has echoed the restart). Device memory keeps its contents.
+       the device has echoed a DOWN header with this restart's number). The
+       restart number is kept. Device memory keeps its contents.
    * - ``ahb_hresetn``
      - The fabric registers and the AHB state. ``ahb_hreadyout`` = 1 and no
        transfer is taken while low. The core keeps its configuration, and
@@ -465,7 +466,11 @@ At power-up, ``rst_core_n`` and ``ahb_hresetn`` must be low together for at
 least four ``clk_fab`` cycles with both clocks running. The fabric copies of
 CTRL and REPLAY_TIMEOUT take their reset values only while the core domain
 has not loaded its configuration since its own reset, so a fabric reset alone
-keeps the values last written.
+keeps the values last written. Both resets low together also set the link's
+restart number to 0, so they may overlap only while the device holds no frame
+from the controller, as at power-up or when the device is reset with it. In
+operation, leave at least two ``clk_core`` cycles between the release of one
+and the assertion of the other.
 
 Supply
 ------
@@ -656,8 +661,9 @@ What the integrator provides
   obligations of the interface specification: up to three response slots in
   a frame, of any tag parity; replay as specified, with duplicates answered by
   a header and a frame that the controller rejected for lack of room in an
-  arrival queue sent again; and DOWN headers (never TRAIN headers) answered
-  by a restart and its echo in header bit 27.
+  arrival queue sent again; DOWN headers (never TRAIN headers) answered by a
+  restart and its echo in header bit 27; and in header bits 7:1 the restart
+  number of the last controller header acted on.
 
 Release 1.1: what the TX reset ECO changes
 ------------------------------------------

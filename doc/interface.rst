@@ -539,14 +539,14 @@ requests meet on one address or one resource.
        device does not restart.
    * - new tags after a core reset, old ones still pending at the device
      - A request whose tag was in use before ``rst_core_n`` gets its own
-       result, never the old request's: the link leaves DOWN only after the
-       device has echoed a restart, and goes UP only on a device header with
-       the echo clear, sent after the device acted on one of our TRAIN
-       headers, so the device has discarded every old command and response,
-       even when every DOWN header was lost for a while and whatever the
-       device's reaction time. One sequence of three resets is not covered:
-       with a device that acts late, an old result can still reach a new
-       request (specification, section Link states).
+       result, never the old request's, after any number of core resets or
+       ``LINK_ENABLE`` toggles and whatever the device's reaction time: the
+       link leaves DOWN only after the device has echoed a DOWN header with
+       this restart's number, and goes UP only on a device header with the
+       echo clear and this restart's number, which the device sent after
+       acting on one of this restart's TRAIN headers. By then it has
+       discarded every old command and response (specification, section
+       Link states).
    * - duplicate frame (a replay of frames the receiver already has)
      - Dropped on either side without NAK and answered by a header with the
        current ack. One CRC error starts one replay; replays stop once the
@@ -594,7 +594,8 @@ to read-only and unmapped offsets are ignored, and unmapped reads return 0.
      - RO
      - [1:0] link state (0 DOWN, 1 TRAIN, 2 UP), [15:8] RX lanes locked
        (bit 8 + N for lane N), [16] RX aligned, [17] peer up (the last good
-       device header said UP with the restart echo clear)
+       device header said UP with the restart echo clear and the current
+       restart number)
    * - 0x00C
      - OUTSTANDING
      - RO
@@ -645,7 +646,8 @@ Resets
        transferred at that edge is dropped like every request accepted
        before the reset, and none of them gets a response. Both stay 0 until
        the link leaves DOWN (at least 512 core cycles after release, and not
-       before the device has echoed the restart). A request held on
+       before the device has echoed a DOWN header with this restart's
+       number). A request held on
        ``pe_req_*`` from the first cycle after release is accepted when
        ``pe_req_ready`` rises and is executed normally. Device memory keeps
        its contents. LANE_CRC_ERRORS_k, FRAME_CRC_ERRORS and REPLAY_COUNT
@@ -709,8 +711,8 @@ device model keeps them.
 * Act on received frames in the order they arrive, after any delay.
 * Execute the commands of accepted frames in sequence order, and within a
   frame in slot order.
-* Send link state UP only while the receiver is aligned; the device may send
-  UP whatever link state it last received.
+* Send link state UP while the receiver is aligned, whatever link state it
+  last received, and TRAIN while it is not.
 * Replay as in the specification, section Replay, with a window of at most 64
   frames. A frame that the controller rejected with NAK for lack of room in an
   arrival queue is replayed like any other. A duplicate (a sequenced frame 1 to 64 behind the expected one,
@@ -718,9 +720,15 @@ device model keeps them.
   ack.
 * Restart: on a good header with link state DOWN, discard every command,
   response and sequence number (both sequence numbers return to 0), then set
-  the restart echo (header bit 27) in every header until a good header with
-  another link state arrives. Send a header at once when the echo changes, and
-  at least every 64 core cycles while it is set. A header with link state
-  TRAIN or UP (a lane retrain) never restarts the device; it keeps its
-  sequence numbers and replays its unacknowledged frames when UP again.
+  the restart echo (header bit 27) in every header until acting on a good
+  header with another link state. Return in header bits 7:1 of every header
+  the restart number (bits 7:1) of the last good controller header acted on,
+  0 before the first. Send a header at once when the echo or that number
+  changes, and at least every 64 core cycles (80 ns) while the last good
+  controller header acted on had link state DOWN or TRAIN. After the first
+  header with the echo set, send no response to a command that arrived
+  before the DOWN header. A header
+  with link state TRAIN or UP (a lane retrain) never restarts the device; it
+  keeps its sequence numbers and replays its unacknowledged frames when UP
+  again.
 * Memory keeps its contents across every reset of the controller.

@@ -139,6 +139,11 @@ written into all eight TX FIFOs in the same core cycle.
    * - 0
      - sequenced: 1 when any slot is valid. A frame with no slot is a null
        frame. It takes no sequence number and is never replayed.
+   * - 7:1
+     - restart number. The controller sends its current restart number in
+       every header. The device returns the restart number of the last good
+       controller header that it acted on (0 before the first), so that its
+       echo names the restart that it answers (section Link states)
    * - 15:8
      - seq, the sequence number of a sequenced frame (0 in a null frame)
    * - 23:16
@@ -150,9 +155,9 @@ written into all eight TX FIFOs in the same core cycle.
      - link state of the sender: 0 DOWN, 1 TRAIN, 2 UP
    * - 27
      - restart echo, sent by the device only (the controller sends 0): 1
-       while the last good header the device received from the controller
-       had link state DOWN, and only after the device has discarded every
-       old command, response and sequence number (section Link states)
+       while the last good controller header that the device acted on had
+       link state DOWN, and only after the device has discarded every old
+       command, response and sequence number (section Link states)
    * - 30:28
      - slot valid bits, bit 28 for slot 0
    * - 191:64
@@ -390,76 +395,88 @@ Link states
 
 * DOWN: the core domain is in reset or ``LINK_ENABLE`` is 0. The link stays
   DOWN for at least 512 core cycles after either ends, so the peer can lock
-  and see DOWN headers, and leaves DOWN only when the device has echoed the
+  and see DOWN headers, and leaves DOWN only when the device has echoed this
   restart (below). In-flight state is flushed while DOWN, and received
-  frames are read only for the restart echo.
+  frames are read only for the restart echo and its restart number.
 * TRAIN: markers, tokens and null frames with link state TRAIN. No sequenced
-  frame goes out, and the frame checker does not sequence-check received
-  frames.
+  frame goes out, and received sequenced frames are dropped; only their
+  header fields are read.
 * UP: all eight RX lanes are locked and marker-aligned, the peer's last good
-  header said UP with the restart echo clear, no realignment is pending and
-  every lane's TX FIFO returns credit.
+  header said UP with the restart echo clear and our restart number, no
+  realignment is pending and every lane's TX FIFO returns credit.
 
-Any lane loss, a realignment, a peer header without UP or with the echo set, or a lane whose TX FIFO
-has returned no credit for eight cycles (its TX side is in reset) takes the
-link from UP to TRAIN. The first cycle of UP starts a replay of every
-unacknowledged frame.
+Any lane loss, a realignment, a peer header without UP, with the echo set or
+with another restart number, or a lane whose TX FIFO has returned no credit
+for eight cycles (its TX side is in reset) takes the link from UP to TRAIN.
+The first cycle of UP starts a replay of every unacknowledged frame.
 
 Restart handshake. A lane retrain and a core reset look alike to the device:
 in both it keeps lock and then sees null frames with link state TRAIN. After
 a lane retrain it must keep its sequence numbers and commands; after a core
 reset it must drop them, or it rejects our new frame 0 as a duplicate and
-returns old results to reused tags. The DOWN headers tell it which, so we make
-sure that it saw one:
+returns old results to reused tags. The DOWN headers tell it which, and the
+restart number tells us which of our restarts its headers answer:
 
 * Device: it acts on the frames it receives in arrival order, after any
   delay. On a good header with link state DOWN it discards every command,
   response and sequence number it holds (its next sequence number and the
   expected one become 0), then sets the restart echo (header bit 27) in every
-  header it sends until it acts on a good header with another link state.
-  When the echo changes it sends a header at once, and while the echo is set
-  it sends one at least every 64 core cycles. It may send link state UP
-  whenever its receiver is aligned.
-* Controller: DOWN ends when the hold of 512 cycles has passed and the latest
-  good device header that arrived after the first 256 cycles of DOWN carries
-  the echo. If every DOWN header is lost, the link stays DOWN and keeps
-  sending DOWN headers every 32 cycles until one arrives. TRAIN goes to UP
-  only on a good device header with link state UP and the echo clear.
-* Lane retraining (UP to TRAIN) does not look at the echo, and the device
-  clears it on the first TRAIN or UP header, so a retrain never restarts.
+  header it sends until it acts on a good header with another link state. In
+  header bits 7:1 it returns the restart number of the last good header it
+  acted on. When the echo or that number changes it sends a header at once,
+  and while the last good header it acted on had link state DOWN or TRAIN it
+  sends one at least every 64 core cycles (80 ns), so that one lost header
+  cannot hold the restart. It sends link state UP whenever its receiver is
+  aligned, whatever link state it last received, and TRAIN while it is not.
+* Controller: it keeps a 7-bit restart number across core resets and
+  ``LINK_ENABLE`` and sends it in every header. At the start of each DOWN it
+  moves to the next number (modulo 128) if a restart has left DOWN with the
+  current one, and otherwise keeps it. Only ``rst_core_n`` and
+  ``ahb_hresetn`` asserted together, as at power-up, set it to 0. DOWN ends
+  when the hold of 512 cycles has passed and the latest good device header
+  that arrived after the first 256 cycles of DOWN carries the echo and our
+  number. If every DOWN header is lost, the link stays DOWN and keeps sending
+  DOWN headers every 32 cycles until one arrives. TRAIN goes to UP only on a
+  good device header with link state UP, the echo clear and our number.
+* Lane retraining (UP to TRAIN) keeps the number and does not look at the
+  echo, and the device clears the echo on the first TRAIN or UP header, so a
+  retrain never restarts.
 
-A stale echo can end a new DOWN, but it cannot take the link UP. A frame
-crosses each way in less than 64 core cycles (*plan*: the TX path, 21 words
-of rated skew, the deskew FIFO and the frame check), so a header that arrives
-after 256 cycles of DOWN was sent after every frame we sent before DOWN had
-reached the device. The device may not yet have acted on those frames, so an
-echo in that header says only that the last header it acted on was a DOWN
-header: the new DOWN's, or that of an earlier restart whose TRAIN headers it
-has not yet reached. The link leaves DOWN on either.
+Why the number is enough:
 
-TRAIN then waits for a header with link state UP and the echo clear. The
-device clears the echo only when it acts on one of our TRAIN or UP headers,
-and it acts in arrival order, so by then it has acted on every DOWN header we
-sent before that header, and all its echoes of that restart have arrived.
-Sequenced frames go out only in UP. When the echo was stale, the device held
-no commands: it restarted for the earlier DOWN and has since acted only on
-TRAIN headers, since we had not been UP after that DOWN. It will still act on
-the new DOWN headers (a restart with nothing to discard) before it reaches
-our new frames, and while it does, its headers carry the echo again, which
-takes the link from UP back to TRAIN until it clears.
+* Only DOWN headers carry a number that two restarts share. TRAIN, UP and
+  sequenced headers carry a number only after a restart has left DOWN with
+  it, and the next DOWN then moves on. A restart that never left DOWN sent
+  no command.
+* Only the current number and the one before it can still be on their way to
+  the device. We move on only after the device has echoed the current number,
+  and it acts in arrival order, so by then it has acted on every header of the
+  numbers before. Seven bits give more distance than this needs.
+* The link leaves DOWN only once the device has acted on a DOWN header with
+  our number: one of this restart's, or of an earlier restart with the same
+  number, which sent no command. The device acted on every frame we sent
+  before that header first, and discarded what they left. Its answers to
+  them were sent before that echo, so they arrived while we were DOWN and
+  were not read.
+* TRAIN goes UP only once the device has acted on a TRAIN or UP header with
+  our number, which only this restart sent, after all its DOWN headers. By
+  then the device has acted on every frame we sent before them, holds no old
+  command or sequence number, and restarted its numbering at our DOWN.
+  Sequenced frames go out only in UP, so the device takes our new frame 0 as
+  its first.
+* An older restart's echoes carry the number before ours, so they neither end
+  our DOWN nor take us UP, however late the device acts. No bound on its
+  reaction time is needed.
+* The bullets above hold from the last time both resets were asserted
+  together, when the number returned to 0. The integration notes allow that
+  only while the device holds no frame from us (at power-up, or with the
+  device reset too): a device still working through an earlier restart's
+  headers of number 0 could otherwise take us UP on them.
 
-One case is not covered by this argument. If that short UP sends commands
-and a third DOWN follows before the device has acted on the second DOWN,
-the device later executes those commands and answers them while the third
-DOWN may end on the second DOWN's stale echo, and the link may go UP on the
-device's answers to them, which then reach new requests of the same tags.
-The controller keeps no state across a core reset, and a one-bit echo does
-not name its DOWN, so we found no rule on the controller's side alone that
-tells these echoes apart. The window is as long as the first TRAIN lasted.
-With a device delay of 700 cycles, a second core reset 10 to 200 cycles after
-``pe_req_ready`` rose and a third 1 to 5 cycles after the link went UP gave a
-READ another address's data (``test=stale_echo_nested +second_reset_after=12``);
-with the second reset 5 cycles after, the same run passes.
+The 256 cycles at the start of DOWN, in which device headers are not read,
+are kept from the earlier rule; the argument above does not need them. The
+restart model checks the rule with three core resets and a device that acts
+late (section Model checking).
 
 Reset of each clock domain alone
 --------------------------------
@@ -480,10 +497,11 @@ cycle apart from the top's.
      - Every transaction in flight is dropped and gets no response.
        ``pe_req_ready`` and ``pe_rsp_valid`` are 0. The link goes DOWN, then
        TRAIN. Sequence numbers restart at 0 on both sides: the link leaves
-       DOWN only after the device has echoed a restart, and goes UP only
-       once the device has acted on one of our TRAIN headers after it
-       (section Link states), so the device holds no old command, response
-       or sequence number, even when DOWN headers were lost. Device memory
+       DOWN only after the device has echoed a DOWN header with this
+       restart's number, and goes UP only once the device has acted on one
+       of this restart's TRAIN headers (section Link states), so the device
+       holds no old command, response or sequence number, even when DOWN
+       headers were lost. The restart number is kept. Device memory
        keeps its contents. The core copy of the configuration returns to reset values
        and reads as not loaded until it has taken both fields from the
        fabric side, which sends both for as long as it reads that, so a
@@ -561,7 +579,7 @@ Rules, for each direction:
 Model checking
 ~~~~~~~~~~~~~~
 
-Two Murphi models check the replay and ordering rules with Rumur
+Three Murphi models check the replay, ordering and restart rules with Rumur
 (``make model``). Each explores every state at the smallest size at which
 requests collide and must finish within five minutes.
 
@@ -596,10 +614,28 @@ requests collide and must finish within five minutes.
      - Every result equals request-order execution; memory equals
        request-order execution when idle; every queued command holds its own
        entry; every request retires.
+   * - restart
+     - Message level. Two tags with at most one request each per restart,
+       four core resets or ``LINK_ENABLE`` writes of 0 after power-up, at
+       any time, and restart numbers modulo 2. The device acts on our frames
+       in arrival order as late as it likes: frames on their way to it and
+       frames not yet acted on form one queue of 8. A restart drops the
+       device frames on their way back (the 256 cycles in which DOWN reads
+       no header); every later device header is read. Any null header can be
+       lost either way. DOWN may end at any moment at which the latest header
+       read qualifies. The device keeps its answers until a DOWN header and
+       may send them again.
+     - Every response taken answers the current request of its tag; no
+       sequence number runs ahead of the expected one; only the current
+       restart number and the one before it are in use; the device's queue
+       never fills; from every state the link can still come UP and answer
+       every request. With the restart number switched off (``RESTART_NUMBER``
+       false, the rule of release 1.3) it finds a response taken for a
+       request of an earlier restart after two restarts.
 
 Measured with 4 threads on a shared machine: the link model explores
-4,985,876 states in 2 to 3 minutes, and the fold model 994,398 states in under
-2 minutes.
+4,985,876 states in 2 to 3 minutes, the fold model 994,398 states in under
+2 minutes and the restart model 10,484 states in under a second.
 
 What the models leave out:
 
@@ -610,9 +646,14 @@ What the models leave out:
   not 1 to 64 behind as ahead.
 * Frames lost alone while UP: in this design frames vanish only when the link
   retrains, and the retrain rule loses every frame in flight.
-* Core reset and the DOWN state with its restart handshake, link-state
-  fields, lanes and markers, RMW, byte masks, the replay buffer's memory
-  timing, and the output queue.
+* In the link and fold models, core reset and the DOWN state with its
+  restart handshake; in all three, lanes and markers, RMW, byte masks, the
+  replay buffer's memory timing, and the output queue.
+* In the restart model, loss of sequenced frames, the controller's replay,
+  lane retraining (the device always sends UP), a second request on one tag
+  within a restart, and cycle counts: the link model covers the first
+  three. Numbers modulo 2 are the hardest case of the 7-bit field, since
+  only two numbers can be in use.
 * Timing: the replay timer and the periodic header may fire at any time, so
   the models show that the rules are safe and can always make progress, not
   how fast they recover.

@@ -19,10 +19,11 @@ fi
 declare -A options=(
   [link]="--deadlock-detection off --pack-state off"
   [fold]="--deadlock-detection stuttering --pack-state off"
+  [restart]="--deadlock-detection stuttering --pack-state off"
 )
 
 status=0
-for model in link fold; do
+for model in link fold restart; do
   source_file=$root/model/murphi/$model.m
   generated=$build/$model.c
   verifier=$build/$model

@@ -1,0 +1,71 @@
+# Release 1.4: the restart number (specification, section Link states). The DOWN and TRAIN headers carry a
+# number that the controller keeps across a core reset, and the link leaves DOWN and goes UP only on device
+# headers that return it. Only top-level RTL changes (eco/number/rtl.patch on release 1.3's sources), so the
+# top is built again with release 1.3's flow, its clock slew ECO and release 1.2's clock and hold ECO, on
+# release 1.2's lanes. Uses the variables of flow/power/power.mk and flow/restart/restart.mk, so the root
+# Makefile includes it after both.
+NUMBER := build/eco/number
+NUMBER_SRC := $(NUMBER)/src
+NUMBER_PATCHES := eco/number/rtl.patch eco/number/tb.patch
+
+.PHONY: number-src number-top-synth number-top number-picture
+
+# PATCHED SOURCES
+# Release 1.3's patched copy, RTL and bench, with this release's patches on top
+number-src: $(NUMBER)/src.applied
+
+$(NUMBER)/src.applied: $(NUMBER)/src.applied.stamp | $(RESTART)/src.applied
+	rm -rf $(NUMBER_SRC)
+	mkdir -p $(NUMBER_SRC)
+	cp -r $(RESTART_SRC)/rtl $(RESTART_SRC)/tb $(NUMBER_SRC)/
+	for patch in $(NUMBER_PATCHES); do patch -s -d $(NUMBER_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	echo $(NUMBER_PATCHES) > $@
+$(NUMBER)/src.applied.stamp: $(NUMBER_PATCHES) $(RESTART)/src.applied.stamp
+
+# TOP
+# Synthesis and the top's flow in this release's folders, then release 1.3's clock slew ECO and release
+# 1.2's clock, slew and hold ECO on the routed top, each run by a make of its own with this release's folders
+NUMBER_TOP := $(NUMBER)/smc_top
+NUMBER_TOP_SLEW := $(NUMBER)/smc_top_slew
+NUMBER_TOP_ECO := $(NUMBER)/smc_top_eco
+NUMBER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(NUMBER)/synth-top TOP_SYNTH_RTL=$(NUMBER_SRC)/rtl TOP_DIR=$(NUMBER_TOP) \
+  TOP_NETLIST=$(NUMBER)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
+
+number-top-synth: number-src
+	$(MAKE) top-synth $(NUMBER_TOP_SETTINGS)
+
+number-top: number-top-synth power-lane power-lane-views
+	$(MAKE) top-final $(NUMBER_TOP_SETTINGS)
+	$(MAKE) restart-top-slew RESTART_TOP=$(NUMBER_TOP) RESTART_TOP_SLEW=$(NUMBER_TOP_SLEW)
+	$(MAKE) power-top-eco POWER_TOP=$(NUMBER_TOP_SLEW) POWER_TOP_ECO=$(NUMBER_TOP_ECO)
+
+number-picture:
+	$(MAKE) restart-picture RESTART_TOP_SLEW=$(NUMBER_TOP_SLEW) RESTART_TOP_ECO=$(NUMBER_TOP_ECO)
+
+# NEW BENCH RUNS
+# Every run uses this release's bench and device model. The nested restarts fail on release 1.3's RTL and
+# pass on this release's; the runs that lose one device header must pass on this release's.
+NUMBER_BENCH := $(NUMBER)/bench
+NUMBER_TOP_BENCH = $(addprefix $(NUMBER_SRC)/tb/,smc_tb_pkg.sv smc_serdes_model.sv smc_device_model.sv \
+  smc_tb_ahb_master.sv smc_top_tb.sv)
+include flow/number/bench_runs.mk
+
+.PHONY: number-bench
+
+number-bench: number-src
+	$(call eco_tx_build,$(NUMBER_BENCH)/release13,smc_top_tb,$(ECO_TX_TOP_MACROS) $(call eco_tx_rtl,designs/smc_top_restart.json) $(ECO_TX_CELLS) $(NUMBER_TOP_BENCH))
+	$(call eco_tx_build,$(NUMBER_BENCH)/release14,smc_top_tb,$(ECO_TX_TOP_MACROS) $(call eco_tx_rtl,designs/smc_top_number.json) $(ECO_TX_CELLS) $(NUMBER_TOP_BENCH))
+	@status=0; $(foreach run,$(NUMBER_BENCH_RUNS),\
+	  verdict=$$($(call eco_tx_run,$(NUMBER_BENCH)/release13,$(NUMBER_ARGS_$(run)),$(NUMBER_BENCH)/release13_$(run).log)); \
+	  ( $(call eco_tx_expect,$(run) on release 1.3,$(NUMBER_BENCH)/release13_$(run).log,$$verdict,FAIL,$(NUMBER_FAILS_$(run))) ) || status=1; \
+	  verdict=$$($(call eco_tx_run,$(NUMBER_BENCH)/release14,$(NUMBER_ARGS_$(run)),$(NUMBER_BENCH)/release14_$(run).log)); \
+	  ( $(call eco_tx_expect,$(run) on release 1.4,$(NUMBER_BENCH)/release14_$(run).log,$$verdict,PASS,) ) || status=1;) \
+	$(foreach run,$(NUMBER_LIVE_RUNS),\
+	  verdict=$$($(call eco_tx_run,$(NUMBER_BENCH)/release14,$(NUMBER_ARGS_$(run)),$(NUMBER_BENCH)/release14_$(run).log)); \
+	  ( $(call eco_tx_expect,$(run) on release 1.4,$(NUMBER_BENCH)/release14_$(run).log,$$verdict,PASS,) ) || status=1;) \
+	exit $$status
+
+# THE PROJECT'S OWN CHECKS ON RELEASE 1.4
+# number-xcheck, number-long-run and the rest (flow/release_checks.mk) on this release's sources and top,
+# with release 1.2's lane
+$(eval $(call release_checks,number,$(NUMBER),designs/smc_top_number.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(NUMBER_TOP),$(NUMBER_TOP_ECO),smc_lane_lp,smc_top_number,$(NUMBER_TOP_SETTINGS)))
