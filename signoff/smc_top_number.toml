@@ -112,4 +112,4 @@ load_ff = 4
 [[extra_bench]]
 top = "smc_top_tb"
 files = ["build/eco/number/src/tb/smc_tb_pkg.sv", "build/eco/number/src/tb/smc_serdes_model.sv", "build/eco/number/src/tb/smc_device_model.sv", "build/eco/number/src/tb/smc_tb_ahb_master.sv", "build/eco/number/src/tb/smc_top_tb.sv"]
-plusargs = ["+test=reset_tx_short", "+test=stale_echo +rounds=1", "+test=reset_core_config +pulses=16", "+test=reset_fabric_status +pulses=30", "+test=reset_fabric_write +rounds=8"]
+plusargs = ["+test=reset_tx_short", "+test=stale_echo +rounds=1", "+test=reset_core_config +pulses=16", "+test=reset_fabric_status +pulses=30", "+test=reset_fabric_write +rounds=8", "+test=nested_restart +rounds=2", "+test=restart_header_loss +rounds=4"]

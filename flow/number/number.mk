@@ -1,8 +1,7 @@
 # Release 1.4: the restart number (specification, section Link states). The DOWN and TRAIN headers carry a
 # number that the controller keeps across a core reset, and the link leaves DOWN and goes UP only on device
 # headers that return it. Only top-level RTL changes (eco/number/rtl.patch on release 1.3's sources), so the
-# top is built again with release 1.3's flow, its clock slew ECO and release 1.2's clock and hold ECO, on
-# release 1.2's lanes. Uses the variables of flow/power/power.mk and flow/restart/restart.mk, so the root
+# top is built again with release 1.3's flow and release 1.2's clock and hold ECO, on release 1.2's lanes. Uses the variables of flow/power/power.mk and flow/restart/restart.mk, so the root
 # Makefile includes it after both.
 NUMBER := build/eco/number
 NUMBER_SRC := $(NUMBER)/src
@@ -23,10 +22,10 @@ $(NUMBER)/src.applied: $(NUMBER)/src.applied.stamp | $(RESTART)/src.applied
 $(NUMBER)/src.applied.stamp: $(NUMBER_PATCHES) $(RESTART)/src.applied.stamp
 
 # TOP
-# Synthesis and the top's flow in this release's folders, then release 1.3's clock slew ECO and release
-# 1.2's clock, slew and hold ECO on the routed top, each run by a make of its own with this release's folders
+# Synthesis and the top's flow in this release's folders, then release 1.2's clock, slew and hold ECO on the
+# routed top, each run by a make of its own with this release's folders. Release 1.3's clock slew ECO is not
+# run: on this top's routed layout no clock net's sinks see over 34 ps at TT (its target is 54).
 NUMBER_TOP := $(NUMBER)/smc_top
-NUMBER_TOP_SLEW := $(NUMBER)/smc_top_slew
 NUMBER_TOP_ECO := $(NUMBER)/smc_top_eco
 NUMBER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(NUMBER)/synth-top TOP_SYNTH_RTL=$(NUMBER_SRC)/rtl TOP_DIR=$(NUMBER_TOP) \
   TOP_NETLIST=$(NUMBER)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
@@ -36,11 +35,10 @@ number-top-synth: number-src
 
 number-top: number-top-synth power-lane power-lane-views
 	$(MAKE) top-final $(NUMBER_TOP_SETTINGS)
-	$(MAKE) restart-top-slew RESTART_TOP=$(NUMBER_TOP) RESTART_TOP_SLEW=$(NUMBER_TOP_SLEW)
-	$(MAKE) power-top-eco POWER_TOP=$(NUMBER_TOP_SLEW) POWER_TOP_ECO=$(NUMBER_TOP_ECO)
+	$(MAKE) power-top-eco POWER_TOP=$(NUMBER_TOP) POWER_TOP_ECO=$(NUMBER_TOP_ECO)
 
 number-picture:
-	$(MAKE) restart-picture RESTART_TOP_SLEW=$(NUMBER_TOP_SLEW) RESTART_TOP_ECO=$(NUMBER_TOP_ECO)
+	$(MAKE) restart-picture RESTART_TOP_SLEW=$(NUMBER_TOP) RESTART_TOP_ECO=$(NUMBER_TOP_ECO)
 
 # NEW BENCH RUNS
 # Every run uses this release's bench and device model. The nested restarts fail on release 1.3's RTL and

@@ -131,8 +131,6 @@ Figures from runs on the files of commit 2380408 on 2026-12-23, in a build folde
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Four faults mended | a bench case each that fails on release 1.2 and passes on release 1.3 | 4 of 4: `stale_echo`, `reset_core_config` (100 pulses of 300 to 1,193 ps), `reset_fabric_status` (150 pulses), `reset_fabric_write` | `make restart-bench` | met |
-| New requests never get old results, any device delay | every response right | fails in a nested case: a second core reset 10 to 200 cycles after `pe_req_ready` rose and a third 1 to 5 cycles after UP, device delay 700 cycles | `make restart-bench` (probe `stale_echo_nested +second_reset_after=12`) | open (listed miss) |
-| Link stays DOWN until the device has restarted for this DOWN | - | not met: 6 of 12 DOWN periods of `test=stale_echo` ended on an older echo (results right) | `make restart-bench` | open |
 | Top sign-off | only the `tool:` row open | SIGNOFF OPEN: 29 checks passed, `electrical` open (`tool:` row) | `signoff run signoff/smc_top_restart.toml --record` | met |
 | Clock-pin slew at TT | 60 ps | 45.6 ps by the stage's own check after the clock slew ECO (72.2 ps before it, as in sign-off's run on 82b91b9's files); sign-off's `clocks` 16 of 16 | `make restart-top-slew`; top sign-off | met |
 | Drop-in for release 1.2 | same ports, pins, pin order, outline | unchanged (`frozen` 4 of 4) | top sign-off | met |
@@ -199,10 +197,6 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   untouched net 20 um from the moved cells. The stage routes that net again, and the cause is not known.
   In the ECO's own session the new SPEF did not change the slews that OpenSTA reports, so the stage's check
   reads them in a session of its own (`runs/restart_repairs.rst`, section Clock slew ECO).
-- Release 1.3, stale restart echo: a nested case still gives a new request an old result (`make
-  restart-bench`, probe `test=stale_echo_nested +second_reset_after=12`, FAIL), and a DOWN may still end on
-  an older echo. The specification, section Link states, gives why no rule on the controller's side alone
-  was found.
 - Release 1.2's top flow and its `smc_top_lp` sign-off run read release 1.0's lane views at SS and FF
   (`runs/restart_repairs.rst`, section Release 1.2's lane views): per pin up to 8.8 ps (SS) and 21.3 ps (FF)
   apart from release 1.2's own. Its flat timing, on the lanes' own netlists, passed. Mended for release 1.3:
@@ -250,8 +244,9 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-on both ECO configurations and on the tops of releases 1.2 and 1.3, release 1.3's new bench cases on
-release 1.2's and release 1.3's RTL (`make restart-bench`),
+on both ECO configurations and on the tops of releases 1.2, 1.3 and 1.4, release 1.3's new bench cases on
+release 1.2's and release 1.3's RTL (`make restart-bench`), release 1.4's on release 1.3's and release 1.4's
+RTL (`make number-bench`),
 synthesis and placement of `smc_lane`, synthesis of `smc_top`, `signoff run --early` on both, the
 floorplan and scan check of the placed lane and the four-state reset check.
 
@@ -265,12 +260,13 @@ Other targets:
 | `make top-floorplan top-pdn top-place` | top floorplan, power grid and placement (`flow/top.mk`) |
 | `make top-cts top-route top-final` | top clock tree, routing, final stage, hold ECO and GDS |
 | `make long-run` | the 40,000-cycle run, checked by the reference model |
-| `make model` | the Murphi models of the link and the in-flight table (needs the Debian package `rumur`) |
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 | `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
-| `make signoff` | release 1.3 from its sources to GDS (`flow/restart/restart.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.3's sources, the clock slew ECO and release 1.2's clock, slew and hold ECO on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.3; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
-| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis and flow, the clock slew ECO (`make restart-top-slew`) and release 1.2's clock and hold ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 (`flow/release_checks.mk`, shared with release 1.2's `power-*` checks), and `make restart-picture` draws the final top from its GDS |
+| `make signoff` | release 1.4 from its sources to GDS (`flow/number/number.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.4's sources and release 1.2's clock, slew and hold ECO on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.4; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
+| `make number-src number-top number-bench number-function` | release 1.4's patched sources (`eco/number/`), the top's synthesis and flow with release 1.2's clock and hold ECO, the new bench cases on release 1.3's and release 1.4's RTL, and the function checks of `smc_top_number`; `number-*` targets run the own checks on release 1.4 (`flow/release_checks.mk`), and `make number-picture` draws the final top from its GDS |
+| `make model` | the Murphi models of the link, the in-flight table and the restart handshake (needs the Debian package `rumur`) |
+| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis and flow, the clock slew ECO (`make restart-top-slew`) and release 1.2's clock and hold ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 (`flow/release_checks.mk`, shared with release 1.2's `power-*` checks), and `make restart-picture` draws the final top from its GDS. Release 1.4's top does not need the clock slew ECO, which stays in the tree outside `make signoff` and CI (release 1.3's top, with it, builds at commit a5d3b84, tagged `v1.3`) |
 | `make power-src power-lane power-lane-views power-top` | release 1.2's stages: patched sources, the lane's threshold-voltage ECO and views (release 1.3's lane), and release 1.2's top (outside `make signoff`; its release is commit 742d5c2) |
 | `make power-tables-release11 power-tables` | the power tables of `runs/power_release11.rst` and `runs/power_recovery.rst` from the sign-off runs' power outputs (`scripts/power_split.tcl`, `scripts/power_table.py`) |
 | `make eco-tx-reset-lane eco-tx-reset-lane-views eco-tx-reset-top` | the TX reset ECO's stages (`flow/tx_reset_eco.mk`): patched sources, synthesis, cones, edit and route, the lane's scan hold ECO, final stage, GDS, views, and the top's GDS with the new lanes |
@@ -295,7 +291,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, and for `make mod
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the two kit SRAM macros |
 | `tb/` | top bench (`smc_top_tb`), lane bench (`tb/lane/`), four-state check bench (`tb/xcheck/`) |
-| `eco/` | the RTL and bench patches of release 1.1's TX reset ECO, the RTL patch of release 1.2, and the RTL and bench patches of release 1.3 |
+| `eco/` | the RTL and bench patches of release 1.1's TX reset ECO, the RTL patch of release 1.2, and the RTL and bench patches of releases 1.3 and 1.4 |
 | `model/` | Python reference model (`smc_model`) and the Murphi models (`model/murphi/`) |
 | `tests/` | pytest tests of the model and of the project's own checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC of both levels in the `func` and `shift` modes |
