@@ -475,8 +475,8 @@ Why the number is enough:
 
 The 256 cycles at the start of DOWN, in which device headers are not read,
 are kept from the earlier rule; the argument above does not need them. The
-restart model checks the rule with three core resets and a device that acts
-late (section Model checking).
+restart model checks the rule with four restarts after power-up and a device
+that acts late (section Model checking).
 
 Reset of each clock domain alone
 --------------------------------
@@ -652,8 +652,9 @@ What the models leave out:
 * In the restart model, loss of sequenced frames, the controller's replay,
   lane retraining (the device always sends UP), a second request on one tag
   within a restart, and cycle counts: the link model covers the first
-  three. Numbers modulo 2 are the hardest case of the 7-bit field, since
-  only two numbers can be in use.
+  three. Numbers are taken modulo 2, the smallest modulus at which two
+  restarts' numbers differ; the RTL's 7 bits only add distance, since no more
+  than two numbers can be in use.
 * Timing: the replay timer and the periodic header may fire at any time, so
   the models show that the rules are safe and can always make progress, not
   how fast they recover.

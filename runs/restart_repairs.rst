@@ -99,7 +99,8 @@ seconds.
 Listed misses
 -------------
 
-* The nested stale echo (last row). A second DOWN that ends on the echo of
+* The nested stale echo (last row), mended in release 1.4 by a restart number
+  (``runs/restart_number.rst``). A second DOWN that ends on the echo of
   the first lets the link go UP on device headers sent before the device
   acted on the second DOWN. That UP is harmless in itself, but commands sent
   in it are answered after the device's restart, and a third DOWN within that
@@ -110,8 +111,9 @@ Listed misses
 * A DOWN still ends on a stale echo: in ``test=stale_echo`` 6 of 12 DOWN
   periods ended 520 to 560 cycles after their reset, before the device had
   acted on them (about 700 cycles). Results were right in every one, since the
-  link does not go UP until the echo clears, but the issue's expectation that
-  the link stays DOWN until the device has restarted for this DOWN is not met.
+  link does not go UP until the echo clears, but a link that stays DOWN until
+  the device has restarted for this DOWN was not reached. Release 1.4 ends
+  DOWN only on an echo with the restart's own number.
 * The stale-echo runs cannot bring the link up with a device delay above about
   1,200 cycles, the bench's bring-up limit of 4,000 cycles.
 

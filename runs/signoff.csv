@@ -72,6 +72,23 @@ smc_top_lp,setup_slack_ns,0.007576
 smc_top_lp,synth_cells,43277
 smc_top_lp,timed_endpoints,47184
 smc_top_lp,wire_length_um,541646
+smc_top_number,bench_cycles,11773
+smc_top_number,bench_req_per_kcycle,1000
+smc_top_number,bench_rsp_per_kcycle,1000
+smc_top_number,bench_tx_latency_cycles,9
+smc_top_number,cell_area_um2,8200.27
+smc_top_number,core_area_um2,70130.8
+smc_top_number,die_area_um2,72586.6
+smc_top_number,excepted_endpoints,1092
+smc_top_number,exceptions,16
+smc_top_number,hold_slack_ns,0.002073
+smc_top_number,max_delays_ns,0.6
+smc_top_number,period_ns,1.25
+smc_top_number,power_mw,112.434
+smc_top_number,setup_slack_ns,0.022349
+smc_top_number,synth_cells,42731
+smc_top_number,timed_endpoints,47358
+smc_top_number,wire_length_um,534584
 smc_top_restart,bench_cycles,11773
 smc_top_restart,bench_req_per_kcycle,1000
 smc_top_restart,bench_rsp_per_kcycle,1000

@@ -6,8 +6,8 @@ patience = 4
 # Link states)
 [files]
 synth = "build/eco/number/synth-top/1_synth.v"
-odb = "build/eco/number/smc_top_eco/6_final.odb"
-gds = "build/eco/number/smc_top_eco/6_final.gds"
+odb = "build/eco/number/smc_top_hold/6_final.odb"
+gds = "build/eco/number/smc_top_hold/6_final.gds"
 
 [frozen]
 start = "views/release11/smc_top_pins.def"

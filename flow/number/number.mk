@@ -27,6 +27,7 @@ $(NUMBER)/src.applied.stamp: $(NUMBER_PATCHES) $(RESTART)/src.applied.stamp
 # run: on this top's routed layout no clock net's sinks see over 34 ps at TT (its target is 54).
 NUMBER_TOP := $(NUMBER)/smc_top
 NUMBER_TOP_ECO := $(NUMBER)/smc_top_eco
+NUMBER_TOP_HOLD := $(NUMBER)/smc_top_hold
 NUMBER_TOP_SETTINGS = TOP_SYNTH_BUILD=$(NUMBER)/synth-top TOP_SYNTH_RTL=$(NUMBER_SRC)/rtl TOP_DIR=$(NUMBER_TOP) \
   TOP_NETLIST=$(NUMBER)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
 
@@ -36,9 +37,45 @@ number-top-synth: number-src
 number-top: number-top-synth power-lane power-lane-views
 	$(MAKE) top-final $(NUMBER_TOP_SETTINGS)
 	$(MAKE) power-top-eco POWER_TOP=$(NUMBER_TOP) POWER_TOP_ECO=$(NUMBER_TOP_ECO)
+	$(MAKE) number-top-hold
 
-number-picture:
-	$(MAKE) restart-picture RESTART_TOP_SLEW=$(NUMBER_TOP) RESTART_TOP_ECO=$(NUMBER_TOP_ECO)
+# HOLD AT SCAN PORTS
+# On the top after release 1.2's ECO: the first buffer behind each listed scan port becomes the hold buffer of
+# the same footprint, and the nets on its pins are routed again (flow/number/port_hold_eco.tcl). Flat timing
+# at FF found scan_in[29]'s first register 2.1 ps short of hold on that top.
+NUMBER_HOLD_PORTS := scan_in[29]
+NUMBER_HOLD_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+
+.PHONY: number-top-hold
+number-top-hold: $(NUMBER_TOP_HOLD)/6_final.gds
+
+$(NUMBER_TOP_HOLD)/%.stamp: private STAMP_SETTINGS = $(NUMBER_HOLD_OPENROAD) TOP_HOLD_PORTS=$(NUMBER_HOLD_PORTS)
+
+$(NUMBER_TOP_HOLD)/6_final.odb: $(NUMBER_TOP_HOLD)/6_final.odb.stamp | $(NUMBER_TOP_ECO)/6_final.odb
+	mkdir -p $(NUMBER_TOP_HOLD)/logs $(NUMBER_TOP_HOLD)/reports
+	TOP_IN=$(NUMBER_TOP_ECO)/6_final.odb TOP_OUT=$@ TOP_REPORTS=$(NUMBER_TOP_HOLD)/reports \
+	  TOP_LOG=$(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log TOP_HOLD_PORTS='$(NUMBER_HOLD_PORTS)' \
+	  $(NUMBER_HOLD_OPENROAD) flow/number/port_hold_eco.tcl > $(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log 2>&1 || \
+	  { tail -20 $(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log; exit 1; }
+$(NUMBER_TOP_HOLD)/6_final.odb.stamp: flow/number/port_hold_eco.tcl flow/eco/route.tcl \
+  flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl flow/power/vt_recovery.tcl
+$(NUMBER_TOP_HOLD)/6_final.odb.stamp: private STAMP_READS = $(NUMBER_TOP_ECO)/6_final.odb
+
+$(NUMBER_TOP_HOLD)/6_final.gds: $(NUMBER_TOP_HOLD)/6_final.gds.stamp | $(NUMBER_TOP_HOLD)/6_final.odb
+	python3 flow/common/stream.py smc_top $(NUMBER_TOP_HOLD)/6_final.def $@ \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(POWER_LANE_VIEWS)/smc_lane.lef \
+	  $(POWER_LANE)/6_final.gds > $(NUMBER_TOP_HOLD)/logs/6_6_stream.log 2>&1 || \
+	  { tail -20 $(NUMBER_TOP_HOLD)/logs/6_6_stream.log; exit 1; }
+$(NUMBER_TOP_HOLD)/6_final.gds.stamp: $(NUMBER_TOP_HOLD)/6_final.odb.stamp flow/common/stream.py \
+  $(POWER_LANE)/6_final.gds.stamp $(POWER_LANE_VIEWS)/smc_lane.lef
+
+# LAYOUT PICTURE
+# The final top from its GDS
+number-picture: $(NUMBER_TOP_HOLD)/6_final_routed.png
+
+$(NUMBER_TOP_HOLD)/6_final_routed.png: $(NUMBER_TOP_HOLD)/6_final_routed.png.stamp | $(NUMBER_TOP_HOLD)/6_final.gds
+	$(PYTHON_EXE) flow/common/layout_picture.py smc_top $| $@ 800
+$(NUMBER_TOP_HOLD)/6_final_routed.png.stamp: $(NUMBER_TOP_HOLD)/6_final.gds.stamp flow/common/layout_picture.py
 
 # NEW BENCH RUNS
 # Every run uses this release's bench and device model. The nested restarts fail on release 1.3's RTL and
@@ -66,4 +103,4 @@ number-bench: number-src
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.4
 # number-xcheck, number-long-run and the rest (flow/release_checks.mk) on this release's sources and top,
 # with release 1.2's lane
-$(eval $(call release_checks,number,$(NUMBER),designs/smc_top_number.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(NUMBER_TOP),$(NUMBER_TOP_ECO),smc_lane_lp,smc_top_number,$(NUMBER_TOP_SETTINGS)))
+$(eval $(call release_checks,number,$(NUMBER),designs/smc_top_number.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(NUMBER_TOP),$(NUMBER_TOP_HOLD),smc_lane_lp,smc_top_number,$(NUMBER_TOP_SETTINGS)))

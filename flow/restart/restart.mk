@@ -59,7 +59,7 @@ $(RESTART_TOP_SLEW)/6_final.odb: $(RESTART_TOP_SLEW)/6_final.odb.stamp | $(RESTA
 	TOP_OUT=$@ $(RESTART_TOP_SLEW_ENV) $(POWER_TOP_ECO_OPENROAD) flow/restart/clock_slew_check.tcl \
 	  > $(RESTART_TOP_SLEW)/logs/6_2_slew_check.log 2>&1 || { tail -20 $(RESTART_TOP_SLEW)/logs/6_2_slew_check.log; exit 1; }
 $(RESTART_TOP_SLEW)/6_final.odb.stamp: flow/restart/clock_slew_eco.tcl flow/restart/clock_slew_common.tcl \
-  flow/restart/clock_slew_check.tcl flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl \
+  flow/restart/clock_slew_check.tcl flow/eco/route.tcl flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl \
   flow/power/vt_recovery.tcl constraints/smc_top.func.sdc
 $(RESTART_TOP_SLEW)/6_final.odb.stamp: private STAMP_READS = $(RESTART_TOP)/6_final.odb $(RESTART_TOP)/6_final.spef \
   $(POWER_LANE_VIEWS)/smc_lane_typical.lib

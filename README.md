@@ -13,9 +13,23 @@ in-flight table that folds same-address fetch-and-adds, and AHB-Lite control reg
 **Status: release 1.3 (restart echo and short-reset repairs) is tagged `v1.3`. On the files of commit 2380408: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_restart` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +40.3 ps at SS, hold +2.0 ps at FF, 112.29 mW. A clock slew ECO on the routed top took the worst clock-pin slew at TT from 72.2 to 45.6 ps. Each of the four faults has a bench case that fails on release 1.2 and passes on release 1.3 (`make restart-bench`). A nested stale-echo case still gives an old result (listed miss, `runs/restart_repairs.rst`). `v1.0` (5e59405), `v1.1` (615bf40) and `v1.2` (742d5c2) stay as released.**
 
 
+Release 1.4 gives the restart handshake a restart number (`runs/restart_number.rst`; specification, section
+Link states). The controller keeps a 7-bit number across core resets and `LINK_ENABLE`, sends it in header
+bits 7:1 of every frame and moves to the next one at a DOWN once a restart has left DOWN with it. The device
+returns the number of the last header it acted on, and the link leaves DOWN and goes UP only on device
+headers that carry the current number. However late the device acts, and after any number of restarts in a
+row, a request then gets its own result; release 1.3 gave new requests the results of dropped commands after
+three core resets in a row. Both resets asserted together, as at power-up, set the number to 0, and the
+integration notes allow that only while the device holds no frame from the controller. The RTL and bench
+changes are patches on release 1.3's sources (`eco/number/`), the lane is release 1.2's, and the top is
+built again with release 1.3's flow and release 1.2's clock and hold ECO (`flow/number/number.mk`,
+configuration `signoff/smc_top_number.toml`, frozen against release 1.3's pins). Release 1.3's clock slew
+ECO is not needed on the new top and is not run.
+
 Release 1.3 mends four faults that release 1.2 shows at the top's ports (`runs/restart_repairs.rst`): the link
 goes UP only on a device header with the restart echo clear, so a device that acts on frames late cannot
-hand new requests the results of old commands; a core reset of any width brings back the configuration
+hand new requests the results of old commands after one core reset (three in a row still could, which
+release 1.4 mends); a core reset of any width brings back the configuration
 last written; after a fabric reset neither register handshake starts until no acknowledgement from
 before it is left; and the fabric keeps the values last written across a fabric reset alone, so a byte
 write merges with what reads show. The RTL and bench changes are patches on release 1.2's sources
