@@ -745,6 +745,37 @@ recovery). For the chip:
   and the top's abstract, from ``make power-handoff-check`` into
   ``build/eco/power/handoff``.
 
+Release 1.4: what the restart number changes
+---------------------------------------------
+
+Release 1.4 changes the restart handshake so that a device that acts late
+can never hand a new request the result of a dropped one (specification,
+section Link states; run record: restart number). For the chip:
+
+* Ports, pins, pin order and outline are those of release 1.3, and the lane
+  is release 1.2's. The top is placed and routed again; its sign-off run
+  compares ports, pin shapes, pin order and outline with release 1.3's final
+  top.
+* The device must return in header bits 7:1 the restart number of the last
+  controller header that it acted on, send a header at least every 64 core
+  cycles while the last controller header it acted on said DOWN or TRAIN,
+  and send link state UP whenever its receiver is aligned (interface
+  specification, section Device obligations).
+* ``rst_core_n`` and ``ahb_hresetn`` low together set the restart number
+  to 0, so they may overlap only while the device holds no frame from the
+  controller (section Resets).
+* Clocks: the top's clock tree is a new one, with the same structure. At
+  the block's ``clk_core`` pin, flat timing gives the registers' insertion
+  and skew as 459.7 and 87.2 ps at SS, 343.4 and 60.8 ps at TT, 284.3 and
+  53.6 ps at FF (``make number-flat-timing`` in ``make signoff`` on
+  52eea1d's files).
+* Supply: power on the workload 112.43 mW at TT; static drop at TT on the
+  top 0.99% on ``VDD`` and 1.27% on ``VSS`` (budget 2%), a lane 0.21% and
+  0.23% (budget 1%), from the same run.
+* New views: both levels' GDS, netlist, SPEF and Liberty at SS, TT and FF,
+  and the top's abstract, from ``make number-handoff-check`` into
+  ``build/eco/number/handoff``.
+
 What was not run
 ----------------
 

@@ -349,3 +349,23 @@ that the run did not measure the figure.
      - 0 routing, DRC pass
      - 50,474 cells
      - ``restart_repairs.rst``
+   * - release 1.4 top, built again on release 1.2's lanes with release 1.2's clock and hold ECO (``make signoff`` on 999730d's files)
+     - smc_top (release 1.4)
+     - GDS, whole sign-off run: SIGNOFF OPEN, 29 passed, only the ``tool:`` row open; flat timing FAIL at FF in both modes (-2.1 ps on ``scan_in[29]``'s first register)
+     - +22.3 (sign-off); +11.5 at global route
+     - 0
+     - +2.1 (FF); flat -2.1 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,369 cells
+     - ``restart_number.rst``
+   * - release 1.4 top with the port hold ECO (``make signoff`` on 52eea1d's files)
+     - smc_top (release 1.4)
+     - GDS, whole sign-off run: SIGNOFF OPEN, 29 passed, only the ``tool:`` row open; 112.43 mW; flat timing PASS in six sessions
+     - +22.3 (sign-off), +26.5 (flat)
+     - 0
+     - +2.1 (FF); flat +2.1 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,369 cells
+     - ``restart_number.rst``

@@ -182,3 +182,121 @@ Frames that the device sends before it acts on a DOWN are never the lost one
 in ``restart_header_loss``, and the sweep's points other than its first
 (second reset 10 cycles after ``pe_req_ready``, third at 0) were not run on
 release 1.3, where every case fails in its first round.
+
+Layout
+------
+
+The top was built again from release 1.4's sources with release 1.3's flow
+(``make number-top``): synthesis, floorplan, placement, clock tree and routing
+with no overflow and no routing violation, then release 1.2's clock, slew and
+hold ECO. Global routing used 15.8% of the routing resources, against 15.7%
+for release 1.3 (``runs/excerpts/release14_top_grt.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - placed and routed cells of the top
+     - 50,474
+     - 50,369
+   * - setup WNS at global route, SS
+     - +17.0 ps
+     - +11.5 ps
+   * - worst clock-net sink slew at TT after routing
+     - 72.2 ps
+     - 34.0 ps
+   * - sign-off setup, SS; hold, FF
+     - +40.3 ps; +2.0 ps
+     - +22.3 ps; +2.1 ps
+
+Release 1.3's clock slew ECO split two leaf nets of the even arrival queue
+whose drivers stood 30 to 40 um from their flops. On this layout no clock net
+comes near its target (54 ps), so the stage was stopped after it had reported
+that and cloned nothing, and it is no longer in the top's chain. It stays in
+the tree for release 1.3 (``make restart-top``, at commit a5d3b84).
+
+Flat timing and the port hold ECO
+---------------------------------
+
+``make signoff`` on the files of commit 999730d passed every step but flat
+timing (``runs/excerpts/release14_signoff_first.txt``). At FF, in both modes,
+the first register behind ``scan_in[29]`` missed hold by 2.1 ps:
+
+::
+
+   hold miss   u_rx_path.u_align.row_data[420]$_DFF_P_/SI (clk_core)   -2.1
+   FLAT TIMING fast func: 1 FAIL
+   FLAT TIMING fast shift: 1 FAIL
+
+The path runs from the port through a BUFx2 hold buffer and the port's BUFx4
+to the chain's first scan flop, 77 um away. The port's budget is measured from
+the mean clock arrival at the registers. Flat, that mean takes in the lanes'
+registers, and the budget starts 36 ps before the capturing flop's clock; in
+the top's own sign-off run, which sees the lanes as blocks, the same path had
++2.1 ps. The scripted stage ``make number-top-hold``
+(``flow/number/port_hold_eco.tcl``) swaps the port's first buffer for the hold
+buffer of the same footprint (HB2xp67). Its output pin is narrower than the
+BUFx2's, and the old via sat outside it, so the nets on both pins lose their
+wires and are routed again; the level is then filled, written and extracted
+as in its final stage. The detailed router ran for 3 minutes and ended with no
+violation. Flat timing at FF in shift mode on the ECO's own netlist and SPEF
+read +7.7 ps on that path.
+
+Build folder
+------------
+
+Every figure here comes from one build folder on this machine, in which the
+lane's stages (release 1.0's lane, release 1.1's ECO and release 1.2's
+threshold-voltage ECO and views) had been built from the same inputs by an
+earlier run; ``make`` found them up to date. While the port hold ECO was
+written, its routing procedure stood for a few minutes in ``flow/common``,
+whose files every lane stage's stamp lists, and a ``make`` started then ran
+release 1.0's lane stages again from the floorplan up to placement repair
+before it was stopped. With the procedure moved out, the stamps were computed
+again (the same content as before) and the lane's targets were marked up to
+date with ``make -t``; every later lane stage and the lane's final outputs are
+those of the earlier run. The re-run stages' outputs were not compared with
+the earlier ones.
+
+Sign-off
+--------
+
+``make signoff`` on the files of commit 52eea1d (2026-12-24 06:18 to 07:34)
+ran both sign-off runs with ``--record`` and every own check
+(``runs/excerpts/release14_signoff.txt``):
+
+* ``smc_lane_lp``: SIGNOFF PASS, 28 checks (setup +131.2 ps at SS, hold
+  +1.1 ps at FF; ``runs/excerpts/smc_lane_lp_signoff_release14.txt``).
+* ``smc_top_number``: SIGNOFF OPEN, 29 checks passed, open only on
+  ``electrical`` ``port_buffers``, the ``tool:`` row of every earlier top
+  (1,040 ports, the same count as before, with signoff 1.6d). Setup +22.3 ps
+  at SS (``pe_rsp_ready`` to an output-queue register), hold +2.1 ps at FF,
+  112.43 mW against the goal of 125.3 mW, coverage 99.8% and 98.6%, mutants
+  86.7% and 95% (``runs/excerpts/smc_top_number_signoff.txt`` and
+  ``smc_top_number_worst_paths.txt``).
+* Flat timing: PASS in all six sessions, clk_core setup +26.5 ps at SS and
+  hold +7.1, +5.8 and +2.1 ps at SS, TT and FF; the path that failed before the
+  port hold ECO no longer binds (``runs/excerpts/release14_flat_timing.txt``).
+* Own checks: four-state check, 40,000-cycle run (37,279 transactions,
+  12,979 atomics, TXN LOG PASS), scan shift through 3 lane and 32 top chains,
+  SLVT 2.87% of 190,457 cells, both floorplan checks of the top, the IR maps
+  (top 0.99% and 1.27%, lane 0.21% and 0.23%) and the hand-off views with
+  their read-back all passed.
+* The own port-buffer check failed: it took only cells named BUF or INV for
+  buffers, so the port hold ECO's HB2xp67 at ``scan_in[29]`` counted as logic.
+  Sign-off's own ``port_buffers`` did not count that port. The check now takes
+  the kit's hold buffers (HB) as well. Run again on the same databases it
+  passed (372 ports buffered at the top, 1,041 running only to lane pins that
+  the lane buffers or registers, 42 never switching), and on the top's
+  placement before port buffering (``build/eco/number/smc_top/3_2_scan.odb``)
+  it still failed, with 179 ports. ``make signoff`` was not run again after
+  that mend, so its summary reads 15 of 17 (the OPEN top and this check).
+
+The same ``make signoff`` on the files of commit 999730d (04:39 to 06:07),
+before the port hold ECO, gave the same sign-off verdicts and figures and
+failed only flat timing (``runs/excerpts/release14_signoff_first.txt``). The
+port hold ECO run again in the second ``make signoff``, after its routing code
+moved to ``flow/eco/route.tcl``, wrote the same netlist and DEF byte for byte.

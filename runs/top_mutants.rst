@@ -162,3 +162,16 @@ and the FIFO reset handshakes), none in the ECO's new logic. The draw took five
 mutations of the new logic (7 and 15 of the all-modules draw, 105, 110 and 112
 of the control draw: the hold-off term of the credit, the hold-off count, one
 bit of it, and both stages of ``u_tx_core_reset``), and every one was killed.
+
+Release 1.4 (restart number)
+----------------------------
+
+The sign-off run of ``signoff/smc_top_number.toml`` in ``make signoff`` on the
+files of commit 999730d gave 86.7% (26 of 30) of the all-modules draw and 95%
+(19 of 20) of the control draw by the design's own bench. Its survivors are 1,
+11, 17 and 31 of the all-modules draw and 102 of the control draw: the same
+mutations as release 1.0's survivors 1, 11, 17, 31 and 101 (102 is lane 7's
+``after_marker`` stuck at 0 in the marker check, numbered one higher in this
+draw), with the reasons given above. The draw took one mutation of the new
+logic, 90 of the control draw (the condition that marks the restart number as
+used, inverted), and ``test=tx_replay`` caught it.

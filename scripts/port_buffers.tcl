@@ -11,8 +11,8 @@ foreach file [list $top_db $lane_db] {
   }
 }
 
-# The cell at a pin: an input's only load, or an output's driver. A buffer, an inverter or a flop serves;
-# a pin that meets no cell is unused and never switches.
+# The cell at a pin: an input's only load, or an output's driver. A buffer (the kit's hold buffers HB*
+# among them), an inverter or a flop serves; a pin that meets no cell is unused and never switches.
 proc boundary_cell {net} {
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     return unused
@@ -23,7 +23,7 @@ proc boundary_cell {net} {
     return ""
   }
   set master [[lindex $cells 0] getMaster]
-  if {[regexp {^(BUF|INV|SDFH|DFF)} [$master getName]]} {
+  if {[regexp {^(BUF|HB[0-9]|INV|SDFH|DFF)} [$master getName]]} {
     return [$master getName]
   }
   return ""
@@ -68,7 +68,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[llength $others] == 1 && [llength $lane_terms] == 0 &&
-      [regexp {^(BUF|INV)} [[[[lindex $others 0] getInst] getMaster] getName]]} {
+      [regexp {^(BUF|HB[0-9]|INV)} [[[[lindex $others 0] getInst] getMaster] getName]]} {
     dict incr counts top
     continue
   }

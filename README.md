@@ -8,9 +8,9 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top of release 1.3 after the clock slew ECO and release 1.2's clock and hold ECO: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (`make restart-picture` from the final GDS, on the files of commit 2380408)](runs/smc_top_release13_final.png)
+![smc_top of release 1.4 after release 1.2's clock and hold ECO and the port hold ECO: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (`make number-picture` from the final GDS, on the files of commit 52eea1d)](runs/smc_top_release14_final.png)
 
-**Status: release 1.3 (restart echo and short-reset repairs) is tagged `v1.3`. On the files of commit 2380408: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_restart` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +40.3 ps at SS, hold +2.0 ps at FF, 112.29 mW. A clock slew ECO on the routed top took the worst clock-pin slew at TT from 72.2 to 45.6 ps. Each of the four faults has a bench case that fails on release 1.2 and passes on release 1.3 (`make restart-bench`). A nested stale-echo case still gives an old result (listed miss, `runs/restart_repairs.rst`). `v1.0` (5e59405), `v1.1` (615bf40) and `v1.2` (742d5c2) stay as released.**
+**Status: release 1.4 (restart number). `make signoff` on the files of commit 52eea1d: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_number` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +22.3 ps at SS, hold +2.1 ps at FF, 112.43 mW; flat timing passes in all six sessions. In that run the own port-buffer check failed on the new hold buffer at `scan_in[29]`, which it did not take for a buffer; with that mended it passes, run alone on the same databases (`runs/restart_number.rst`). Each nested restart case fails on release 1.3 with another request's result and passes on release 1.4 (`make number-bench`), and the restart model finds release 1.3's fault and passes the new rule (`make model`). `v1.0` (5e59405), `v1.1` (615bf40), `v1.2` (742d5c2) and `v1.3` (a5d3b84) stay as released.**
 
 
 Release 1.4 gives the restart handshake a restart number (`runs/restart_number.rst`; specification, section
@@ -157,6 +157,28 @@ Figures from runs on the files of commit 2380408 on 2026-12-23, in a build folde
 | Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 98.6%; 86.7% and 95% | top sign-off | met |
 | 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 3 lane and 32 top chains pass; xcheck passed | `make restart-long-run restart-scan-flush restart-xcheck` | met |
 
+### Release 1.4 (restart number)
+
+Figures from `make signoff` on the files of commit 52eea1d on 2026-12-24 (06:18 to 07:34), in a build folder whose lane stages were up to date from an earlier run with the same inputs, but for the port-buffer row (the check run again after its mend). The bench rows come from `make number-bench` on the files of 999730d (the same bench and RTL as 52eea1d), the model rows from `make model`.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| A request whose tag was in use before a core reset gets its own result, any device delay | every response right | nested restarts: three and four core resets, device delays of 700 and 3,000 cycles, `LINK_ENABLE` toggles; 4 of 4 cases fail on release 1.3 with another request's result and pass on release 1.4 (2,233, 2,256, 856 and 2,430 responses checked) | `make number-bench` | met |
+| The restart stays live when a device header is lost | link UP within the bound, results right | one device frame lost in each of 36, 50 and 51 restarts of three cases (delays 0 and 700, nested, number wrap), every one UP within its bound | `make number-bench` | met |
+| Restart rule model-checked | no stale result, no deadlock | 10,484 states, no error; with the number switched off it finds a response taken for an earlier restart's request | `make model` | met |
+| Top sign-off | only the `tool:` row open | SIGNOFF OPEN: 29 checks passed, `electrical` open (`tool:` row) | `signoff run signoff/smc_top_number.toml --record` | met |
+| Drop-in for release 1.3 | same ports, pins, pin order, outline | unchanged (`frozen` 4 of 4) | top sign-off | met |
+| Core clock; hold | 1.25 ns at SS, 5% OCV; hold at FF | top +22.3 / +2.1 ps; lane +131.2 / +1.1 ps | both sign-off runs | met |
+| Flat timing | no negative slack, six sessions | clk_core setup +26.5 ps (SS); hold +7.1 / +5.8 / +2.1 ps (SS / TT / FF); core insertion and skew 459.7 / 87.2 ps (SS), 343.4 / 60.8 (TT), 284.3 / 53.6 (FF); lane clocks 164.2 / 15.0 ps; Gray worst 159.9 / 62.4 ps; FLAT TIMING PASS in all six (before the port hold ECO, fast func and fast shift failed at -2.1 ps on `scan_in[29]`'s first register) | `make number-flat-timing` | met |
+| Clock-pin slew at TT | 60 ps | sign-off's `clocks` 16 of 16; worst clock-net sink slew after routing 34.0 ps, so release 1.3's clock slew ECO is not run | top sign-off; the stage's report before it was stopped | met |
+| Hierarchy power on the workload | at most 125.3 mW | 112.43 mW | top sign-off (goal) | met |
+| Static IR drop | 2% top, 1% lane | top 0.99% VDD, 1.27% VSS; lane 0.21% / 0.23% | both sign-off runs (`ir`); `make number-ir-maps` | met |
+| SLVT share | 25% | 2.87% of 190,457 cells (top 5.27%) | `make number-vt-share` | met |
+| Throughput, latency | 995 per 1,000 cycles; 13 cycles | 1000 / 1000; 9 lane cycles | top sign-off (goals) | met |
+| Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 98.6%; 86.7% and 95% | top sign-off | met |
+| 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 3 lane and 32 top chains pass; xcheck passed | `make number-long-run number-scan-flush number-xcheck` | met |
+| Port buffers | a buffer at every port | 372 ports buffered at the top, 1,041 run only to lane pins that the lane buffers or registers, 42 never switch | `make number-port-buffers` (after its mend) | met |
+
 ## What is closed and what is open
 
 Closed:
@@ -206,7 +228,26 @@ Closed:
   open only on the `tool:` row) and every own check on the files of 2380408, and the documents (interface,
   device obligations, integration notes, the specification's restart handshake and resets).
 
+- Release 1.4, restart number (`runs/restart_number.rst`): the RTL and bench patches, the restart model,
+  the design review (rows N1 to N4), the nested restart cases that fail on release 1.3 and pass on release
+  1.4, the header-loss cases, the top built again with a port hold ECO, and `make signoff` on 52eea1d's
+  files: lane SIGNOFF PASS, top open only on the `tool:` row, flat timing PASS in all six sessions, and
+  every own check passed but the port-buffer check, which failed on the new hold buffer and passed once it
+  took the kit's hold buffers for buffers. The documents (specification, frame format, interface, device
+  obligations, integration notes) say what is true of release 1.4.
+
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
+- Release 1.4: both resets asserted together set the restart number to 0, so a device that still holds
+  frames from before them can take the link UP on old headers of number 0 (design review N2). The
+  integration notes allow both resets together only while the device holds no frame from the controller;
+  no bench case covers it, since the case breaks that rule. The header-loss cases of `make number-bench`
+  pass on release 1.3 too: they show that the restart stays live, not the fault.
+- Release 1.4's port hold ECO names the port that it mends (`scan_in[29]`, from flat timing on the top
+  before it); it finds the buffer behind it by query, but does not time the ports itself. Flat timing and
+  the top's own sign-off judge the result.
+- The clock slew ECO (release 1.3) now shares its routing, fill and outputs with release 1.4's port hold
+  ECO (`flow/eco/route.tcl`) and has not been run since that change; its recorded run is on the files of
+  2380408, and `v1.3` builds it as it ran.
 - The clock slew ECO's detailed router stops at its start with DRT-1231 (no access point) on a pin of an
   untouched net 20 um from the moved cells. The stage routes that net again, and the cause is not known.
   In the ECO's own session the new SPEF did not change the slews that OpenSTA reports, so the stage's check
@@ -216,8 +257,8 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   apart from release 1.2's own. Its flat timing, on the lanes' own netlists, passed. Mended for release 1.3:
   the top's flow takes the lane's views one by one, and the lane back end names its own views' folder
   `LANE_OWN_VIEWS`, so no folder given to the top can become the target of its view rules.
-- `smc_top`, `smc_top_tx_reset`, `smc_top_lp` and `smc_top_restart` electrical `port_buffers` (`tool:` row,
-  tried again with signoff 1.6d in release 1.3's run on 2380408's files, with the same result): the check cannot see the lanes' own boundary cells, so it
+- `smc_top`, `smc_top_tx_reset`, `smc_top_lp`, `smc_top_restart` and `smc_top_number` electrical `port_buffers` (`tool:` row,
+  tried again with signoff 1.6d in release 1.4's runs, with the same result): the check cannot see the lanes' own boundary cells, so it
   counts the 1,040 ports that run straight to lane pins. Buffering the SerDes ports at the top overflowed
   global routing over the lanes by 15,647, and the outline (72,587 of 72,600 um2) leaves no room for rows
   between the SerDes pins and the lanes.
@@ -244,12 +285,15 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
 - Duplicated code that the checks list: release 1.2's lane view and GDS rules (`flow/power/power.mk`) twin
   those of the TX reset ECO and the lane back end, and its top clock ECO loads corners as the top's hold ECO
   does; the clock slew ECO's stage rule has the shape of release 1.2's ECO stage rules; release 1.1's own
-  checks (`flow/tx_reset_eco.mk`) stand apart from the template that releases 1.2 and 1.3 now share
-  (`flow/release_checks.mk`); release 1.1's other pairs stand as before.
+  checks (`flow/tx_reset_eco.mk`) stand apart from the template that releases 1.2 to 1.4 now share
+  (`flow/release_checks.mk`); release 1.4's patched-source and top rules (`flow/number/number.mk`) have the
+  shape of release 1.3's and 1.2's; release 1.1's other pairs stand as before.
 - `make signoff` as a whole was not run for release 1.3; its stages, both sign-off runs and the own checks
-  ran one by one on the files of commit 2380408, from an empty build folder.
-- Five top mutants survive (1, 11, 17, 31 and control 101); each row of `runs/top_mutants.rst` gives why
-  no port shows it in the cases found.
+  ran one by one on the files of commit 2380408, from an empty build folder. For release 1.4 it ran in this
+  build folder, where the lane's stages, built from the same inputs in an earlier run, were up to date;
+  it was not run from an empty folder.
+- Five top mutants survive (1, 11, 17, 31 and control 101; 102 in release 1.4's draw); each row of
+  `runs/top_mutants.rst` gives why no port shows it in the cases found.
 
 ## Building and testing
 
