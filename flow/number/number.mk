@@ -1,8 +1,9 @@
 # Release 1.4: the restart number (specification, section Link states). The DOWN and TRAIN headers carry a
 # number that the controller keeps across a core reset, and the link leaves DOWN and goes UP only on device
 # headers that return it. Only top-level RTL changes (eco/number/rtl.patch on release 1.3's sources), so the
-# top is built again with release 1.3's flow and release 1.2's clock and hold ECO, on release 1.2's lanes. Uses the variables of flow/power/power.mk and flow/restart/restart.mk, so the root
-# Makefile includes it after both.
+# top is built again with release 1.3's flow and release 1.2's clock and hold ECO, on release 1.2's lanes,
+# and a hold ECO at scan ports follows. Uses the variables of flow/power/power.mk and flow/restart/restart.mk,
+# so the root Makefile includes it after both.
 NUMBER := build/eco/number
 NUMBER_SRC := $(NUMBER)/src
 NUMBER_PATCHES := eco/number/rtl.patch eco/number/tb.patch
