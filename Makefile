@@ -10,12 +10,12 @@ export NUM_CORES
 FLOW_THREADS ?= 8
 SIGNOFF_THREADS ?= 4
 SIGNOFF_THREADS_smc_lane_lp ?= 6
-SIGNOFF_THREADS_smc_top_number ?= 7
+SIGNOFF_THREADS_smc_top_adopt ?= 7
 
 .PHONY: ci model-test function flow-ci early model clean signoff
 
 # CI
-ci: model-test function eco-tx-reset-function power-function restart-function restart-bench number-function number-bench flow-ci early check-floorplan-lane xcheck
+ci: model-test function eco-tx-reset-function power-function restart-function restart-bench adopt-function adopt-bench flow-ci early check-floorplan-lane xcheck
 
 flow-ci: lane-place top-synth
 
@@ -43,13 +43,14 @@ include flow/common/stamp.mk
 include flow/power/power.mk
 include flow/restart/restart.mk
 include flow/number/number.mk
+include flow/adopt/adopt.mk
 
 # SIGN-OFF
-# Release 1.4 (flow/number/number.mk) from its sources to GDS: release 1.0's lane, release 1.1's TX reset ECO
+# Release 1.5 (flow/adopt/adopt.mk) from its sources to GDS: release 1.0's lane, release 1.1's TX reset ECO
 # on it and release 1.2's threshold-voltage ECO and views (flow/power/power.mk), the top built again from
-# release 1.4's sources with release 1.3's clock slew ECO and release 1.2's clock and hold ECO on its routed
-# layout, both sign-off runs and the project's own checks on the release 1.4 hierarchy.
-# Releases 1.0 to 1.3 are signed off by make signoff on their own tagged commits (README).
+# release 1.5's sources with release 1.2's clock and hold ECO on its routed layout, both sign-off runs and
+# the project's own checks on the release 1.5 hierarchy.
+# Releases 1.0 to 1.4 are signed off by make signoff on their own tagged commits (README).
 # Every step runs, whatever the steps before it gave: its output goes to build/signoff/steps/NAME.log and
 # its exit status to NAME.status, and a line with that status is printed when it ends. The summary gives one
 # line for each level and each check, in build/signoff/summary.txt as well, and fails if any of them failed.
@@ -61,12 +62,12 @@ include flow/number/number.mk
 #     reads the lane's report and its power takes the lane's figure from it;
 #  3. the checks that read the sign-off runs' outputs: flat timing of the hierarchy, beside the rest.
 SIGNOFF_STEPS := build/signoff/steps
-SIGNOFF_LEVELS := smc_lane_lp smc_top_number
-SIGNOFF_RTL_CHECKS := number-xcheck number-long-run
-SIGNOFF_DB_CHECKS := number-scan-flush number-vt-share number-port-buffers number-check-floorplan-top number-top-check
-SIGNOFF_FLAT_CHECKS := number-flat-timing
-SIGNOFF_LATE_CHECKS := number-ir-maps number-handoff-check
-SIGNOFF_CHECKS := number-src $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) $(SIGNOFF_LATE_CHECKS)
+SIGNOFF_LEVELS := smc_lane_lp smc_top_adopt
+SIGNOFF_RTL_CHECKS := adopt-xcheck adopt-long-run
+SIGNOFF_DB_CHECKS := adopt-scan-flush adopt-vt-share adopt-port-buffers adopt-check-floorplan-top adopt-top-check
+SIGNOFF_FLAT_CHECKS := adopt-flat-timing
+SIGNOFF_LATE_CHECKS := adopt-ir-maps adopt-handoff-check
+SIGNOFF_CHECKS := adopt-src $(SIGNOFF_RTL_CHECKS) $(SIGNOFF_DB_CHECKS) $(SIGNOFF_FLAT_CHECKS) $(SIGNOFF_LATE_CHECKS)
 
 # $(call signoff_step,name,command)
 signoff_step = { { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } > $(SIGNOFF_STEPS)/$(1).log 2>&1; \
@@ -77,15 +78,15 @@ signoff_checks = { $(foreach check,$(1),$(call signoff_step,$(check),$(MAKE) $(c
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
-	$(call signoff_step,number-src,$(MAKE) eco-tx-reset-src power-src restart-src number-src)
+	$(call signoff_step,adopt-src,$(MAKE) eco-tx-reset-src power-src restart-src number-src adopt-src)
 	$(call signoff_step,smc_lane_lp.build,$(MAKE) lane-final eco-tx-reset-lane power-lane power-lane-views) & \
-	{ $(call signoff_step,smc_top_number.synth,$(MAKE) number-top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
+	{ $(call signoff_step,smc_top_adopt.synth,$(MAKE) adopt-top-synth); $(call signoff_checks,$(SIGNOFF_RTL_CHECKS)); } & \
 	wait
 	$(call signoff_run,smc_lane_lp) & \
-	{ $(call signoff_step,smc_top_number.build,$(MAKE) number-top); \
+	{ $(call signoff_step,smc_top_adopt.build,$(MAKE) adopt-top); \
 	  $(call signoff_checks,$(SIGNOFF_DB_CHECKS)) & \
 	  until [ -f $(SIGNOFF_STEPS)/smc_lane_lp.signoff.status ]; do sleep 20; done; \
-	  $(call signoff_run,smc_top_number) & wait; } & \
+	  $(call signoff_run,smc_top_adopt) & wait; } & \
 	wait
 	$(call signoff_checks,$(SIGNOFF_FLAT_CHECKS)) & \
 	$(call signoff_checks,$(SIGNOFF_LATE_CHECKS)) & \

@@ -1,15 +1,23 @@
 -- The restart handshake across core resets (specification, section Link
--- states). A restart is a core reset or LINK_ENABLE written 0; both flush
--- the controller the same way. Sizes: two tags, each carrying at most one
--- request per restart, four restarts after power-up, and restart numbers
--- modulo 2. The rule without restart numbers fails with two restarts.
+-- states). A restart is a core reset or LINK_ENABLE written 0, which keep
+-- the restart number, or rst_core_n and ahb_hresetn asserted together,
+-- which clear it to 0 (no number); all flush the controller the same way.
+-- Sizes: two tags, each carrying at most one request per restart, four
+-- restarts of either kind after power-up, at any time, and restart numbers
+-- 1 to 3. The rule without restart numbers fails with two restarts, and
+-- release 1.4's rule, in which both resets together start again from
+-- number 0 as from any other number, fails with two restarts of both
+-- resets.
 
--- Modulo 2 is enough. The number moves on only at a DOWN that follows one
--- the link left, and the link left it on an echo with that number, so the
--- device had acted on a DOWN header with it. The device acts in arrival
--- order, so every older frame was behind it by then, and only the old
--- number and the new one can still be on their way to the device or back.
--- An invariant below checks this when NUMBER_MOD is set higher.
+-- Three numbers are enough. The number moves on only at a DOWN that follows
+-- one the link left, and the link left it on an echo with that number, so
+-- the device had acted on a DOWN header with it. After both resets the
+-- controller takes the number after the one that the device returns in its
+-- first header read, which it sent after the restart began. The device
+-- acts in arrival order and a header with number 0 leaves the number that
+-- it returns, so only the number that it returns and the one after can
+-- still be on their way to the device or back. An invariant below checks
+-- this, also with more numbers.
 
 -- The device acts on received frames late and in arrival order, so frames
 -- on their way to it and frames it has received and not yet acted on form
@@ -30,8 +38,8 @@
 const
   TAGS: 2;
   RESETS: 4;
-  NUMBER_MOD: 2;
-  BACKLOG: 2 * TAGS + 4;
+  NUMBERS: 3;
+  BACKLOG: 2 * TAGS + 4 + 2 * RESETS;
   RETURN_DEPTH: 3;
 
   -- Headers carry the restart number in bits 7:1. Set to false for the
@@ -40,12 +48,18 @@ const
   -- taken for a request of an earlier restart.
   RESTART_NUMBER: true;
 
+  -- Set to false for release 1.4's rule: both resets together set the
+  -- number to 0, an ordinary number that the device returns like any other,
+  -- and numbers run 0 to NUMBERS. The checker then finds a response taken
+  -- for a request of an earlier restart.
+  ADOPT_NUMBER: true;
+
 type
   LinkState: enum { DOWN, TRAIN, UP };
   RequestState: enum { IDLE, WAITING, ANSWERED };
   Tag: scalarset(TAGS);
   SeqNum: 0..TAGS;
-  Number: 0..NUMBER_MOD-1;
+  Number: 0..NUMBERS;
   ResetCount: 0..RESETS;
   QueueCount: 0..BACKLOG;
 
@@ -111,10 +125,36 @@ begin
   return !RESTART_NUMBER | number = controller.number;
 end;
 
-function Recent(number: Number): boolean;
+-- The number after another: 1 to NUMBERS and round, or with release 1.4's
+-- rule 0 to NUMBERS and round
+function After(number: Number): Number;
 begin
-  return number = controller.number
-    | (number + 1) % NUMBER_MOD = controller.number;
+  if number = NUMBERS then
+    if ADOPT_NUMBER then
+      return 1;
+    else
+      return 0;
+    end;
+  end;
+  return number + 1;
+end;
+
+-- Whether a number is one of two in a row starting at base; 0 (no number)
+-- always is
+function InPair(number: Number; base: Number): boolean;
+begin
+  return number = 0 | number = base | number = After(base);
+end;
+
+-- Whether every number on its way, the device's and the controller's lie in
+-- two in a row
+function TwoNumbers(): boolean;
+begin
+  return exists base: 1..NUMBERS do
+    InPair(device.number, base) & InPair(controller.number, base)
+    & (forall i: 0..BACKLOG-1 do i < backlog.count -> InPair(backlog.slot[i].number, base) end)
+    & (forall i: 0..RETURN_DEPTH-1 do i < returning.count -> InPair(returning.slot[i].number, base) end)
+  end;
 end;
 
 -- Whether a null frame repeats the last frame queued on its way.
@@ -185,7 +225,8 @@ end;
 
 -- INITIAL STATE
 
--- Power-up: both controller resets together clear the number and the flag.
+-- Power-up: both controller resets together clear the number and the flag,
+-- and the device returns 0 until it acts on a header with a number.
 startstate "power-up"
   undefine controller;
   controller.state := DOWN;
@@ -211,16 +252,18 @@ end;
 
 -- CONTROLLER RULES
 
--- A core reset or LINK_ENABLE written 0. The number moves on if the link
--- has left DOWN since the last restart. Every request in flight is dropped,
--- and new requests reuse the tags and sequence numbers from 0.
-rule "restart"
-  resets_left > 0
-==>
+-- A core reset or LINK_ENABLE written 0 (both false), or rst_core_n and
+-- ahb_hresetn asserted together (both true). The first moves the number on
+-- if the link has left DOWN since the last restart; the second clears it.
+-- Every request in flight is dropped, and new requests reuse the tags and
+-- sequence numbers from 0.
+procedure Restart(both: boolean);
 begin
   resets_left := resets_left - 1;
-  if RESTART_NUMBER & controller.used then
-    controller.number := (controller.number + 1) % NUMBER_MOD;
+  if RESTART_NUMBER & both then
+    controller.number := 0;
+  elsif RESTART_NUMBER & controller.used then
+    controller.number := After(controller.number);
   end;
   controller.used := false;
   controller.state := DOWN;
@@ -243,6 +286,20 @@ begin
   end;
   undefine returning;
   returning.count := 0;
+end;
+
+rule "restart"
+  resets_left > 0
+==>
+begin
+  Restart(false);
+end;
+
+rule "both resets"
+  resets_left > 0
+==>
+begin
+  Restart(true);
 end;
 
 rule "controller sends header"
@@ -284,7 +341,8 @@ end;
 
 -- In DOWN a frame is read only for the echo and its number, and in TRAIN
 -- received responses are not taken. In UP a response other than the
--- expected one is dropped, and the device replays it.
+-- expected one is dropped, and the device replays it. With no number, the
+-- controller takes the one after the number in the first header read.
 rule "controller receives frame"
   returning.count > 0
 ==>
@@ -298,7 +356,12 @@ begin
 
   switch controller.state
     case DOWN:
-      controller.echo_seen := f.echo & NumberMatches(f.number);
+      if RESTART_NUMBER & ADOPT_NUMBER & controller.number = 0 then
+        controller.number := After(f.number);
+        controller.echo_seen := false;
+      else
+        controller.echo_seen := f.echo & NumberMatches(f.number);
+      end;
     case TRAIN:
       if good_up then
         controller.state := UP;
@@ -321,6 +384,7 @@ end;
 
 -- A DOWN header discards every command and answer and both sequence numbers.
 -- A sequenced frame behind the expected one is a duplicate and is dropped.
+-- A header with number 0 leaves the number that the device returns.
 rule "device acts on frame"
   backlog.count > 0
 ==>
@@ -329,7 +393,9 @@ var
 begin
   f := backlog.slot[0];
   Pop(backlog);
-  device.number := f.number;
+  if !ADOPT_NUMBER | f.number != 0 then
+    device.number := f.number;
+  end;
   if f.state = DOWN then
     device.echo := true;
     device.expected := 0;
@@ -402,15 +468,14 @@ end;
 
 -- With restart numbers the controller leaves DOWN only after the device has
 -- acted on a DOWN header of that restart. The backlog then holds at most the
--- TRAIN and UP frames of one restart and a DOWN header of the next, so its
--- size does not limit how late the device acts.
+-- TRAIN and UP frames of one restart and the DOWN headers of the restarts
+-- after it (two for one of both resets: number 0 and the number taken), so
+-- its size does not limit how late the device acts.
 invariant "backlog never fills"
-  !RESTART_NUMBER | backlog.count < BACKLOG;
+  !RESTART_NUMBER | !ADOPT_NUMBER | backlog.count < BACKLOG;
 
-invariant "only the last two restart numbers are in use"
-  Recent(device.number)
-  & (forall i: 0..BACKLOG-1 do i < backlog.count -> Recent(backlog.slot[i].number) end)
-  & (forall i: 0..RETURN_DEPTH-1 do i < returning.count -> Recent(returning.slot[i].number) end);
+invariant "only two restart numbers in a row are in use"
+  !RESTART_NUMBER | !ADOPT_NUMBER | TwoNumbers();
 
 -- From every state the link can still come UP and answer every request in
 -- flight, whichever headers were lost before.
