@@ -430,19 +430,30 @@ to the change.
        toggles), each failing on release 1.3 and passing on release 1.4
    * - N2
      - Both resets asserted together set the number to 0. Twice in a row
-       with a device that is not reset and acts about 2,000 cycles late,
+       with a device that is not reset and acts late (700 or 3,000 cycles),
        the third restart reuses number 0 while the device is still working
        through the second restart's DOWN and TRAIN headers of number 0: it
        goes UP on them, and a new request takes a dropped request's result.
+       The same when each core reset falls within two ``clk_core`` cycles of
+       a fabric reset's release, since the core domain's copy of
+       ``ahb_hresetn`` is still low then. Release 1.4's integration notes
+       forbade both inputs, which the rule that each reset may be asserted
+       alone, in any order and at any phase, allows.
      - high
-     - No reset of the block alone may set the number, but a four-state
-       simulation needs it defined from power-up and the ports are frozen,
-       so there is no power-on reset port. The integration notes allow both
-       resets together only while the device holds no frame from the
-       controller (power-up, or the device reset too), and the plan's
-       argument states that it holds from that point.
-     - integration notes, section Resets; no bench case, since the case
-       breaks that rule
+     - Release 1.5: the number needs a defined value from power-up, and the
+       ports give no power-on reset, so both resets together still clear
+       it, but to 0, which now means no number (numbers run 1 to 127). The
+       controller then takes the number after the one returned by the
+       first device header read after the first 256 cycles of DOWN, which
+       the device sent after the reset; the device leaves the number that
+       it returns unchanged on a header with number 0. No earlier restart
+       that left DOWN can share the number taken (specification, section
+       Link states).
+     - restart model (both resets at any time; counterexample with
+       ``ADOPT_NUMBER`` false, and with a device that takes number 0);
+       ``make adopt-bench``, cases ``nested_both`` and
+       ``nested_after_fabric`` at device delays of 700 and 3,000 cycles,
+       each failing on release 1.4 and passing on release 1.5
    * - N3
      - Outside DOWN the device owed a header only when its echo, number, ack,
        NAK or link state changed. If its one UP header with the echo clear
@@ -479,4 +490,6 @@ with a device that was not reset; the end of DOWN (the device repeats its
 echo every 64 cycles and the controller its DOWN header every 32); a fabric
 reset alone, which does not touch the number; a lane retrain, which keeps
 it. The 256 cycles in which DOWN reads no device header are not needed for
-safety.
+safety with core resets alone; after both resets together (row N2, from
+release 1.5) the number is taken from a header read after them, which was
+sent after the reset.

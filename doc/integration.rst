@@ -436,7 +436,9 @@ domain only, and the other domains go on.
        response; ``pe_req_ready`` and ``pe_rsp_valid`` stay 0 until the link
        leaves DOWN (at least 512 core cycles after release, and not before
        the device has echoed a DOWN header with this restart's number). The
-       restart number is kept. Device memory keeps its contents.
+       restart number is kept; with ``ahb_hresetn`` low in the same cycle it
+       becomes 0 (no number), and the controller takes the next number from
+       the device's headers. Device memory keeps its contents.
    * - ``ahb_hresetn``
      - The fabric registers and the AHB state. ``ahb_hreadyout`` = 1 and no
        transfer is taken while low. The core keeps its configuration, and
@@ -466,11 +468,11 @@ At power-up, ``rst_core_n`` and ``ahb_hresetn`` must be low together for at
 least four ``clk_fab`` cycles with both clocks running. The fabric copies of
 CTRL and REPLAY_TIMEOUT take their reset values only while the core domain
 has not loaded its configuration since its own reset, so a fabric reset alone
-keeps the values last written. Both resets low together also set the link's
-restart number to 0, so they may overlap only while the device holds no frame
-from the controller, as at power-up or when the device is reset with it. In
-operation, leave at least two ``clk_core`` cycles between the release of one
-and the assertion of the other.
+keeps the values last written. In operation each reset may be asserted and
+released alone or with the other, in any order and at any phase, whatever
+frames the device still holds: both low together set the link's restart
+number to 0, and the controller then takes the number after the one that the
+device returns (specification, section Link states).
 
 Supply
 ------
@@ -761,9 +763,6 @@ section Link states; run record: restart number). For the chip:
   cycles while the last controller header it acted on said DOWN or TRAIN,
   and send link state UP whenever its receiver is aligned (interface
   specification, section Device obligations).
-* ``rst_core_n`` and ``ahb_hresetn`` low together set the restart number
-  to 0, so they may overlap only while the device holds no frame from the
-  controller (section Resets).
 * Clocks: the top's clock tree is a new one, with the same structure. At
   the block's ``clk_core`` pin, flat timing gives the registers' insertion
   and skew as 459.7 and 87.2 ps at SS, 343.4 and 60.8 ps at TT, 284.3 and
@@ -775,6 +774,27 @@ section Link states; run record: restart number). For the chip:
 * New views: both levels' GDS, netlist, SPEF and Liberty at SS, TT and FF,
   and the top's abstract, from ``make number-handoff-check`` into
   ``build/eco/number/handoff``.
+
+Release 1.5: the restart number after both resets
+--------------------------------------------------
+
+Release 1.5 changes what the controller does when ``rst_core_n`` and
+``ahb_hresetn`` are low together, so that a device that acts late can never
+hand a new request the result of a dropped one after any mix of resets
+(specification, section Link states; run record: restart number after both
+resets). For the chip:
+
+* Ports, pins, pin order and outline are those of release 1.4, and the lane
+  is release 1.2's. The top is placed and routed again; its sign-off run
+  compares ports, pin shapes, pin order and outline with release 1.4's final
+  top, which kept release 1.1's.
+* Restart numbers run from 1 to 127, and the controller sends number 0 from
+  both resets until it has taken a number from the device's headers. The
+  device must leave the number that it returns unchanged on a header with
+  number 0 (interface specification, section Device obligations); its
+  other duties are release 1.4's.
+* Release 1.4's limit on overlapping resets is gone: the resets may overlap
+  in operation at any phase (section Resets).
 
 What was not run
 ----------------

@@ -540,13 +540,16 @@ requests meet on one address or one resource.
    * - new tags after a core reset, old ones still pending at the device
      - A request whose tag was in use before ``rst_core_n`` gets its own
        result, never the old request's, after any number of core resets or
-       ``LINK_ENABLE`` toggles and whatever the device's reaction time: the
-       link leaves DOWN only after the device has echoed a DOWN header with
-       this restart's number, and goes UP only on a device header with the
-       echo clear and this restart's number, which the device sent after
-       acting on one of this restart's TRAIN headers. By then it has
-       discarded every old command and response (specification, section
-       Link states).
+       ``LINK_ENABLE`` toggles, with or without ``ahb_hresetn`` at the same
+       time, and whatever the device's reaction time: the link leaves DOWN
+       only after the device has echoed a DOWN header with this restart's
+       number, and goes UP only on a device header with the echo clear and
+       this restart's number, which the device sent after acting on one of
+       this restart's TRAIN headers. By then it has discarded every old
+       command and response. After both resets together the number is the
+       one after the number that the device returns, which no earlier
+       restart that left DOWN can share (specification, section Link
+       states).
    * - duplicate frame (a replay of frames the receiver already has)
      - Dropped on either side without NAK and answered by a header with the
        current ack. One CRC error starts one replay; replays stop once the
@@ -653,7 +656,12 @@ Resets
        its contents. LANE_CRC_ERRORS_k, FRAME_CRC_ERRORS and REPLAY_COUNT
        return to 0, OUTSTANDING reads 0 from the first status handshake after
        the release, and CTRL and REPLAY_TIMEOUT return to the values last
-       written, for a pulse of any width.
+       written, for a pulse of any width. With ``ahb_hresetn`` low as well
+       (in one ``clk_core`` cycle, the synchronized copy of
+       ``ahb_hresetn`` counting), the same holds at these ports; the
+       controller's headers carry restart number 0 until it has taken the
+       number after the one that the device returns, and CTRL and
+       REPLAY_TIMEOUT may return to their reset values, as at power-up.
    * - ``LINK_ENABLE`` = 0
      - Same as a core reset for the packet-engine ports: the link goes DOWN,
        transactions in flight are dropped, ``pe_req_ready`` = 0. Writing 1
@@ -692,7 +700,8 @@ Resets
        ``ahb_hresetn`` falls may be missing from IRQ_STATUS; the counters
        keep it. A transfer whose address phase falls after release but
        before the synchronized reset ends waits in its data phase and then
-       completes normally. Packet-engine traffic does not notice.
+       completes normally. Packet-engine traffic does not notice, unless
+       ``rst_core_n`` is low as well (see that row).
 
 No port accepts a transfer while the logic behind it is in reset. A reset that
 reaches a port through a synchronizer takes effect there at the edge given
@@ -722,8 +731,9 @@ device model keeps them.
   response and sequence number (both sequence numbers return to 0), then set
   the restart echo (header bit 27) in every header until acting on a good
   header with another link state. Return in header bits 7:1 of every header
-  the restart number (bits 7:1) of the last good controller header acted on,
-  0 before the first. Send a header at once when the echo or that number
+  the restart number (bits 7:1) of the last good controller header with a
+  number other than 0 acted on, 0 before the first; a header with number 0
+  leaves it. Send a header at once when the echo or that number
   changes, and at least every 64 core cycles (80 ns) while the last good
   controller header acted on had link state DOWN or TRAIN. After the first
   header with the echo set, send no response to a command that arrived

@@ -140,10 +140,12 @@ written into all eight TX FIFOs in the same core cycle.
      - sequenced: 1 when any slot is valid. A frame with no slot is a null
        frame. It takes no sequence number and is never replayed.
    * - 7:1
-     - restart number. The controller sends its current restart number in
-       every header. The device returns the restart number of the last good
-       controller header that it acted on (0 before the first), so that its
-       echo names the restart that it answers (section Link states)
+     - restart number, 1 to 127, or 0 while the controller has none (after
+       both resets, until it has taken one). The controller sends its
+       current restart number in every header. The device returns the
+       restart number of the last good controller header other than 0 that
+       it acted on (0 before the first), so that its echo names the restart
+       that it answers (section Link states)
    * - 15:8
      - seq, the sequence number of a sequenced frame (0 in a null frame)
    * - 23:16
@@ -422,36 +424,51 @@ restart number tells us which of our restarts its headers answer:
   response and sequence number it holds (its next sequence number and the
   expected one become 0), then sets the restart echo (header bit 27) in every
   header it sends until it acts on a good header with another link state. In
-  header bits 7:1 it returns the restart number of the last good header it
-  acted on. When the echo or that number changes it sends a header at once,
+  header bits 7:1 it returns the restart number of the last good header with
+  a number other than 0 that it acted on (0 until the first); a header with
+  number 0 leaves it. When the echo or that number changes it sends a header at once,
   and while the last good header it acted on had link state DOWN or TRAIN it
   sends one at least every 64 core cycles (80 ns), so that one lost header
   cannot hold the restart. It sends link state UP whenever its receiver is
   aligned, whatever link state it last received, and TRAIN while it is not.
-* Controller: it keeps a 7-bit restart number across core resets and
+* Controller: restart numbers run from 1 to 127 (after 127 comes 1), and 0
+  means that it has none. It keeps its number across core resets and
   ``LINK_ENABLE`` and sends it in every header. At the start of each DOWN it
-  moves to the next number (modulo 128) if a restart has left DOWN with the
-  current one, and otherwise keeps it. Only ``rst_core_n`` and
-  ``ahb_hresetn`` asserted together, as at power-up, set it to 0. DOWN ends
-  when the hold of 512 cycles has passed and the latest good device header
-  that arrived after the first 256 cycles of DOWN carries the echo and our
-  number. If every DOWN header is lost, the link stays DOWN and keeps sending
-  DOWN headers every 32 cycles until one arrives. TRAIN goes to UP only on a
-  good device header with link state UP, the echo clear and our number.
+  moves to the next number if a restart has left DOWN with the current one,
+  and otherwise keeps it. ``rst_core_n`` and ``ahb_hresetn`` asserted
+  together, as at power-up, set it to 0 (both low in one ``clk_core`` cycle,
+  ``ahb_hresetn`` as the core domain's synchronized copy, which stays low for
+  two cycles after the pin rises, so a core reset that falls in those cycles
+  counts too). With number 0 it takes, in DOWN, the number after the one
+  returned by the first good device header that arrives after the first 256
+  cycles of DOWN (after 0 comes 1). DOWN ends when the hold of 512 cycles has
+  passed and the latest good device header that arrived after the first 256
+  cycles of DOWN carries the echo and our number, never 0. If every DOWN
+  header is lost, the link stays DOWN and keeps sending DOWN headers every 32
+  cycles until one arrives. TRAIN goes to UP only on a good device header
+  with link state UP, the echo clear and our number.
 * Lane retraining (UP to TRAIN) keeps the number and does not look at the
   echo, and the device clears the echo on the first TRAIN or UP header, so a
   retrain never restarts.
 
 Why the number is enough:
 
+* The numbers that we send never go back. A restart keeps its number or
+  moves to the next, and after both resets we send 0, which leaves the
+  device's number as it was, until we take the number after the one that
+  the device returns; we move on only after the device has echoed our
+  number, so it returns the number that we last sent or the one before.
+* Only the number that the device returns and the one after it can still be
+  on their way to the device. We move on only after the device has echoed
+  the current number, and it acts in arrival order, so by then it has acted
+  on every header of the numbers before. Seven bits give more distance than
+  this needs.
 * Only DOWN headers carry a number that two restarts share. TRAIN, UP and
   sequenced headers carry a number only after a restart has left DOWN with
-  it, and the next DOWN then moves on. A restart that never left DOWN sent
-  no command.
-* Only the current number and the one before it can still be on their way to
-  the device. We move on only after the device has echoed the current number,
-  and it acts in arrival order, so by then it has acted on every header of the
-  numbers before. Seven bits give more distance than this needs.
+  it, which the device echoed first. The next DOWN then moves on, and after
+  both resets the header that we take the number from was sent after the
+  reset, so it returns that number or a later one, and we take the one
+  after. A restart that never left DOWN sent no command.
 * The link leaves DOWN only once the device has acted on a DOWN header with
   our number: one of this restart's, or of an earlier restart with the same
   number, which sent no command. The device acted on every frame we sent
@@ -464,19 +481,17 @@ Why the number is enough:
   command or sequence number, and restarted its numbering at our DOWN.
   Sequenced frames go out only in UP, so the device takes our new frame 0 as
   its first.
-* An older restart's echoes carry the number before ours, so they neither end
-  our DOWN nor take us UP, however late the device acts. No bound on its
-  reaction time is needed.
-* The bullets above hold from the last time both resets were asserted
-  together, when the number returned to 0. The integration notes allow that
-  only while the device holds no frame from us (at power-up, or with the
-  device reset too): a device still working through an earlier restart's
-  headers of number 0 could otherwise take us UP on them.
+* An older restart's echoes carry an older number, so they neither end our
+  DOWN nor take us UP, however late the device acts. No bound on its
+  reaction time is needed, and none on the time between resets: each reset
+  may come at any phase, alone or with the other.
 
-The 256 cycles at the start of DOWN, in which device headers are not read,
-are kept from the earlier rule; the argument above does not need them. The
-restart model checks the rule with four restarts after power-up and a device
-that acts late (section Model checking).
+The third bullet needs the 256 cycles at the start of DOWN in which device
+headers are not read: by then every frame either side sent before DOWN began
+has arrived, so the header that the number is taken from was sent after the
+reset. It bounds the link's latency, not the device's reaction time. The
+restart model checks the rule with four restarts of either kind after
+power-up and a device that acts late (section Model checking).
 
 Reset of each clock domain alone
 --------------------------------
@@ -501,8 +516,10 @@ cycle apart from the top's.
        restart's number, and goes UP only once the device has acted on one
        of this restart's TRAIN headers (section Link states), so the device
        holds no old command, response or sequence number, even when DOWN
-       headers were lost. The restart number is kept. Device memory
-       keeps its contents. The core copy of the configuration returns to reset values
+       headers were lost. The restart number is kept; with ``ahb_hresetn``
+       low in the same cycle it becomes 0, and the controller takes the
+       number after the one that the device returns (section Link states).
+       Device memory keeps its contents. The core copy of the configuration returns to reset values
        and reads as not loaded until it has taken both fields from the
        fabric side, which sends both for as long as it reads that, so a
        pulse of any width brings back the values last written.
@@ -526,7 +543,8 @@ cycle apart from the top's.
        both requests, and neither handshake starts again until 8 ``clk_fab``
        cycles after the synchronized release, by when any acknowledgement
        of a request from before the reset has come and gone. AHB reads
-       return the core's copy.
+       return the core's copy. Alone it leaves the link as it is; see
+       ``rst_core_n`` for both together.
 
 Each FIFO side learns through a synchronized level that the other side is in
 reset and flushes. No port accepts a transfer while the logic behind it is in
@@ -616,26 +634,30 @@ requests collide and must finish within five minutes.
        entry; every request retires.
    * - restart
      - Message level. Two tags with at most one request each per restart,
-       four core resets or ``LINK_ENABLE`` writes of 0 after power-up, at
-       any time, and restart numbers modulo 2. The device acts on our frames
+       four restarts after power-up, at any time, each a core reset or
+       ``LINK_ENABLE`` write of 0 (number kept) or both resets together
+       (number cleared to 0), and restart numbers 1 to 3. The device acts on our frames
        in arrival order as late as it likes: frames on their way to it and
-       frames not yet acted on form one queue of 8. A restart drops the
+       frames not yet acted on form one queue of 16. A restart drops the
        device frames on their way back (the 256 cycles in which DOWN reads
        no header); every later device header is read. Any null header can be
        lost either way. DOWN may end at any moment at which the latest header
        read qualifies. The device keeps its answers until a DOWN header and
        may send them again.
      - Every response taken answers the current request of its tag; no
-       sequence number runs ahead of the expected one; only the current
-       restart number and the one before it are in use; the device's queue
-       never fills; from every state the link can still come UP and answer
-       every request. With the restart number switched off (``RESTART_NUMBER``
-       false, the rule of release 1.3) it finds a response taken for a
-       request of an earlier restart after two restarts.
+       sequence number runs ahead of the expected one; only two restart
+       numbers in a row are in use (also checked with numbers 1 to 5); the
+       device's queue never fills; from every state the link can still come
+       UP and answer every request. With the restart number switched off
+       (``RESTART_NUMBER`` false, the rule of release 1.3) it finds a
+       response taken for a request of an earlier restart after two
+       restarts, and with release 1.4's rule after both resets
+       (``ADOPT_NUMBER`` false: number 0 is an ordinary number) after a
+       core reset and two restarts of both resets.
 
 Measured with 4 threads on a shared machine: the link model explores
 4,985,876 states in 2 to 3 minutes, the fold model 994,398 states in under
-2 minutes and the restart model 10,484 states in under a second.
+2 minutes and the restart model 59,324 states in about 2 seconds.
 
 What the models leave out:
 
@@ -652,9 +674,11 @@ What the models leave out:
 * In the restart model, loss of sequenced frames, the controller's replay,
   lane retraining (the device always sends UP), a second request on one tag
   within a restart, and cycle counts: the link model covers the first
-  three. Numbers are taken modulo 2, the smallest modulus at which two
-  restarts' numbers differ; the RTL's 7 bits only add distance, since no more
-  than two numbers can be in use.
+  three. Numbers run 1 to 3, the fewest at which the number taken after both
+  resets can differ from two numbers in use; the RTL's 127 numbers only add
+  distance, since no more than two can be in use. The 256 cycles at the start
+  of DOWN are taken as enough for every device frame sent before the DOWN to
+  arrive: the model drops those frames at the restart.
 * Timing: the replay timer and the periodic header may fire at any time, so
   the models show that the rules are safe and can always make progress, not
   how fast they recover.
