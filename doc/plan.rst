@@ -657,7 +657,7 @@ requests collide and must finish within five minutes.
 
 Measured with 4 threads on a shared machine: the link model explores
 4,985,876 states in 2 to 3 minutes, the fold model 994,398 states in under
-2 minutes and the restart model 59,324 states in about 2 seconds.
+2 minutes and the restart model 59,324 states in about a second.
 
 What the models leave out:
 

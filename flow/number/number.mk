@@ -43,32 +43,36 @@ number-top: number-top-synth power-lane power-lane-views
 # HOLD AT SCAN PORTS
 # On the top after release 1.2's ECO: the first buffer behind each listed scan port becomes the hold buffer of
 # the same footprint, and the nets on its pins are routed again (flow/number/port_hold_eco.tcl). Flat timing
-# at FF found scan_in[29]'s first register 2.1 ps short of hold on that top.
+# at FF found scan_in[29]'s first register 2.1 ps short of hold on release 1.4's top.
+# $(eval $(call port_hold_rules,ECO_FOLDER,HOLD_FOLDER,PORTS)): the stage's rules for one release's folders
 NUMBER_HOLD_PORTS := scan_in[29]
 NUMBER_HOLD_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
+define port_hold_rules
+$(2)/%.stamp: private STAMP_SETTINGS = $$(NUMBER_HOLD_OPENROAD) TOP_HOLD_PORTS=$(3)
+
+$(2)/6_final.odb: $(2)/6_final.odb.stamp | $(1)/6_final.odb
+	mkdir -p $(2)/logs $(2)/reports
+	TOP_IN=$(1)/6_final.odb TOP_OUT=$$@ TOP_REPORTS=$(2)/reports \
+	  TOP_LOG=$(2)/logs/6_5_port_hold.log TOP_HOLD_PORTS='$(3)' \
+	  $$(NUMBER_HOLD_OPENROAD) flow/number/port_hold_eco.tcl > $(2)/logs/6_5_port_hold.log 2>&1 || \
+	  { tail -20 $(2)/logs/6_5_port_hold.log; exit 1; }
+$(2)/6_final.odb.stamp: flow/number/port_hold_eco.tcl flow/eco/route.tcl \
+  flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl flow/power/vt_recovery.tcl
+$(2)/6_final.odb.stamp: private STAMP_READS = $(1)/6_final.odb
+
+$(2)/6_final.gds: $(2)/6_final.gds.stamp | $(2)/6_final.odb
+	python3 flow/common/stream.py smc_top $(2)/6_final.def $$@ \
+	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $$(POWER_LANE_VIEWS)/smc_lane.lef \
+	  $$(POWER_LANE)/6_final.gds > $(2)/logs/6_6_stream.log 2>&1 || \
+	  { tail -20 $(2)/logs/6_6_stream.log; exit 1; }
+$(2)/6_final.gds.stamp: $(2)/6_final.odb.stamp flow/common/stream.py \
+  $$(POWER_LANE)/6_final.gds.stamp $$(POWER_LANE_VIEWS)/smc_lane.lef
+endef
+
 .PHONY: number-top-hold
 number-top-hold: $(NUMBER_TOP_HOLD)/6_final.gds
-
-$(NUMBER_TOP_HOLD)/%.stamp: private STAMP_SETTINGS = $(NUMBER_HOLD_OPENROAD) TOP_HOLD_PORTS=$(NUMBER_HOLD_PORTS)
-
-$(NUMBER_TOP_HOLD)/6_final.odb: $(NUMBER_TOP_HOLD)/6_final.odb.stamp | $(NUMBER_TOP_ECO)/6_final.odb
-	mkdir -p $(NUMBER_TOP_HOLD)/logs $(NUMBER_TOP_HOLD)/reports
-	TOP_IN=$(NUMBER_TOP_ECO)/6_final.odb TOP_OUT=$@ TOP_REPORTS=$(NUMBER_TOP_HOLD)/reports \
-	  TOP_LOG=$(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log TOP_HOLD_PORTS='$(NUMBER_HOLD_PORTS)' \
-	  $(NUMBER_HOLD_OPENROAD) flow/number/port_hold_eco.tcl > $(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log 2>&1 || \
-	  { tail -20 $(NUMBER_TOP_HOLD)/logs/6_5_port_hold.log; exit 1; }
-$(NUMBER_TOP_HOLD)/6_final.odb.stamp: flow/number/port_hold_eco.tcl flow/eco/route.tcl \
-  flow/smc_top/final_outputs.tcl flow/common/netlist_query.tcl flow/power/vt_recovery.tcl
-$(NUMBER_TOP_HOLD)/6_final.odb.stamp: private STAMP_READS = $(NUMBER_TOP_ECO)/6_final.odb
-
-$(NUMBER_TOP_HOLD)/6_final.gds: $(NUMBER_TOP_HOLD)/6_final.gds.stamp | $(NUMBER_TOP_HOLD)/6_final.odb
-	python3 flow/common/stream.py smc_top $(NUMBER_TOP_HOLD)/6_final.def $@ \
-	  --macro fakeram7_64x256 --macro fakeregfile_128x64 --block smc_lane $(POWER_LANE_VIEWS)/smc_lane.lef \
-	  $(POWER_LANE)/6_final.gds > $(NUMBER_TOP_HOLD)/logs/6_6_stream.log 2>&1 || \
-	  { tail -20 $(NUMBER_TOP_HOLD)/logs/6_6_stream.log; exit 1; }
-$(NUMBER_TOP_HOLD)/6_final.gds.stamp: $(NUMBER_TOP_HOLD)/6_final.odb.stamp flow/common/stream.py \
-  $(POWER_LANE)/6_final.gds.stamp $(POWER_LANE_VIEWS)/smc_lane.lef
+$(eval $(call port_hold_rules,$(NUMBER_TOP_ECO),$(NUMBER_TOP_HOLD),$(NUMBER_HOLD_PORTS)))
 
 # LAYOUT PICTURE
 # The final top from its GDS
