@@ -1,0 +1,225 @@
+Release 1.5: restart number after both resets
+==============================================
+
+Release 1.5 is release 1.4 with one change to the restart handshake: what the
+controller does when ``rst_core_n`` and ``ahb_hresetn`` are low together. The
+lane is release 1.2's, unchanged; the top is built again from release 1.4's
+sources with ``eco/adopt/rtl.patch`` (``smc_top_link`` only), with release
+1.3's flow, release 1.2's clock and hold ECO and release 1.4's hold ECO at
+``scan_in[29]`` (``flow/adopt/adopt.mk``). Ports, pins, pin order and outline
+are release 1.4's.
+
+Fault
+-----
+
+Release 1.4 set the restart number to 0 whenever the core domain saw both
+resets low in the same cycle. The core domain's copy of ``ahb_hresetn`` stays
+low for two ``clk_core`` cycles after the pin rises, so a core reset that
+falls in those cycles counted too. With a device that acts on every frame 700
+core cycles after it arrives and sends UP whenever its receiver is aligned:
+
+#. Both resets low together for 2 ns. The number is 0; the link leaves DOWN
+   on the device's echo and ``pe_req_ready`` rises while the device is still
+   acting on this DOWN's headers.
+#. Both resets again 10 to 200 cycles later. The number is 0 again. The
+   second DOWN ends on the echoes that the device sends for the first DOWN's
+   headers, which carry number 0, and TRAIN goes UP on the device's UP header
+   for the first TRAIN (echo clear, number 0). New requests with tags 0 to 2
+   go out in sequenced frames 0 to 2.
+#. Both resets a third time, 0 to 5 cycles after the first of those frames
+   reaches the device. The requests are dropped.
+#. The third DOWN ends on the second DOWN's echoes, and TRAIN goes UP on the
+   device's answer to the second TRAIN. New requests reuse tags 0 to 2.
+#. The device acts on the frames of step 2. After its restart for the second
+   DOWN it expects sequence number 0, so it executes them and answers with
+   sequence numbers 0 to 2, which the controller takes as the responses to
+   the new requests.
+
+Release 1.4's integration notes forbade both inputs ("may overlap only while
+the device holds no frame from the controller", and two ``clk_core`` cycles
+between the release of one reset and the assertion of the other), which the
+rule that each reset may be asserted alone, in any order and at any phase,
+allows (design review N2).
+
+Mend
+----
+
+The number needs a defined value from power-up, and the ports give no
+power-on reset, so both resets together still clear it. Release 1.5 gives
+that value a meaning of its own (specification, sections Frame format and
+Link states):
+
+* Restart numbers run from 1 to 127 (after 127 comes 1); 0 means that the
+  controller has none. ``smc_top_link`` still keeps the number across a core
+  reset and ``LINK_ENABLE`` and moves on at a DOWN once a restart has left
+  DOWN with it.
+* Both resets together set the number to 0. In DOWN, the controller then
+  takes the number after the one returned by the first good device header
+  that arrives after the first 256 cycles of DOWN (after 0 comes 1). By then
+  every frame sent before the DOWN began has arrived, so that header was sent
+  after the reset.
+* The echo that ends DOWN must carry the current number, which is never 0.
+* The device leaves the number that it returns unchanged on a header with
+  number 0 (device obligations). The bench's device model does so in
+  ``eco/adopt/tb.patch``; its other duties are release 1.4's.
+
+Why it holds: the controller moves on from a number only after the device
+has echoed it, and the device acts in arrival order, so only the number that
+the device returns and the one after can still be on their way to it. A
+restart that left DOWN with a number had the device echo it before the
+reset, so the header that the number is taken from returns that number or a
+later one, and the number taken is past it. Only DOWN headers can share a
+number with an earlier restart, and the rest of release 1.4's argument
+stands. The argument does not need any bound on how late the device acts,
+or on the time between resets; it needs the 256 cycles at the start of DOWN
+as a bound on the link's latency.
+
+Protocol model
+--------------
+
+``model/murphi/restart.m`` now has two kinds of restart at any time: a core
+reset or ``LINK_ENABLE`` write of 0, which keeps the number, and both resets
+together, which clear it. Four restarts of either kind after power-up,
+numbers 1 to 3, a device queue of 16. ``make model`` with Rumur on 4 threads,
+and the variants run by hand from the same file with one constant changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - model
+     - states
+     - result
+   * - release 1.5's rule
+     - 59,324
+     - No error found (``make model``: PASS in 1 s)
+   * - release 1.5's rule, numbers 1 to 5
+     - 63,348
+     - No error found
+   * - release 1.5's rule, six restarts
+     - 146,740
+     - No error found
+   * - release 1.4's rule (``ADOPT_NUMBER`` false)
+     - 59,110
+     - Assertion failed: response to a tag with no request in flight
+   * - a device that takes number 0 as a number
+     - 16,409
+     - Invariant failed: only two restart numbers in a row are in use; with
+       that invariant taken out, the response assertion fails (74,584
+       states)
+   * - the number taken equal to the one returned, not the one after
+     - 60
+     - Liveness violated: the link never comes up
+   * - no restart number (``RESTART_NUMBER`` false)
+     - 8,339
+     - Assertion failed: response to a tag with no request in flight
+
+Release 1.4's counterexample (number 0 throughout): a core reset after
+power-up, the link leaves DOWN and sends a TRAIN header, both resets, the new
+restart leaves DOWN on the device's echo of the earlier DOWN and goes UP on
+its answer to the earlier TRAIN header, a request goes out, both resets
+again, and the device, restarted by the second restart's DOWN header,
+accepts and answers the dropped request.
+
+The model drops the device's frames on their way back at each restart, which
+stands for the 256 cycles in which DOWN reads no device header; it does not
+check that 256 cycles are enough.
+
+Design review
+-------------
+
+Row N2 of the design review now gives release 1.5's fix and the cases that
+cover it. The change was checked with the restart model above and the bench
+cases below; no separate review of it against the requirements was held.
+
+Bench runs
+----------
+
+``make adopt-bench`` builds the top bench with ``eco/adopt/tb.patch`` on
+release 1.4's RTL and on release 1.5's, from the same bench files, runs each
+new case on both and release 1.4's nested and header-loss cases on release
+1.5, and checks the verdicts. The device model leaves its returned number on
+a header with number 0, and otherwise behaves as in release 1.4's record:
+it acts on each frame 700 core cycles after it arrives unless
+``+device_delay`` says otherwise, and sends UP whenever its receiver is
+aligned; traffic is a full-rate mix of READ, RMW, FAA and CAS on 32
+addresses, ``REPLAY_TIMEOUT`` 8000.
+
+* ``test=nested_restart +both=1``: each restart is ``rst_core_n`` and
+  ``ahb_hresetn`` low together for 2 ns. In each round a restart in
+  mid-traffic, a second one 10 to 200 cycles after ``pe_req_ready`` rose
+  (swept over the rounds), and a third 0 to 5 cycles after the first
+  sequenced frame of the UP that followed reaches the device. After each
+  restart ``REPLAY_TIMEOUT`` is written 8000 again while the link is DOWN,
+  since the fabric copy returns to 256 when the core has not loaded it. The
+  link must come up again and 100 responses must carry their own requests'
+  results before the next round.
+* ``test=nested_restart +both=2``: the same, with each restart a fabric
+  reset of 2 ns and a core reset of 2 ns that falls 0.1 to 1.2 ns after the
+  fabric reset ends (in steps of 0.1 ns), so within two ``clk_core`` cycles
+  of its release.
+
+``make adopt-bench`` on the files of commit aad21c5 (15:54 to 16:22 on
+2026-12-24), first error lines cut:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - run
+     - release 1.4
+     - release 1.5
+   * - ``nested_restart +both=1``
+     - FAIL: request 0 (RMW at 010000016) got
+       0016800010000016f3a8d7680f66bdeb, expected result 9004d903b7b919df
+     - PASS: 20 rounds, 60 restarts, number at 0 after each, 2,259
+       responses checked
+   * - ``nested_restart +both=1 +device_delay=3000``
+     - FAIL: request 0 (READ at 010000016) got another request's result
+     - PASS: 6 rounds, 18 restarts, 859 responses
+   * - ``nested_restart +both=2``
+     - FAIL: request 0 (READ at 01000000c) got another request's result
+     - PASS: 20 rounds, 60 restarts, number at 0 after each, 2,263 responses
+   * - ``nested_restart +both=2 +device_delay=3000``
+     - FAIL: request 0 (RMW at 01000001f) got another request's result
+     - PASS: 6 rounds, 18 restarts, 865 responses
+   * - ``nested_restart`` (core resets)
+     - not run
+     - PASS: 60 core resets, 2,256 responses
+   * - ``nested_restart +resets=4``
+     - not run
+     - PASS: 80 core resets, 2,233 responses
+   * - ``nested_restart +device_delay=3000``
+     - not run
+     - PASS: 18 core resets, 856 responses
+   * - ``nested_restart +by_enable=1``
+     - not run
+     - PASS: 60 ``LINK_ENABLE`` writes of 0, 2,444 responses
+   * - ``restart_header_loss +quick_restarts=100``
+     - not run
+     - PASS: 137 core resets, one device frame lost in each of 36, number
+       passed from 127 to 1, 2,107 responses
+   * - ``restart_header_loss +device_delay=700``
+     - not run
+     - PASS: 51 core resets, 2,288 responses
+   * - ``restart_header_loss +device_delay=700 +nested=1``
+     - not run
+     - PASS: 104 core resets, 2,312 responses
+
+"Number at 0 after each" is the count of headers at the TX pins whose number
+went to 0 (60 of 60 and 18 of 18): in the second form too, every core reset
+met the synchronized fabric reset, so each restart took its number from the
+device. On release 1.5 every run counted no DOWN that ended on an older echo
+and no UP header sent while a DOWN header still waited at the device. The
+same runs were made by hand on the same RTL and bench before the device
+model counted numbers at 0, with the same verdicts.
+
+Not covered by a bench case: a device header lost in a restart after both
+resets (the header-loss cases restart by core resets); the restart model
+covers lost null headers either way after both resets. After both resets
+DOWN ends only on the echo of a DOWN header with the number taken, and such
+headers go out only once a restart has taken it, after its first 256 cycles
+of DOWN; with a device that acts D cycles late, one restart of both resets
+on a quiet link stays DOWN for at least 256 + D cycles and the round trip.
+No limit of the specification bounds it, and the
+bench judges it only by its per-round time-out.

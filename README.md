@@ -237,14 +237,17 @@ Closed:
   obligations, integration notes) say what is true of release 1.4.
 
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
-- Release 1.4: both resets asserted together set the restart number to 0, so a device that still holds
-  frames from before them can take the link UP on old headers of number 0 (design review N2). The
-  integration notes allow both resets together only while the device holds no frame from the controller;
-  no bench case covers it, since the case breaks that rule. The header-loss cases of `make number-bench`
-  pass on release 1.3 too: they show that the restart stays live, not the fault.
-- Release 1.4's port hold ECO names the port that it mends (`scan_in[29]`, from flat timing on the top
-  before it); it finds the buffer behind it by query, but does not time the ports itself. Flat timing and
-  the top's own sign-off judge the result.
+- Release 1.5: a device header lost in a restart of both resets has no bench case (the header-loss cases
+  restart by core resets); the restart model covers it. The header-loss cases pass on release 1.3 too:
+  they show that the restart stays live, not the fault. After both resets DOWN lasts at least 256 cycles
+  plus the device's delay and the round trip, which no limit bounds (`runs/restart_adopt.rst`).
+- The rule after both resets needs the 256 cycles at the start of DOWN to outlast the link's latency, so
+  that the header that the number is taken from was sent after the reset (specification, section Link
+  states); the restart model assumes it and does not check it.
+- Release 1.4's port hold ECO names the port that it mends (`scan_in[29]`, from flat timing on release
+  1.4's top before it), and release 1.5 runs it at the same port on its own new top before any flat timing
+  of that top; it finds the buffer behind the port by query, but does not time the ports itself. Flat
+  timing and the top's own sign-off judge the result.
 - The clock slew ECO (release 1.3) now shares its routing, fill and outputs with release 1.4's port hold
   ECO (`flow/eco/route.tcl`) and has not been run since that change; its recorded run is on the files of
   2380408, and `v1.3` builds it as it ran.
@@ -286,8 +289,10 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
   those of the TX reset ECO and the lane back end, and its top clock ECO loads corners as the top's hold ECO
   does; the clock slew ECO's stage rule has the shape of release 1.2's ECO stage rules; release 1.1's own
   checks (`flow/tx_reset_eco.mk`) stand apart from the template that releases 1.2 to 1.4 now share
-  (`flow/release_checks.mk`); release 1.4's patched-source and top rules (`flow/number/number.mk`) have the
-  shape of release 1.3's and 1.2's; release 1.1's other pairs stand as before.
+  (`flow/release_checks.mk`); release 1.4's and 1.5's patched-source, top and bench rules
+  (`flow/number/number.mk`, `flow/adopt/adopt.mk`, their `bench_runs.mk`) have the shape of release 1.3's
+  and 1.2's and of each other; release 1.1's other pairs stand as before. The port hold ECO's rules are one
+  template that releases 1.4 and 1.5 call.
 - `make signoff` as a whole was not run for release 1.3; its stages, both sign-off runs and the own checks
   ran one by one on the files of commit 2380408, from an empty build folder. For release 1.4 it ran in this
   build folder, where the lane's stages, built from the same inputs in an earlier run, were up to date;
