@@ -24,13 +24,11 @@ $(ADOPT)/src.applied.stamp: $(ADOPT_PATCHES) $(NUMBER)/src.applied.stamp
 
 # TOP
 # Synthesis and the top's flow in this release's folders, then release 1.2's clock, slew and hold ECO on the
-# routed top, each run by a make of its own with this release's folders, then release 1.4's hold ECO at scan
-# ports (flow/number/number.mk) at the port where release 1.4's flat timing found a hold miss: the same flow
-# on the same floorplan gives the same budget at that port. Release 1.3's clock slew ECO is not run.
+# routed top, each run by a make of its own with this release's folders. Release 1.3's clock slew ECO and
+# release 1.4's hold ECO at scan ports are not run: on this top scan_in[29] drives its port buffer (BUFx4)
+# straight, with no hold buffer for that ECO to swap (runs/restart_adopt.rst).
 ADOPT_TOP := $(ADOPT)/smc_top
 ADOPT_TOP_ECO := $(ADOPT)/smc_top_eco
-ADOPT_TOP_HOLD := $(ADOPT)/smc_top_hold
-ADOPT_HOLD_PORTS := scan_in[29]
 ADOPT_TOP_SETTINGS = TOP_SYNTH_BUILD=$(ADOPT)/synth-top TOP_SYNTH_RTL=$(ADOPT_SRC)/rtl TOP_DIR=$(ADOPT_TOP) \
   TOP_NETLIST=$(ADOPT)/synth-top/1_synth.v $(POWER_LANE_INPUTS)
 
@@ -40,19 +38,14 @@ adopt-top-synth: adopt-src
 adopt-top: adopt-top-synth power-lane power-lane-views
 	$(MAKE) top-final $(ADOPT_TOP_SETTINGS)
 	$(MAKE) power-top-eco POWER_TOP=$(ADOPT_TOP) POWER_TOP_ECO=$(ADOPT_TOP_ECO)
-	$(MAKE) adopt-top-hold
-
-.PHONY: adopt-top-hold
-adopt-top-hold: $(ADOPT_TOP_HOLD)/6_final.gds
-$(eval $(call port_hold_rules,$(ADOPT_TOP_ECO),$(ADOPT_TOP_HOLD),$(ADOPT_HOLD_PORTS)))
 
 # LAYOUT PICTURE
 # The final top from its GDS
-adopt-picture: $(ADOPT_TOP_HOLD)/6_final_routed.png
+adopt-picture: $(ADOPT_TOP_ECO)/6_final_routed.png
 
-$(ADOPT_TOP_HOLD)/6_final_routed.png: $(ADOPT_TOP_HOLD)/6_final_routed.png.stamp | $(ADOPT_TOP_HOLD)/6_final.gds
+$(ADOPT_TOP_ECO)/6_final_routed.png: $(ADOPT_TOP_ECO)/6_final_routed.png.stamp | $(ADOPT_TOP_ECO)/6_final.gds
 	$(PYTHON_EXE) flow/common/layout_picture.py smc_top $| $@ 800
-$(ADOPT_TOP_HOLD)/6_final_routed.png.stamp: $(ADOPT_TOP_HOLD)/6_final.gds.stamp flow/common/layout_picture.py
+$(ADOPT_TOP_ECO)/6_final_routed.png.stamp: $(ADOPT_TOP_ECO)/6_final.gds.stamp flow/common/layout_picture.py
 
 # NEW BENCH RUNS
 # Every run uses this release's bench and device model, on release 1.4's RTL and on this release's. The
@@ -81,4 +74,4 @@ adopt-bench: adopt-src number-src
 # THE PROJECT'S OWN CHECKS ON RELEASE 1.5
 # adopt-xcheck, adopt-long-run and the rest (flow/release_checks.mk) on this release's sources and top, with
 # release 1.2's lane
-$(eval $(call release_checks,adopt,$(ADOPT),designs/smc_top_adopt.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(ADOPT_TOP),$(ADOPT_TOP_HOLD),smc_lane_lp,smc_top_adopt,$(ADOPT_TOP_SETTINGS)))
+$(eval $(call release_checks,adopt,$(ADOPT),designs/smc_top_adopt.json,$(POWER_LANE),$(POWER_LANE_VIEWS),$(ADOPT_TOP),$(ADOPT_TOP_ECO),smc_lane_lp,smc_top_adopt,$(ADOPT_TOP_SETTINGS)))
