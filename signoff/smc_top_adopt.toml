@@ -6,8 +6,8 @@ patience = 4
 # release 1.2's lanes (specification, section Link states)
 [files]
 synth = "build/eco/adopt/synth-top/1_synth.v"
-odb = "build/eco/adopt/smc_top_eco/6_final.odb"
-gds = "build/eco/adopt/smc_top_eco/6_final.gds"
+odb = "build/eco/adopt/smc_top_slack/6_final.odb"
+gds = "build/eco/adopt/smc_top_slack/6_final.gds"
 
 [frozen]
 start = "views/release11/smc_top_pins.def"
