@@ -795,6 +795,15 @@ resets). For the chip:
   other duties are release 1.4's.
 * Release 1.4's limit on overlapping resets is gone: the resets may overlap
   in operation at any phase (section Resets).
+* Clocks: the top's clock tree is a new one, with the same structure. At
+  the block's ``clk_core`` pin, flat timing gives the registers' insertion
+  and skew as 474.4 and 101.5 ps at SS, 358.3 and 73.5 ps at TT, 294.0 and
+  59.4 ps at FF (``make adopt-flat-timing`` on f65a556's files); the skew at
+  SS is over the specification's 100 ps, and flat timing fails (run record:
+  restart number after both resets).
+* Supply: power on the workload 112.41 mW at TT; static drop at TT on the
+  top 1.18% on ``VDD`` and 1.61% on ``VSS`` (budget 2%), a lane 0.21% and
+  0.23% (budget 1%), from the same steps.
 
 What was not run
 ----------------

@@ -369,3 +369,23 @@ that the run did not measure the figure.
      - 0 routing, DRC pass
      - 50,369 cells
      - ``restart_number.rst``
+   * - release 1.5 top, built again on release 1.2's lanes with release 1.2's clock and hold ECO (steps of ``make signoff`` on 66a7936's files)
+     - smc_top (release 1.5)
+     - GDS; sign-off run stopped after ``ir``: FAIL on ``slack`` (one setup and one hold endpoint), ``electrical`` open only on the ``tool:`` row, every other check run passed
+     - -17.3 (sign-off); +12.7 at global route after its repair
+     - -17.3
+     - -2.7 (FF)
+     - 0
+     - 0 routing
+     - 50,574 cells
+     - ``restart_adopt.rst``
+   * - release 1.5 top with the slack ECO (steps of ``make signoff`` on f65a556's files)
+     - smc_top (release 1.5)
+     - GDS, whole sign-off run: SIGNOFF OPEN, 29 passed, only the ``tool:`` row open; 112.41 mW; flat timing FAIL in four of six sessions (core clock skew 101.5 ps at SS, hold -2.1 ps at FF)
+     - +3.8 (sign-off), +3.8 (flat)
+     - 0
+     - +1.5 (FF); flat -2.1 (FF)
+     - 0
+     - 0 routing, DRC pass
+     - 50,574 cells
+     - ``restart_adopt.rst``

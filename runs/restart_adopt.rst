@@ -223,3 +223,105 @@ of DOWN; with a device that acts D cycles late, one restart of both resets
 on a quiet link stays DOWN for at least 256 + D cycles and the round trip.
 No limit of the specification bounds it, and the
 bench judges it only by its per-round time-out.
+
+Layout
+------
+
+The top was built again from release 1.5's sources with release 1.3's flow
+(``make adopt-top``): synthesis, floorplan, placement, clock tree and
+routing, then release 1.2's clock, slew and hold ECO. Global routing had no
+overflow and used 15.73% of the routing resources, against 15.81% for
+release 1.4; clk_core setup at SS read -10.7 ps before the global-route
+repair and +12.7 ps after it (release 1.4: +11.5 ps), hold at FF +2.2 ps
+(``runs/excerpts/release15_top_grt.txt``). The detailed router ended with no
+violation.
+
+``make signoff`` on the files of commit daade43 (started 17:41 on
+2026-12-24) built the lane's stages from an empty build folder, the top's
+synthesis and the top, and passed the four-state check, the 40,000-cycle run
+and the lane's sign-off run. The top's chain then stopped at release 1.4's
+hold ECO at ``scan_in[29]``, which it had run preemptively::
+
+   Error: port_hold_eco.tcl, 70 scan_in[29] drives input7526, a BUFx4_ASAP7_75t_L, which has no hold twin here
+
+On this top the port drives its port buffer straight, with no hold buffer
+behind it for the ECO to swap; the hold repair of this layout did not put one
+there. The stage left the top's chain (commit 66a7936) and stays in the tree
+for release 1.4. That ``make signoff`` was stopped, and its remaining steps
+were run with the same step wrapper on 66a7936's files.
+
+Slack ECO
+---------
+
+The top's sign-off run on that top (66a7936) failed ``slack``
+(``runs/excerpts/release15_signoff_first.txt``): one setup miss at SS,
+-17.3 ps from ``u_tx_path.u_request.alloc_match[11]`` to
+``u_tx_path.u_builder.frame_data[346]``, and one hold miss at FF in both
+modes, -2.7 ps from ``u_tx_path.u_frame_crc.crc_frame[78]`` straight into the
+scan input of an in-flight table register. Every other check that had run
+passed, and ``electrical`` was open only on the ``port_buffers`` ``tool:``
+row; the run was stopped after its ``ir`` check. Release 1.2's ECO, last in
+the chain, had read the same two figures with the same SDC and parasitics:
+its hold swaps take only LVT and SLVT data cells to RVT, the hold path has
+no data cell and its launching flop is RVT already, and it repairs no setup.
+
+A scripted stage on the routed top, ``make adopt-top-slack``
+(``flow/adopt/slack_eco.tcl``), swaps cells to twins of another threshold
+voltage, with the same footprint and pins, so no cell moves, no wire
+changes, and the parasitics and LEF of release 1.2's ECO stand:
+
+* every combinational cell on a path with under 3 ps of setup at SS becomes
+  SLVT (eight cells: two fan-out buffers, a placement buffer and five gates);
+* on a path with under 1 ps of hold at FF, the LVT and SLVT data cells
+  become RVT, and where there is none, the first clock trim buffer that is
+  not RVT yet, going up the chain of trim buffers that feeds only the
+  launching flop; here both trim buffers of ``crc_frame[78]``, in two
+  rounds (the first left -0.5 ps).
+
+The ECO's own timing then read clk_core setup +3.8 ps at SS and hold +1.6 ps
+at FF (``runs/excerpts/release15_slack_eco.txt``). The stage was run twice on
+the same input: the first script stopped after one trim buffer, and the
+second, with the walk up the chain, is the committed one (f65a556).
+
+Sign-off
+--------
+
+The steps of ``make signoff`` after the top's build ran with the same step
+wrapper on the files of commit f65a556 (20:32 to 21:55 on 2026-12-24), in the
+build folder of the ``make signoff`` on daade43, whose lane stages, lane
+sign-off run, four-state check and 40,000-cycle run they reuse (the lane and
+the RTL are the same in both commits):
+
+* ``smc_lane_lp``: SIGNOFF PASS, 28 checks, on daade43's files (setup
+  +131.2 ps at SS, hold +1.1 ps at FF;
+  ``runs/excerpts/smc_lane_lp_signoff_release15.txt``).
+* ``smc_top_adopt``: SIGNOFF OPEN, 29 checks passed, open only on
+  ``electrical`` ``port_buffers``, the ``tool:`` row of every earlier top,
+  tried again with signoff 1.6d: the same 1,040 ports. Setup +3.8 ps at SS,
+  hold +1.5 ps at FF, 112.41 mW against the goal of 125.3 mW, static drop
+  1.18% on ``VDD`` and 1.61% on ``VSS``, coverage 99.8% of lines and 99.5% of
+  branches, mutants 86.7% and 95% with release 1.4's survivors (1, 11, 17, 31
+  and control 102), 50,574 cells (``runs/excerpts/smc_top_adopt_signoff.txt``).
+* Own checks that passed: four-state check, 40,000-cycle run (37,279
+  transactions, 12,979 atomics, TXN LOG PASS), scan shift through the lane
+  and top chains, SLVT share, port buffers (372 ports buffered at the top,
+  1,041 running only to lane pins that the lane buffers or registers, 42
+  never switching), both floorplan checks of the top and the IR maps (lane
+  0.21% and 0.23%).
+* Flat timing FAILED in four of six sessions
+  (``runs/excerpts/release15_flat_timing.txt``): at SS in both modes the
+  core clock skew over every register is 101.5 ps against the limit of 100
+  (insertion 474.4 ps, release 1.4: 459.7 and 87.2), and at FF in both modes
+  the scan input of ``u_transport.txq_data[463]`` misses hold by 2.1 ps. TT
+  passes in both modes; setup at SS is +3.8 ps.
+
+The skew miss most likely comes from the slack ECO: its two RVT clock trim
+buffers delay ``crc_frame[78]``'s clock at SS by roughly the 15 ps by which
+the top's latest register arrival grew over release 1.4's; the latest sink
+was not read out to confirm it. The hold miss is of the kind that release
+1.4's port hold ECO met at ``scan_in[29]``: the top's own run, which sees the
+lanes as blocks, reads that endpoint above its worst hold slack of +1.5 ps,
+and flat timing measures it against the lanes' registers as well. Neither
+was mended in this session: a new ECO, a new sign-off run of the top (75
+minutes) and flat timing no longer fitted in it. The hand-off views' check
+(``make adopt-handoff-check``) was still running when this record was written, so release 1.5 has no hand-off views read back.

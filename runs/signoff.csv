@@ -55,6 +55,23 @@ smc_top,setup_slack_ns,0.02447
 smc_top,synth_cells,43266
 smc_top,timed_endpoints,47156
 smc_top,wire_length_um,537739
+smc_top_adopt,bench_cycles,11773
+smc_top_adopt,bench_req_per_kcycle,1000
+smc_top_adopt,bench_rsp_per_kcycle,1000
+smc_top_adopt,bench_tx_latency_cycles,9
+smc_top_adopt,cell_area_um2,8206.5
+smc_top_adopt,core_area_um2,70130.8
+smc_top_adopt,die_area_um2,72586.6
+smc_top_adopt,excepted_endpoints,1092
+smc_top_adopt,exceptions,16
+smc_top_adopt,hold_slack_ns,0.001482
+smc_top_adopt,max_delays_ns,0.6
+smc_top_adopt,period_ns,1.25
+smc_top_adopt,power_mw,112.409
+smc_top_adopt,setup_slack_ns,0.00383
+smc_top_adopt,synth_cells,43011
+smc_top_adopt,timed_endpoints,47358
+smc_top_adopt,wire_length_um,532027
 smc_top_lp,bench_cycles,11723
 smc_top_lp,bench_req_per_kcycle,1000
 smc_top_lp,bench_rsp_per_kcycle,1000

@@ -175,3 +175,16 @@ mutations as release 1.0's survivors 1, 11, 17, 31 and 101 (102 is lane 7's
 draw), with the reasons given above. The draw took one mutation of the new
 logic, 90 of the control draw (the condition that marks the restart number as
 used, inverted), and ``test=tx_replay`` caught it.
+
+Release 1.5 (restart number after both resets)
+----------------------------------------------
+
+The sign-off run of ``signoff/smc_top_adopt.toml`` on the files of commit
+f65a556, and ``make adopt-function`` on aad21c5's, gave 86.7% (26 of 30) of
+the all-modules draw and 95% (19 of 20) of the control draw by the design's
+own bench, with the same survivors as release 1.4: 1, 11, 17 and 31 of the
+all-modules draw and 102 of the control draw (read from the sign-off run's
+mutant table). The draw took one mutation in ``smc_top_link``, 90 of the control draw (the
+condition that marks the restart number as used, inverted, as in release
+1.4), and ``test=catch_up`` caught it; no mutation of the number taken after
+both resets was drawn.

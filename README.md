@@ -8,10 +8,23 @@ row under the top level (`smc_top`: 512-bit frames with CRC and go-back-N replay
 files, in-order retirement through a two-macro reorder buffer with an arrival queue per bank, a 16-entry
 in-flight table that folds same-address fetch-and-adds, and AHB-Lite control registers).
 
-![smc_top of release 1.4 after release 1.2's clock and hold ECO and the port hold ECO: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (`make number-picture` from the final GDS, on the files of commit 52eea1d)](runs/smc_top_release14_final.png)
+![smc_top of release 1.5 after release 1.2's clock and hold ECO and the slack ECO: the top's wires on M2 to M7 over its cells, the eight lanes and the SRAMs (`make adopt-picture` from the final GDS, on the files of commit f65a556)](runs/smc_top_release15_final.png)
 
-**Status: release 1.4 (restart number). `make signoff` on the files of commit 52eea1d: `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_number` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +22.3 ps at SS, hold +2.1 ps at FF, 112.43 mW; flat timing passes in all six sessions. In that run the own port-buffer check failed on the new hold buffer at `scan_in[29]`, which it did not take for a buffer; with that mended it passes, run alone on the same databases (`runs/restart_number.rst`). Each nested restart case fails on release 1.3 with another request's result and passes on release 1.4 (`make number-bench`), and the restart model finds release 1.3's fault and passes the new rule (`make model`). `v1.0` (5e59405), `v1.1` (615bf40), `v1.2` (742d5c2) and `v1.3` (a5d3b84) stay as released.**
+**Status: release 1.5 (restart number after both resets). Figures from the steps of `make signoff` on the files of commit f65a556 (the steps after the top's build, 20:32 to 21:55 on 2026-12-24; the lane's stages and sign-off run, the four-state check and the 40,000-cycle run come from `make signoff` on daade43's files, with the same lane and RTL): `smc_lane_lp` SIGNOFF PASS (28 checks; release 1.2's lane, unchanged) and `smc_top_adopt` SIGNOFF OPEN, 29 checks passed, open only on `electrical` (the `port_buffers` `tool:` row of every earlier top). Setup +3.8 ps at SS and hold +1.5 ps at FF after a slack ECO on the routed top, 112.41 mW. **Flat timing fails**: core clock skew 101.5 ps at SS against 100, and a scan input 2.1 ps short of hold at FF; both are open (`runs/restart_adopt.rst`). Each case of both resets together, and of a core reset within two `clk_core` cycles of a fabric reset's release, fails on release 1.4 with another request's result and passes on release 1.5, and release 1.4's nested and header-loss cases pass (`make adopt-bench`); the restart model passes the new rule and finds release 1.4's fault (`make model`). `v1.0` (5e59405), `v1.1` (615bf40), `v1.2` (742d5c2), `v1.3` (a5d3b84) and `v1.4` (80fa0f2) stay as released.**
 
+
+Release 1.5 mends the restart number after both resets (`runs/restart_adopt.rst`; specification, section
+Link states). With `rst_core_n` and `ahb_hresetn` low together, or a core reset within two `clk_core` cycles
+of a fabric reset's release, release 1.4 returned the number to 0 and could share it with an earlier restart
+whose headers a late device had not yet acted on, so a new request could again take a dropped one's result.
+Numbers now run from 1 to 127 and 0 means that the controller has none: both resets together set it to 0,
+and the controller then takes the number after the one returned by the first device header that arrives
+after the first 256 cycles of DOWN. The device leaves the number that it returns unchanged on a header with
+number 0. Each reset may again be asserted alone or with the other at any phase; release 1.4's limit on
+overlapping resets is gone from the integration notes. The RTL change is a patch on release 1.4's sources
+(`eco/adopt/`, `smc_top_link` only), the lane is release 1.2's, and the top is built again with release
+1.3's flow, release 1.2's clock and hold ECO and release 1.4's hold ECO at `scan_in[29]`
+(`flow/adopt/adopt.mk`, configuration `signoff/smc_top_adopt.toml`, frozen against release 1.4's pins).
 
 Release 1.4 gives the restart handshake a restart number (`runs/restart_number.rst`; specification, section
 Link states). The controller keeps a 7-bit number across core resets and `LINK_ENABLE`, sends it in header
@@ -19,8 +32,9 @@ bits 7:1 of every frame and moves to the next one at a DOWN once a restart has l
 returns the number of the last header it acted on, and the link leaves DOWN and goes UP only on device
 headers that carry the current number. However late the device acts, and after any number of restarts in a
 row, a request then gets its own result; release 1.3 gave new requests the results of dropped commands after
-three core resets in a row. Both resets asserted together, as at power-up, set the number to 0, and the
-integration notes allow that only while the device holds no frame from the controller. The RTL and bench
+three core resets in a row. Both resets asserted together, as at power-up, set the number to 0, and release
+1.4's integration notes allowed that only while the device held no frame from the controller (release 1.5
+mends it). The RTL and bench
 changes are patches on release 1.3's sources (`eco/number/`), the lane is release 1.2's, and the top is
 built again with release 1.3's flow and release 1.2's clock and hold ECO (`flow/number/number.mk`,
 configuration `signoff/smc_top_number.toml`, frozen against release 1.3's pins). Release 1.3's clock slew
@@ -157,6 +171,28 @@ Figures from runs on the files of commit 2380408 on 2026-12-23, in a build folde
 | Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 98.6%; 86.7% and 95% | top sign-off | met |
 | 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; 3 lane and 32 top chains pass; xcheck passed | `make restart-long-run restart-scan-flush restart-xcheck` | met |
 
+### Release 1.5 (restart number after both resets)
+
+Figures from the steps of `make signoff` on the files of commit f65a556 (2026-12-24, 20:32 to 21:55), with the lane's stages, lane sign-off run, four-state check and 40,000-cycle run from `make signoff` on daade43's files (the same lane and RTL). The bench rows come from `make adopt-bench` on aad21c5 (the same bench and RTL), the model rows from `make model`.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| A request whose tag was in use before a reset gets its own result, with both resets together or a core reset just after a fabric reset, any device delay | every response right | nested restarts of both resets together and of core resets 0.1 to 1.2 ns after fabric resets, device delays of 700 and 3,000 cycles: 4 of 4 cases fail on release 1.4 with another request's result and pass on release 1.5 (2,259, 859, 2,263 and 865 responses checked; the number went to 0 at every restart) | `make adopt-bench` on aad21c5 | met |
+| Release 1.4's restart cases still pass | every response right, link UP within the bound | 4 nested and 3 header-loss cases pass on release 1.5 | `make adopt-bench` on aad21c5 | met |
+| Restart rule model-checked, both resets at any time | no stale result, no deadlock | 59,324 states, no error; release 1.4's rule and a device that takes number 0 both fail | `make model` | met |
+| Top sign-off | only the `tool:` row open | SIGNOFF OPEN: 29 checks passed, `electrical` open (`tool:` row) | `signoff run signoff/smc_top_adopt.toml --record` | met |
+| Drop-in for release 1.4 | same ports, pins, pin order, outline | unchanged (`frozen` 4 of 4) | top sign-off | met |
+| Core clock; hold | 1.25 ns at SS, 5% OCV; hold at FF | top +3.8 / +1.5 ps after the slack ECO (-17.3 / -2.7 ps before it); lane +131.2 / +1.1 ps | both sign-off runs | met |
+| Flat timing | no negative slack, skew at most 100 ps, six sessions | FAIL in four: core clock skew 101.5 ps at SS (both modes); hold -2.1 ps at FF on `u_transport.txq_data[463]`'s scan input (both modes); TT passes; clk_core setup +3.8 ps (SS); insertion and skew 474.4 / 101.5 ps (SS), 358.3 / 73.5 (TT), 294.0 / 59.4 (FF); lane clocks 164.2 / 15.0 ps; Gray worst 159.9 / 62.4 ps | `make adopt-flat-timing` | **not met** |
+| Clock-pin slew at TT | 60 ps | sign-off's `clocks` passed; worst clock slew 39.9 ps | top sign-off | met |
+| Hierarchy power on the workload | at most 125.3 mW | 112.41 mW | top sign-off (goal) | met |
+| Static IR drop | 2% top, 1% lane | top 1.18% VDD, 1.61% VSS; lane 0.21% / 0.23% | both sign-off runs (`ir`); `make adopt-ir-maps` | met |
+| SLVT share | 25% | 3.16% of 190,662 cells (top 6.34%) | `make adopt-vt-share` | met |
+| Throughput, latency | 995 per 1,000 cycles; 13 cycles | 1000 / 1000; 9 lane cycles | top sign-off (goals) | met |
+| Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 99.5%; 86.7% and 95% (release 1.4's survivors) | top sign-off | met |
+| 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; lane chains and 32 top chains pass; xcheck passed | `make adopt-long-run adopt-scan-flush adopt-xcheck` | met |
+| Port buffers | a buffer at every port | 372 ports buffered at the top, 1,041 run only to lane pins that the lane buffers or registers, 42 never switch | `make adopt-port-buffers` | met |
+
 ### Release 1.4 (restart number)
 
 Figures from `make signoff` on the files of commit 52eea1d on 2026-12-24 (06:18 to 07:34), in a build folder whose lane stages were up to date from an earlier run with the same inputs, but for the port-buffer row (the check run again after its mend). The bench rows come from `make number-bench` on the files of 999730d (the same bench and RTL as 52eea1d), the model rows from `make model`.
@@ -228,6 +264,13 @@ Closed:
   open only on the `tool:` row) and every own check on the files of 2380408, and the documents (interface,
   device obligations, integration notes, the specification's restart handshake and resets).
 
+- Release 1.5, restart number after both resets (`runs/restart_adopt.rst`): the RTL and bench patches, the
+  restart model with both resets at any time, design review row N2, the cases of both resets that fail on
+  release 1.4 and pass on release 1.5, release 1.4's cases on release 1.5, the top built again with a slack
+  ECO, the top's sign-off run open only on the `tool:` row, and every own check passed but flat timing
+  (open, below). The documents (specification, interface, device obligations, integration notes) say what
+  is true of release 1.5; the limit on overlapping resets is gone.
+
 - Release 1.4, restart number (`runs/restart_number.rst`): the RTL and bench patches, the restart model,
   the design review (rows N1 to N4), the nested restart cases that fail on release 1.3 and pass on release
   1.4, the header-loss cases, the top built again with a port hold ECO, and `make signoff` on 52eea1d's
@@ -237,6 +280,12 @@ Closed:
   obligations, integration notes) say what is true of release 1.4.
 
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
+- Release 1.5's flat timing fails (`runs/restart_adopt.rst`, section Sign-off): core clock skew 101.5 ps at SS
+  against 100, most likely from the slack ECO's two RVT clock trim buffers on `crc_frame[78]`, and a scan
+  input (`u_transport.txq_data[463]`) 2.1 ps short of hold at FF, which the top's own run, seeing the lanes
+  as blocks, does not show. Not mended: the release's layout is not closed.
+- Release 1.5's slack ECO mends hold where a path has no data cell by delaying the launching flop's clock,
+  without checking the clock skew that flat timing judges; that is how the skew miss above came in.
 - Release 1.5: a device header lost in a restart of both resets has no bench case (the header-loss cases
   restart by core resets); the restart model covers it. The header-loss cases pass on release 1.3 too:
   they show that the restart stays live, not the fault. After both resets DOWN lasts at least 256 cycles
@@ -296,7 +345,9 @@ Open (each stands in `signoff/pending` with its cause, or below with its reason)
 - `make signoff` as a whole was not run for release 1.3; its stages, both sign-off runs and the own checks
   ran one by one on the files of commit 2380408, from an empty build folder. For release 1.4 it ran in this
   build folder, where the lane's stages, built from the same inputs in an earlier run, were up to date;
-  it was not run from an empty folder.
+  it was not run from an empty folder. For release 1.5 it ran from an empty build folder on daade43's
+  files until the top's chain stopped at the port hold ECO; the steps after the top's build ran with the
+  same step wrapper on f65a556's files, not as one `make signoff`.
 - Five top mutants survive (1, 11, 17, 31 and control 101; 102 in release 1.4's draw); each row of
   `runs/top_mutants.rst` gives why no port shows it in the cases found.
 
@@ -307,9 +358,9 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-on both ECO configurations and on the tops of releases 1.2, 1.3 and 1.4, release 1.3's new bench cases on
-release 1.2's and release 1.3's RTL (`make restart-bench`), release 1.4's on release 1.3's and release 1.4's
-RTL (`make number-bench`),
+on both ECO configurations and on the tops of releases 1.2, 1.3 and 1.5, release 1.3's new bench cases on
+release 1.2's and release 1.3's RTL (`make restart-bench`), release 1.5's on release 1.4's and release 1.5's
+RTL with release 1.4's cases on release 1.5's (`make adopt-bench`),
 synthesis and placement of `smc_lane`, synthesis of `smc_top`, `signoff run --early` on both, the
 floorplan and scan check of the placed lane and the four-state reset check.
 
@@ -326,10 +377,11 @@ Other targets:
 | `make checks` | floorplan and scan targets of both levels, SLVT share, four-state reset check |
 | `make flat-timing scan-flush` | flat timing across both levels, scan shift through every chain |
 | `make port-buffers ir-maps` | port buffers across the hierarchy (top and lane databases); the static drop maps of both levels from their sign-off runs |
-| `make signoff` | release 1.4 from its sources to GDS (`flow/number/number.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.4's sources and release 1.2's clock, slew and hold ECO on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.4; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
-| `make number-src number-top number-bench number-function` | release 1.4's patched sources (`eco/number/`), the top's synthesis and flow with release 1.2's clock and hold ECO, the new bench cases on release 1.3's and release 1.4's RTL, and the function checks of `smc_top_number`; `number-*` targets run the own checks on release 1.4 (`flow/release_checks.mk`), and `make number-picture` draws the final top from its GDS |
+| `make signoff` | release 1.5 from its sources to GDS (`flow/adopt/adopt.mk`): release 1.0's lane, release 1.1's TX reset ECO on it and release 1.2's threshold-voltage ECO and views, the top's synthesis and flow on release 1.5's sources, release 1.2's clock, slew and hold ECO and release 1.4's hold ECO at `scan_in[29]` on it, both sign-off runs with `--record`, then the four-state check, the 40,000-cycle run, scan shift, SLVT share, port buffers, both floorplan checks of the top, flat timing at every corner and mode, the IR maps and the hand-off views with their read-back, all on release 1.5; every step runs, and `build/signoff/summary.txt` gives a line for each level and check (the IR drop of each level comes from its sign-off run's `ir` check). The summary script exits 1 when any line fails, and `make signoff` then exits with make's status 2. From an empty build folder it takes about 3.5 hours (estimated from its stages' times) |
+| `make adopt-src adopt-top adopt-bench adopt-function` | release 1.5's patched sources (`eco/adopt/`), the top's synthesis and flow with release 1.2's clock and hold ECO and release 1.4's port hold ECO (`make adopt-top-hold`), the new bench cases on release 1.4's and release 1.5's RTL and release 1.4's cases on release 1.5's, and the function checks of `smc_top_adopt`; `adopt-*` targets run the own checks on release 1.5 (`flow/release_checks.mk`), and `make adopt-picture` draws the final top from its GDS |
+| `make number-src number-top number-bench number-function` | release 1.4's patched sources (`eco/number/`), the top's synthesis and flow with release 1.2's clock and hold ECO, the new bench cases on release 1.3's and release 1.4's RTL, and the function checks of `smc_top_number`; `number-*` targets run the own checks on release 1.4 (`flow/release_checks.mk`), and `make number-picture` draws the final top from its GDS. Outside `make signoff` and CI since release 1.5; release 1.4 builds at commit 80fa0f2, tagged `v1.4` |
 | `make model` | the Murphi models of the link, the in-flight table and the restart handshake (needs the Debian package `rumur`) |
-| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis and flow, the clock slew ECO (`make restart-top-slew`) and release 1.2's clock and hold ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 (`flow/release_checks.mk`, shared with release 1.2's `power-*` checks), and `make restart-picture` draws the final top from its GDS. Release 1.4's top does not need the clock slew ECO, which stays in the tree outside `make signoff` and CI (release 1.3's top, with it, builds at commit a5d3b84, tagged `v1.3`) |
+| `make restart-src restart-top restart-bench restart-function` | release 1.3's patched sources, the top's synthesis and flow, the clock slew ECO (`make restart-top-slew`) and release 1.2's clock and hold ECO, the new bench cases on release 1.2's and release 1.3's RTL, and the function checks of `smc_top_restart`; `restart-*` targets run the own checks on release 1.3 (`flow/release_checks.mk`, shared with release 1.2's `power-*` checks), and `make restart-picture` draws the final top from its GDS. Releases 1.4 and 1.5 do not need the clock slew ECO, which stays in the tree outside `make signoff` and CI (release 1.3's top, with it, builds at commit a5d3b84, tagged `v1.3`) |
 | `make power-src power-lane power-lane-views power-top` | release 1.2's stages: patched sources, the lane's threshold-voltage ECO and views (release 1.3's lane), and release 1.2's top (outside `make signoff`; its release is commit 742d5c2) |
 | `make power-tables-release11 power-tables` | the power tables of `runs/power_release11.rst` and `runs/power_recovery.rst` from the sign-off runs' power outputs (`scripts/power_split.tcl`, `scripts/power_table.py`) |
 | `make eco-tx-reset-lane eco-tx-reset-lane-views eco-tx-reset-top` | the TX reset ECO's stages (`flow/tx_reset_eco.mk`): patched sources, synthesis, cones, edit and route, the lane's scan hold ECO, final stage, GDS, views, and the top's GDS with the new lanes |
@@ -338,7 +390,7 @@ Other targets:
 | `make pin-order serdes-check` | the pin tables `doc/pins_smc_lane.csv` and `doc/pins_smc_top.csv`; the SerDes interface timed from the SerDes view (`views/serdes/`) and the top's view |
 | `make handoff-check-bad serdes-check-bad` | the hand-off and SerDes checks run on bad inputs, which they must fail |
 
-Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane_lp` (6) and `SIGNOFF_THREADS_smc_top_restart` (7) set the cores of the two sign-off runs in `make signoff`, where the lane's run goes beside the top's build and the top's after it (its `levels` check and its power read the lane's report), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
+Every stage writes its database under `build/` beside a stamp that holds a hash of its scripts, constraints, settings (threads, corners, paths) and the stamp of the stage before it; make redoes a stage only when that hash changes, so a new checkout with the same `build/` redoes nothing, and a changed script redoes its stage and those after it. `FLOW_THREADS` (default 8) sets the threads of every stage; `SIGNOFF_THREADS_smc_lane_lp` (6) and `SIGNOFF_THREADS_smc_top_adopt` (7) set the cores of the two sign-off runs in `make signoff`, where the lane's run goes beside the top's build and the top's after it (its `levels` check and its power read the lane's report), and `SIGNOFF_THREADS` (4) those of the lane's own sign-off target.
 
 ## Tools
 
