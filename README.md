@@ -267,8 +267,8 @@ Closed:
 - Release 1.5, restart number after both resets (`runs/restart_adopt.rst`): the RTL and bench patches, the
   restart model with both resets at any time, design review row N2, the cases of both resets that fail on
   release 1.4 and pass on release 1.5, release 1.4's cases on release 1.5, the top built again with a slack
-  ECO, the top's sign-off run open only on the `tool:` row, and every own check passed but flat timing
-  (open, below). The documents (specification, interface, device obligations, integration notes) say what
+  ECO, the top's sign-off run open only on the `tool:` row, and every own check that finished passed but
+  flat timing (open, below); the hand-off views' check had not finished when this was written. The documents (specification, interface, device obligations, integration notes) say what
   is true of release 1.5; the limit on overlapping resets is gone.
 
 - Release 1.4, restart number (`runs/restart_number.rst`): the RTL and bench patches, the restart model,
