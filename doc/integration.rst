@@ -804,6 +804,9 @@ resets). For the chip:
 * Supply: power on the workload 112.41 mW at TT; static drop at TT on the
   top 1.18% on ``VDD`` and 1.61% on ``VSS`` (budget 2%), a lane 0.21% and
   0.23% (budget 1%), from the same steps.
+* New views: both levels' GDS, netlist, SPEF and Liberty at SS, TT and FF,
+  and the top's abstract, from ``make adopt-handoff-check`` into
+  ``build/eco/adopt/handoff``.
 
 What was not run
 ----------------

@@ -324,4 +324,10 @@ lanes as blocks, reads that endpoint above its worst hold slack of +1.5 ps,
 and flat timing measures it against the lanes' registers as well. Neither
 was mended in this session: a new ECO, a new sign-off run of the top (75
 minutes) and flat timing no longer fitted in it. The hand-off views' check
-(``make adopt-handoff-check``) was still running when this record was written, so release 1.5 has no hand-off views read back.
+(``make adopt-handoff-check``) passed at 22:17, and the summary script read
+every step::
+
+   signoff summary: 15 of 17 pass, 2 FAIL
+
+the two failing lines being the top's SIGNOFF OPEN (the ``tool:`` row) and
+flat timing (``runs/excerpts/release15_signoff_summary.txt``).

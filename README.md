@@ -192,6 +192,7 @@ Figures from the steps of `make signoff` on the files of commit f65a556 (2026-12
 | Coverage, mutants (top) | 90%; 85% and 70% | 99.8% / 99.5%; 86.7% and 95% (release 1.4's survivors) | top sign-off | met |
 | 40,000-cycle run; scan shift; four-state check | no lost or duplicated transaction; every chain; no unknown control output | 37,279 transactions, 12,979 atomics, TXN LOG PASS; lane chains and 32 top chains pass; xcheck passed | `make adopt-long-run adopt-scan-flush adopt-xcheck` | met |
 | Port buffers | a buffer at every port | 372 ports buffered at the top, 1,041 run only to lane pins that the lane buffers or registers, 42 never switch | `make adopt-port-buffers` | met |
+| Hand-off views | written and read back | passed | `make adopt-handoff-check` | met |
 
 ### Release 1.4 (restart number)
 
@@ -267,8 +268,8 @@ Closed:
 - Release 1.5, restart number after both resets (`runs/restart_adopt.rst`): the RTL and bench patches, the
   restart model with both resets at any time, design review row N2, the cases of both resets that fail on
   release 1.4 and pass on release 1.5, release 1.4's cases on release 1.5, the top built again with a slack
-  ECO, the top's sign-off run open only on the `tool:` row, and every own check that finished passed but
-  flat timing (open, below); the hand-off views' check had not finished when this was written. The documents (specification, interface, device obligations, integration notes) say what
+  ECO, the top's sign-off run open only on the `tool:` row, and every own check passed but flat timing
+  (open, below); the summary reads 15 of 17. The documents (specification, interface, device obligations, integration notes) say what
   is true of release 1.5; the limit on overlapping resets is gone.
 
 - Release 1.4, restart number (`runs/restart_number.rst`): the RTL and bench patches, the restart model,
