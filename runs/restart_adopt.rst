@@ -319,9 +319,11 @@ The skew miss most likely comes from the slack ECO: its two RVT clock trim
 buffers delay ``crc_frame[78]``'s clock at SS by roughly the 15 ps by which
 the top's latest register arrival grew over release 1.4's; the latest sink
 was not read out to confirm it. The hold miss is of the kind that release
-1.4's port hold ECO met at ``scan_in[29]``: the top's own run, which sees the
-lanes as blocks, reads that endpoint above its worst hold slack of +1.5 ps,
-and flat timing measures it against the lanes' registers as well. Neither
+1.4's port hold ECO met at ``scan_in[29]``: the path starts at the port
+``scan_in[30]``, the top's own run, which sees the lanes as blocks, reads it
+at +1.5 ps at FF (``runs/excerpts/smc_top_adopt_worst_paths.txt``), and flat
+timing measures the port's budget from a mean clock arrival that takes in
+the lanes' registers as well. Neither
 was mended in this session: a new ECO, a new sign-off run of the top (75
 minutes) and flat timing no longer fitted in it. The hand-off views' check
 (``make adopt-handoff-check``) passed at 22:17, and the summary script read

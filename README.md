@@ -283,8 +283,8 @@ Closed:
 Open (each stands in `signoff/pending` with its cause, or below with its reason):
 - Release 1.5's flat timing fails (`runs/restart_adopt.rst`, section Sign-off): core clock skew 101.5 ps at SS
   against 100, most likely from the slack ECO's two RVT clock trim buffers on `crc_frame[78]`, and a scan
-  input (`u_transport.txq_data[463]`) 2.1 ps short of hold at FF, which the top's own run, seeing the lanes
-  as blocks, does not show. Not mended: the release's layout is not closed.
+  input (`u_transport.txq_data[463]`, from the port `scan_in[30]`) 2.1 ps short of hold at FF, which the
+  top's own run, seeing the lanes as blocks, reads at +1.5 ps, as release 1.4's `scan_in[29]`. Not mended: the release's layout is not closed.
 - Release 1.5's slack ECO mends hold where a path has no data cell by delaying the launching flop's clock,
   without checking the clock skew that flat timing judges; that is how the skew miss above came in.
 - Release 1.5: a device header lost in a restart of both resets has no bench case (the header-loss cases
